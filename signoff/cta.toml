@@ -1,0 +1,2 @@
+include = "signoff/cta.limits.toml"
+design = "designs/cta.json"

@@ -1,0 +1,2 @@
+include = "signoff/cta_tile.limits.toml"
+design = "designs/cta_tile.json"
