@@ -19,7 +19,7 @@ Port                          Dir    Bits    Description
 ``clk``                       in     1       Core clock, 1.0 GHz
 ``rst_n``                     in     1       Core reset, active low, asynchronous assertion
 ``fill_valid``                in     1       Fill word valid
-``fill_addr``                 in     12     Tile in [11:9], store in [8] (0 activation, 1 weight), word in [7:0]
+``fill_addr``                 in     12      Tile in [11:9], store in [8] (0 activation, 1 weight), word in [7:0]
 ``fill_data``                 in     256     One store word (see Store words)
 ``fill_ready``                out    1       The array accepts the fill word at this edge
 ``drain_valid``               out    1       Drain beat valid
@@ -135,7 +135,7 @@ Commands
 --------
 
 The sender holds eight credits for each tile, spends one for every command and regains one for every cycle in which
-``cmd_ready`` is high. The tile never drops a command, so ``cmd_valid`` may be high only with a credit in hand. The tile
+``cmd_ready`` is high. An entry is freed when its step's operand registers load its store words. The tile never drops a command, so ``cmd_valid`` may be high only with a credit in hand. The tile
 takes the command at the edge at which it samples ``cmd_valid`` high (E0 below). The sender marks the first step of every
 block with ``cmd_first`` and the last with ``cmd_last``. A single-step block has both. Other sequences give undefined
 results.
@@ -144,8 +144,8 @@ Steps and latency
 -----------------
 
 A step lasts as many cycles as the largest non-adjacent-form term count among the tile's 32 activations, and one cycle
-when all are zero. Steps follow one another with no idle cycle while commands are queued, fills do not take a store
-port and the drain registers have room.
+when all are zero. Steps follow one another with no idle cycle while commands are queued and the drain registers have
+room. Only a fill that has waited 4 cycles (see Fill and contention) costs a step cycle.
 
 The tile latency is 6 cycles: a command taken at E0 makes its first accumulator update at E6, when it finds the tile
 idle. An assertion in the RTL holds this. At the ports it shows as follows. For an isolated single-step block, with
@@ -179,9 +179,11 @@ Fill and contention
 Reset
 -----
 
-``rst_n`` is sampled at ``clk`` and registered inside the tile. While the tile is in reset, ``fill_ready``,
-``drain_valid``, ``cmd_ready`` and ``busy`` are low, and commands and fill words are ignored. The reset clears the
-command queue, the pipeline and the held results. The store contents are kept.
+``rst_n`` is sampled at ``clk`` and registered inside the tile, so the tile enters and leaves reset one edge after
+it samples ``rst_n``. While the tile is in reset, ``fill_ready``, ``drain_valid``, ``cmd_ready`` and ``busy`` are
+low, and commands and fill words are ignored. The reset clears the command queue, the pipeline and the held results.
+Store words already written are kept. A fill word taken but not yet written may be lost, and the array's sender
+stops its own transfers before the tile's reset acts (see Resets).
 
 Array behaviour
 ===============
@@ -264,11 +266,15 @@ Both resets must be held asserted for at least 8 ``hclk`` cycles (32 ns).
 ---------------
 
 - Its synchronizer asserts at once and releases after two ``clk`` edges. ``fill_ready`` and ``drain_valid`` fall in the
-  cycle in which ``rst_n`` falls, so no fill or drain transfer completes at any edge at which ``rst_n`` is sampled low.
+  cycle in which ``rst_n`` falls, through a path bounded to 1 ns by the constraints, so no fill or drain transfer
+  completes at an edge that comes 1 ns or more after ``rst_n`` falls. In zero-delay simulation no transfer completes
+  at an edge at which ``rst_n`` is sampled low.
 - The core logic and the tiles take the reset through two further registers, so every synchronous reset and clock
   gate enable is driven from timed flops.
 - The layer is abandoned. A drain block cut by the reset is lost, and the global buffer must take the same core reset.
-  The store contents are kept, so a layer can be started again without a refill.
+  Fill words taken before the reset and not yet written (up to three in the array and one in each tile) may be lost,
+  and the global buffer must send them again. Store words already written are kept, so a layer can be started again
+  without a full refill.
 - On the fabric side, BUSY falls and DONE is not set for the abandoned layer. A start request that the core has not
   taken is cancelled when the fabric side sees CORE_RESET.
 - After release, ``fill_ready`` rises only when the tiles have left reset, so a fill word offered in the first cycle
@@ -283,6 +289,8 @@ Both resets must be held asserted for at least 8 ``hclk`` cycles (32 ns).
   out of reset.
 - BUSY stays 1 after the reset while the core still runs the layer, so a START is refused until the layer ends.
 - A layer that ends within a few ``hclk`` cycles before ``hresetn`` may have its DONE set again after the reset.
+- Software must not assert ``hresetn`` within 4 ``hclk`` cycles after a START write. The core may then copy the
+  configuration while the reset clears it, and the layer's configuration is undefined.
 
 Requests that meet
 ==================

@@ -1,0 +1,146 @@
+=========================
+Tody-CTA design review
+=========================
+
+The architecture was reviewed before design work, from the requirements and the architecture alone, by working
+concrete cases through it. Each row gives a failing case, its severity, the fix or the reason for none, and the test
+or run that covers it. DR-15 to DR-17 are further failing cases against the same architecture. The specification and
+the Tody-CTA interface carry every fix.
+
+The covering runs are those of the tile bench (``latency``, ``dr01``, ``backtoback``, ``worstcase``, ``contention``,
+``backpressure``, ``reset``, ``random``), of the top bench (``workload``, ``worstcase``, ``short``, ``slowtile``,
+``fillcontend``, ``backpressure``, ``rstcore``, ``rstfabric``, ``ahb``) and of the flow. None of them has been run
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 34 19
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-01
+     - Steps of 1, 1, 1, 5 and 2 cycles. The first stage took the operand weights one stage after the term register,
+       so the last terms of a step met the next step's weights. Activation 171 with weight -128, then a step with
+       weight +1, gave 11,136 in place of -21,888.
+     - high
+     - Row weight registers, one 64-bit copy per filter column, load at E3 with the term registers.
+     - Tile bench, ``dr01``, against the model
+   * - DR-02
+     - The tile latency was counted to the first accumulator update, which no port shows, and a bench may not look
+       inside the design.
+     - high
+     - The tile has its own bench, which measures the latency at its ports less the fixed drain delay. An RTL
+       assertion holds the internal edge. Throughput is taken from drain beats at the array port.
+     - Tile bench, ``latency`` (``tile_latency_cycles``). Top bench, ``workload``
+   * - DR-03
+     - With ``hresetn`` synchronized inside, a NONSEQ write in the first cycle after the reset got OKAY while the
+       registers were still held, and was lost.
+     - high
+     - ``hresetn`` is synchronous to ``hclk``, resets the fabric side directly and is timed as an AHB input, with no
+       synchronizer in its path.
+     - Top bench, ``rstfabric``, with a write and a read in the first cycle after the reset
+   * - DR-04
+     - Registers behind a clock gate whose enable is low during reset got no edge and kept X. ``irq``, the drain
+       flags and ``drain_valid`` were unknown after reset.
+     - high
+     - Every clock gate's enable includes its domain's reset.
+     - Four-state Icarus run (planned), with no control output unknown after reset. Sign-off gate-level simulation
+       from all ones
+   * - DR-05
+     - ``hresetn`` alone at step 20 of block 2 in a layer of 16 blocks of 36 steps. The configuration cleared under
+       the sequencer, ``cmd_last`` never went out and busy stayed set until ``rst_n``. A configuration write just
+       after START also raced the start.
+     - high
+     - The ``clk`` side copies the configuration when it takes the start request, and START sets the fabric busy
+       flag at once. The running layer completes, and its DONE is set after the reset.
+     - Top bench, ``rstfabric``, with results against the model and then a new layer
+   * - DR-06
+     - A block of three five-cycle steps drains 16 beats, so it takes 16 cycles, 5.33 a step and 192 products a
+       cycle.
+     - medium
+     - The five-cycle bound is stated for blocks of 4 steps or more, and shorter blocks run at one block per 16
+       cycles. The workload uses blocks of 4 steps or more.
+     - Top bench, ``short``, at the drain's rate
+   * - DR-07
+     - Throughput over a whole run includes the pipeline's fill and tail. With every step at five cycles,
+       1,024 N / (5N + 5) stays below 204.8 for every N.
+     - medium
+     - Throughput is measured in a steady-state window between drain bursts.
+     - Top bench, ``workload``, and ``worstcase`` at exactly five cycles a step
+   * - DR-08
+     - A four-entry queue with a six-cycle credit round trip ran at most four one-cycle steps in six cycles, and an
+       empty queue loaded X from an unread bank.
+     - medium
+     - Eight entries, with commands sent against credits. Every operand load is qualified by a valid read.
+     - Tile bench, ``backtoback`` (all-zero steps, one a cycle). Top bench, ``slowtile``
+   * - DR-09
+     - ``FILTER_COLUMNS`` of 3 gives 768 products a step. 5 or 6 need a weight store above 64 kbit, a store word
+       wider than the fill word and more drain beats than the tag can name.
+     - medium
+     - Fixed at 4. A cell count off the estimate corrects the planned size.
+     - First synthesis's cell count, recorded in runs/
+   * - DR-10
+     - The tile outline left out scan, taps and tree buffers. A 130 um core at 54% before scan read about 57%
+       placed and 58 to 62% routed after the scan swap (335 um2) and taps (122 um2).
+     - medium
+     - Utilization is defined at the floorplan on the scan-inserted netlist with taps. The tile grows to about
+       135 um and the top to about 590 x 320 um. Placed and routed figures are reported beside it.
+     - Floorplan check script in CI
+   * - DR-11
+     - One feed point per bump on a 40 um alternating grid gave about 2.8% against a 1.5% share, scaled from a
+       measured ASAP7 grid, with the macros alone at 1.6%.
+     - medium
+     - Bumps are modelled as 16 um pads with several feed points on the M9 straps. The drop is split as 0.4% for
+       the tile and 1.6% for the top, and the top grid gets an early drop analysis.
+     - Early drop analysis, recorded in runs/. Sign-off ir check at both levels
+   * - DR-12
+     - ``fill_ready`` and ``drain_valid`` stayed high for about three cycles after ``rst_n`` fell, so fill words
+       were lost and a drain block could end after one of its two beats.
+     - medium
+     - The ``rst_n`` synchronizer asserts at once, with asynchronous clear, and its output gates both signals. Its
+       two flops are the only non-scan flops.
+     - Top bench, ``rstcore``, with no transfer from the cycle of the assertion
+   * - DR-13
+     - A tile running steps of one or two cycles never freed its store's port, and the fill word waiting for it
+       blocked fills to all tiles for the whole layer.
+     - medium
+     - A fill that has waited 4 cycles takes the next port cycle, and the step stalls for one cycle.
+     - Tile bench, ``contention``. Top bench, ``fillcontend``, with a bounded wait
+   * - DR-14
+     - Sign-off lets synthesis reach 1.5 times ``cells``, so a ceiling of 50,000 admits a 75,000-cell tile.
+     - low
+     - Not adopted. The requirements give 25,000 and 13,000 as estimates, not limits, and synthesis settings alone
+       move a count by half. The ceiling stays at twice each estimate, the planned size follows the first
+       synthesis, and the outline joins the limits as an area goal at RTL freeze.
+     - None, not adopted
+   * - DR-15
+     - After ``hresetn`` alone, BUSY read 0 while the core still ran layer A, so software could start layer B over
+       it. B's configuration copy would replace A's, or A's done would be reported as B's.
+     - high
+     - BUSY reads the core's state from the first cycle after ``hresetn``, through a synchronized level from the
+       ``clk`` side. START is refused while BUSY, and the configuration is copied only while the sequencer is idle.
+     - Top bench, ``rstfabric``
+   * - DR-16
+     - Layer done was undefined and could be signalled before the last results left the array, because the tile's
+       busy left out the drain registers.
+     - high
+     - Done only after the layer's last drain beat, 16 for each block, is transferred at the array port, with BUSY
+       set until then. The tile's busy includes held results.
+     - Top bench, ``backpressure``, with ``drain_ready`` low for 1,000 cycles
+   * - DR-17
+     - The ``rst_n`` synchronizer's immediate output drove the synchronous resets of the strip and the tiles
+       untimed, so an assertion at an arbitrary time could write a stored word at a wrong address.
+     - high
+     - Two plain flops after the synchronizer drive every synchronous reset and clock-gate enable. The immediate
+       output only gates ``fill_ready`` and ``drain_valid``.
+     - Static timing of the reset tree from the plain flops. Top bench, ``rstcore``
+   * - DR-18
+     - An ``hresetn`` in the few ``hclk`` cycles after a START write lets the core copy the configuration while the
+       reset clears it, so the layer can run with a mix of old and reset values.
+     - low
+     - No change to the design. The Tody-CTA interface forbids ``hresetn`` within 4 ``hclk`` cycles of a START
+       write and states that the configuration is otherwise undefined.
+     - None. The rule is for software
