@@ -1,0 +1,723 @@
+module cta_tile_tb;
+
+  // CONSTANTS
+  localparam int CREDITS = 8;
+  localparam int LATENCY = 6;
+  localparam int DRAIN_DELAY = 2;
+  localparam int FILL_WAIT_LIMIT = 8;       // edges a waiting fill may go untaken under traffic
+  localparam int IDLE_FILL_WAIT_LIMIT = 2;  // the same with no step running
+  localparam int FILL_MARGIN = 8;           // edges between a fill's transfer and a command that reads the word
+  localparam int RESET_FILL_WINDOW = 8;     // fills this close before a reset may be lost
+  localparam int RECORDS = 4096;
+  localparam int MAX_FAILURES = 8;
+
+  localparam logic [7:0] FILL = 8'd1;
+  localparam logic [7:0] COMMAND = 8'd2;
+  localparam logic [7:0] EXPECT = 8'd3;
+  localparam logic [7:0] IDLE = 8'd4;
+  localparam logic [7:0] RESET = 8'd5;
+
+  // PORTS
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic cmd_valid = 1'b0;
+  logic [7:0] cmd_act_addr = '0;
+  logic [7:0] cmd_wgt_addr = '0;
+  logic cmd_first = 1'b0;
+  logic cmd_last = 1'b0;
+  logic cmd_ready;
+  logic fill_valid = 1'b0;
+  logic fill_store = 1'b0;
+  logic [7:0] fill_addr = '0;
+  logic [255:0] fill_data = '0;
+  logic fill_ready;
+  logic drain_valid;
+  logic drain_beat;
+  logic [255:0] drain_data;
+  logic drain_ready = 1'b0;
+  logic busy;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  cta_tile dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .cmd_valid   (cmd_valid),
+    .cmd_act_addr(cmd_act_addr),
+    .cmd_wgt_addr(cmd_wgt_addr),
+    .cmd_first   (cmd_first),
+    .cmd_last    (cmd_last),
+    .cmd_ready   (cmd_ready),
+    .fill_valid  (fill_valid),
+    .fill_store  (fill_store),
+    .fill_addr   (fill_addr),
+    .fill_data   (fill_data),
+    .fill_ready  (fill_ready),
+    .drain_valid (drain_valid),
+    .drain_beat  (drain_beat),
+    .drain_data  (drain_data),
+    .drain_ready (drain_ready),
+    .busy        (busy),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // RUN SETTINGS
+  string test = "random";
+  string case_file = "";
+  int seed = 1;
+  real period_ns = 1.0;
+  int watchdog_cycles = 12000;
+  bit timed = 0;                 // drain edges checked against the step timing
+  bit credit_strict = 0;         // the sender may never wait for a credit
+  bit reset_command = 0;         // drive a command during each reset, which the tile must ignore
+  string drain_mode = "high";
+  int gap_percent = 0;           // chance of idle cycles after a command
+
+  // RECORDS AND QUEUES
+  logic [287:0] records [RECORDS];
+  logic [287:0] fill_queue [$];
+  logic [287:0] command_queue [$];
+  logic [287:0] model_beats [$];
+
+  typedef struct {
+    logic [511:0] data;
+    longint beat0_edge;
+    bit timed;
+    longint accept_edge;
+    int steps;
+    int length;
+  } block_t;
+  block_t expected [$];
+
+  // STORE SHADOW
+  logic [255:0] shadow [2][256];
+  bit known [2][256];
+  int pending_fill [2][256];
+  longint last_fill_edge [2][256];
+  int last_use [2][256];
+
+  // MONITOR STATE
+  longint edge_count = 0;
+  bit reset_sampled = 1'b0;
+  bit in_reset = 1'b0;
+  bit was_in_reset = 1'b0;
+  longint release_edge = 0;
+  bit release_report = 0;
+  int credits = CREDITS;
+  int credit_low = CREDITS;
+  int credit_stalls = 0;
+  int failures = 0;
+  int blocks_closed = 0;
+  int blocks_retired = 0;
+  int dispatched_blocks = 0;
+  int blocks_drained = 0;
+  int fills_taken = 0;
+  int commands_taken = 0;
+  int resets_seen = 0;
+  bit open_block = 0;
+  logic [31:0] open_sum [16];
+  int open_steps = 0;
+  longint last_accept_edge = -1000;
+  longint last_drain_edge = -1000;
+  logic [15:0] accept_history = '0;
+  bit expected_beat = 0;
+  bit drain_held = 0;
+  logic drain_held_beat;
+  logic [255:0] drain_held_data;
+  int fill_wait = 0;
+  int fill_wait_max = 0;
+  bit have_update = 0;
+  longint last_update = 0;
+  bit have_beat = 0;
+  longint previous_beat1 = 0;
+  bit timing_lost = 0;
+  bit figure_printed = 0;
+  longint first_timed_beat = -1;
+  longint last_timed_beat = -1;
+  int timed_steps = 0;
+  int timed_blocks = 0;
+  bit head_offered = 0;
+  longint beat0_transfer_edge = 0;
+
+  // NEXT DRIVES
+  bit fill_offer = 0;
+  logic [287:0] fill_record;
+  bit command_drive = 0;
+  logic [287:0] command_record;
+  bit bogus_drive = 0;
+  bit drain_ready_next = 0;
+  int reset_hold = 0;
+  bit drain_block = 0;           // drain_ready held low up to a reset, so that results are held when it comes
+  bit reset_request_command = 0;
+  int command_gap = 0;
+  int drain_phase = 0;
+  int drain_phase_percent = 100;
+
+  // REFERENCE ARITHMETIC
+  function automatic int term_count(logic [7:0] value);
+    int count = 0;
+    int rest = int'(value);
+    for (int k = 0; k < 9; k++) begin
+      if (rest % 2 == 1) begin
+        count++;
+        rest = (rest % 4 == 3) ? rest + 1 : rest - 1;
+      end
+      rest = rest / 2;
+    end
+    return count;
+  endfunction
+
+  function automatic int step_length(logic [255:0] word);
+    int length = 1;
+    for (int i = 0; i < 32; i++) begin
+      if (term_count(word[8*i +: 8]) > length) length = term_count(word[8*i +: 8]);
+    end
+    return length;
+  endfunction
+
+  function automatic void accumulate(logic [255:0] act_word, logic [255:0] wgt_word);
+    for (int w = 0; w < 4; w++) begin
+      for (int f = 0; f < 4; f++) begin
+        int sum = 0;
+        for (int i = 0; i < 8; i++) begin
+          sum += int'({1'b0, act_word[64*w + 8*i +: 8]}) * int'($signed(wgt_word[64*f + 8*i +: 8]));
+        end
+        open_sum[4*w + f] = open_sum[4*w + f] + sum;
+      end
+    end
+  endfunction
+
+  function automatic logic [511:0] block_data();
+    logic [511:0] data;
+    for (int p = 0; p < 16; p++) data[32*p +: 32] = open_sum[p];
+    return data;
+  endfunction
+
+  // REPORTING
+  function automatic void fail(string reason);
+    failures++;
+    $display("BENCH FAIL %s (edge %0d, test %s)", reason, edge_count, test);
+    if (failures >= MAX_FAILURES) begin
+      $display("BENCH FAIL stopped after %0d failures", failures);
+      $finish;
+    end
+  endfunction
+
+  // RANDOM STIMULUS
+  function automatic logic [7:0] random_activation(int profile);
+    int unsigned pick = $urandom_range(99);
+    logic [7:0] five [8] = '{8'd171, 8'd173, 8'd179, 8'd181, 8'd203, 8'd205, 8'd211, 8'd213};
+    if (profile == 0) return (pick < 40) ? 8'd0 : 8'(1 << $urandom_range(7));
+    if (profile == 1) return (pick < 20) ? 8'd0 : five[$urandom_range(7)];
+    if (pick < 50) return 8'd0;
+    if (pick < 60) return five[$urandom_range(7)];
+    return 8'($urandom_range(255, 1));
+  endfunction
+
+  function automatic logic [255:0] random_act_word();
+    logic [255:0] word;
+    int unsigned pick = $urandom_range(99);
+    int profile = (pick < 25) ? 0 : (pick < 35) ? 1 : 2;
+    if (pick < 5) return '0;
+    for (int i = 0; i < 32; i++) word[8*i +: 8] = random_activation(profile);
+    return word;
+  endfunction
+
+  function automatic logic [255:0] random_wgt_word();
+    logic [255:0] word;
+    logic [7:0] edges [4] = '{8'h80, 8'h7f, 8'hff, 8'h01};
+    for (int i = 0; i < 32; i++) begin
+      word[8*i +: 8] = ($urandom_range(99) < 20) ? edges[$urandom_range(3)] : 8'($urandom_range(255));
+    end
+    return word;
+  endfunction
+
+  function automatic int random_records(int blocks);
+    int index = 0;
+    int words = 48;
+    for (int store = 0; store < 2; store++) begin
+      for (int addr = 0; addr < words; addr++) begin
+        records[index++] = {FILL, 15'd0, 1'(store), 8'(addr), store == 0 ? random_act_word() : random_wgt_word()};
+      end
+    end
+    records[index++] = {IDLE, 24'd8, 256'd0};
+    for (int b = 0; b < blocks; b++) begin
+      int steps = ($urandom_range(99) < 40) ? 1 : int'($urandom_range(6, 2));
+      for (int s = 0; s < steps; s++) begin
+        records[index++] = {COMMAND, 4'd0, 2'd0, 1'(s == steps - 1), 1'(s == 0),
+                            8'($urandom_range(words - 1)), 8'($urandom_range(words - 1)), 256'd0};
+      end
+      if ($urandom_range(99) < 35) begin
+        for (int n = $urandom_range(3, 1); n > 0; n--) begin
+          int store = int'($urandom_range(1));
+          records[index++] = {FILL, 15'd0, 1'(store), 8'($urandom_range(words - 1)),
+                              store == 0 ? random_act_word() : random_wgt_word()};
+        end
+      end
+      if ($urandom_range(99) < 4) records[index++] = {IDLE, 24'd4, 256'd0};
+    end
+    records[index] = '0;
+    return index;
+  endfunction
+
+  // SETUP
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("case=%s", case_file));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($urandom(seed));
+
+    case (test)
+      "latency": begin
+        timed = 1;
+        drain_mode = "latency";
+      end
+      "dr01": timed = 1;
+      "b2b": begin
+        timed = 1;
+        credit_strict = 1;
+      end
+      "worst": timed = 1;
+      "fill": ;
+      "drain": drain_mode = "stretch";
+      "reset": begin
+        drain_mode = "random";
+        reset_command = 1;
+      end
+      "random": begin
+        drain_mode = "phases";
+        gap_percent = 15;
+        watchdog_cycles = 20000;
+      end
+      default: begin
+        fail($sformatf("unknown test %s", test));
+        $finish;
+      end
+    endcase
+
+    for (int store = 0; store < 2; store++) begin
+      for (int addr = 0; addr < 256; addr++) begin
+        shadow[store][addr] = '0;
+        known[store][addr] = 0;
+        pending_fill[store][addr] = 0;
+        last_fill_edge[store][addr] = -1000;
+        last_use[store][addr] = -1;
+      end
+    end
+    for (int p = 0; p < 16; p++) open_sum[p] = '0;
+    for (int i = 0; i < RECORDS; i++) records[i] = '0;
+
+    if (test == "random") begin
+      void'(random_records(200));
+    end else begin
+      if (case_file == "") case_file = {"tests/cases/tile_", test, ".hex"};
+      $readmemh(case_file, records);
+      if (records[0][287:280] == 8'd0) begin
+        fail($sformatf("case file %s is missing or empty", case_file));
+        $finish;
+      end
+    end
+    if (failures == 0) begin
+      $display("INFO test %s, case %s, seed %0d, period %0.3f ns", test, test == "random" ? "generated" : case_file,
+               seed, period_ns);
+    end
+
+    #(period_ns / 2.0);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // INPUT DRIVE
+  always @(negedge clk) begin
+    rst_n <= reset_hold == 0;
+    fill_valid <= fill_offer;
+    fill_store <= fill_record[264];
+    fill_addr <= fill_record[263:256];
+    fill_data <= fill_record[255:0];
+    cmd_valid <= command_drive || bogus_drive;
+    cmd_act_addr <= bogus_drive ? 8'h5a : command_record[263:256];
+    cmd_wgt_addr <= bogus_drive ? 8'ha5 : command_record[271:264];
+    cmd_first <= bogus_drive || command_record[272];
+    cmd_last <= bogus_drive || command_record[273];
+    drain_ready <= drain_ready_next;
+  end
+
+  // MONITOR
+  function automatic void enter_reset();
+    resets_seen++;
+    if (edge_count > 2) begin
+      $display("INFO reset at edge %0d: %0d blocks undrained, open block %0d, fill offered %0d, drain held %0d",
+               edge_count, expected.size(), open_block, fill_valid, drain_held);
+    end
+    expected.delete();
+    blocks_retired = blocks_closed;
+    open_block = 0;
+    open_steps = 0;
+    credits = CREDITS;
+    expected_beat = 0;
+    head_offered = 0;
+    drain_held = 0;
+    fill_wait = 0;
+    have_update = 0;
+    have_beat = 0;
+    timing_lost = 0;
+    last_accept_edge = -1000;
+    last_drain_edge = -1000;
+    accept_history = '0;
+    for (int store = 0; store < 2; store++) begin
+      for (int addr = 0; addr < 256; addr++) begin
+        if (last_fill_edge[store][addr] >= edge_count - 1 - RESET_FILL_WINDOW) known[store][addr] = 0;
+      end
+    end
+  endfunction
+
+  function automatic void take_fill();
+    int store = int'(fill_store);
+    shadow[store][fill_addr] = fill_data;
+    known[store][fill_addr] = 1;
+    pending_fill[store][fill_addr]--;
+    last_fill_edge[store][fill_addr] = edge_count;
+    fills_taken++;
+  endfunction
+
+  function automatic void take_command();
+    int length;
+    block_t block;
+    if (!known[0][cmd_act_addr] || !known[1][cmd_wgt_addr]) begin
+      fail($sformatf("bench: step reads a word of unknown content (%0d, %0d)", cmd_act_addr, cmd_wgt_addr));
+    end
+    if (cmd_first != !open_block) fail("bench: command breaks the first/last sequence");
+    if (cmd_first) begin
+      for (int p = 0; p < 16; p++) open_sum[p] = '0;
+      open_steps = 0;
+    end
+    accumulate(shadow[0][cmd_act_addr], shadow[1][cmd_wgt_addr]);
+    open_block = 1;
+    open_steps++;
+    length = step_length(shadow[0][cmd_act_addr]);
+    if (command_record[279:276] != 4'd0 && int'(command_record[279:276]) != length) begin
+      fail($sformatf("case and bench disagree on the length of a step of word %0d", cmd_act_addr));
+    end
+
+    if (have_update && last_update + 1 > edge_count + LATENCY) begin
+      last_update = last_update + length;
+    end else begin
+      last_update = edge_count + LATENCY + length - 1;
+    end
+    have_update = 1;
+    credits--;
+    commands_taken++;
+    if (edge_count == release_edge && release_edge > 16) $display("INFO command taken at edge %0d", edge_count);
+    last_accept_edge = edge_count;
+    accept_history[0] = 1'b1;
+    if (!cmd_last) return;
+
+    block.data = block_data();
+    block.accept_edge = edge_count;
+    block.steps = open_steps;
+    block.length = length;
+    if (have_beat && last_update <= previous_beat1) timing_lost = 1;
+    block.beat0_edge = last_update + DRAIN_DELAY;
+    block.timed = timed && !timing_lost;
+    previous_beat1 = block.beat0_edge + 1;
+    have_beat = 1;
+    if (test != "random") check_model_block(block.data);
+    expected.push_back(block);
+    open_block = 0;
+    blocks_closed++;
+  endfunction
+
+  function automatic void check_model_block(logic [511:0] data);
+    logic [287:0] beat0;
+    logic [287:0] beat1;
+    if (model_beats.size() < 2) begin
+      fail("case: block with no expected beats");
+      return;
+    end
+    beat0 = model_beats.pop_front();
+    beat1 = model_beats.pop_front();
+    if (beat0[256] != 1'b0 || beat1[256] != 1'b1 || {beat1[255:0], beat0[255:0]} != data) begin
+      fail($sformatf("case and bench disagree on block %0d", blocks_closed));
+    end
+  endfunction
+
+  // Beat 0 is offered exactly at its edge whatever drain_ready does, and beat 1 right after beat 0 is taken.
+  function automatic void check_offer();
+    if (expected_beat == 0 && !head_offered && (drain_valid || edge_count >= expected[0].beat0_edge)) begin
+      if (!drain_valid || edge_count != expected[0].beat0_edge) begin
+        fail($sformatf("block %0d beat 0 offered at edge %0d, due at %0d (command taken at %0d)", blocks_drained,
+                       drain_valid ? edge_count : edge_count + 1, expected[0].beat0_edge, expected[0].accept_edge));
+      end
+      head_offered = 1;
+    end
+    if (expected_beat == 1 && edge_count == beat0_transfer_edge + 1 && !(drain_valid && drain_beat)) begin
+      fail($sformatf("block %0d beat 1 not offered right after beat 0", blocks_drained));
+    end
+  endfunction
+
+  function automatic void take_beat();
+    block_t block;
+    if (expected.size() == 0) begin
+      fail("drain beat with no block outstanding");
+      return;
+    end
+    block = expected[0];
+    if (drain_beat != expected_beat) begin
+      fail($sformatf("drain beat %0d where beat %0d was due", drain_beat, expected_beat));
+    end
+    if (drain_data != block.data[256*expected_beat +: 256]) begin
+      for (int j = 0; j < 8; j++) begin
+        if (drain_data[32*j +: 32] != block.data[256*expected_beat + 32*j +: 32]) begin
+          fail($sformatf("block %0d beat %0d lane %0d (PE w%0d f%0d): got %0d, expected %0d", blocks_drained,
+                         expected_beat, j, 2*expected_beat + j/4, j%4, $signed(drain_data[32*j +: 32]),
+                         $signed(block.data[256*expected_beat + 32*j +: 32])));
+        end
+      end
+    end
+    if (block.timed && expected_beat == 0) begin
+      timed_blocks++;
+      if (first_timed_beat < 0) first_timed_beat = edge_count;
+      else timed_steps += block.steps;
+      last_timed_beat = edge_count;
+    end
+    if (test == "latency" && !figure_printed && expected_beat == 0 && block.steps == 1 && block.length == 1) begin
+      $display("FIGURE tile_latency_cycles %0d", edge_count - block.accept_edge - DRAIN_DELAY);
+      figure_printed = 1;
+    end
+    last_drain_edge = edge_count;
+    if (expected_beat == 0) begin
+      blocks_retired++;
+      expected_beat = 1;
+      beat0_transfer_edge = edge_count;
+    end else begin
+      void'(expected.pop_front());
+      blocks_drained++;
+      expected_beat = 0;
+      head_offered = 0;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    bit fill_taken;
+    bit quiet;
+    edge_count++;
+    in_reset = !reset_sampled;
+    if (edge_count == 1) in_reset = 0;
+    fill_taken = 0;
+
+    // reset
+    if (in_reset && !was_in_reset && edge_count > 1) enter_reset();
+    if (in_reset) begin
+      if (fill_ready || drain_valid || cmd_ready || busy) begin
+        fail($sformatf("output high in reset: fill_ready %0d drain_valid %0d cmd_ready %0d busy %0d",
+                       fill_ready, drain_valid, cmd_ready, busy));
+      end
+    end
+    if (!in_reset && was_in_reset) begin
+      release_edge = edge_count;
+      release_report = edge_count > 16;
+      if (release_report) $display("INFO tile out of reset at edge %0d, fill offered %0d", edge_count, fill_valid);
+    end
+
+    // fill port
+    if (fill_valid && fill_ready && !in_reset) begin
+      if (release_report) $display("INFO first fill after the reset taken at edge %0d", edge_count);
+      release_report = 0;
+      take_fill();
+      fill_taken = 1;
+      fill_wait = 0;
+    end else if (fill_valid && !in_reset) begin
+      fill_wait++;
+      if (fill_wait > fill_wait_max) fill_wait_max = fill_wait;
+      if (fill_wait >= FILL_WAIT_LIMIT) fail($sformatf("fill waited %0d edges", fill_wait));
+      quiet = edge_count - last_accept_edge > 16 && expected.size() == 0 && !open_block
+              && edge_count - release_edge > 4;
+      if (quiet && fill_wait >= IDLE_FILL_WAIT_LIMIT) begin
+        fail($sformatf("fill waited %0d edges on an idle tile", fill_wait));
+      end
+    end
+
+    // command port
+    accept_history = accept_history << 1;
+    if (cmd_valid && !in_reset) take_command();
+    if (cmd_ready && !in_reset) begin
+      credits++;
+      if (credits > CREDITS) fail("cmd_ready returned a credit for no command");
+    end
+    if (credits < credit_low) credit_low = credits;
+
+    // drain port
+    if (!in_reset && drain_held) begin
+      if (!drain_valid || drain_beat != drain_held_beat || drain_data != drain_held_data) begin
+        fail("drain beat changed while drain_ready was low");
+      end
+    end
+    if (!in_reset && expected.size() != 0 && expected[0].timed) check_offer();
+    if (drain_valid && drain_ready && !in_reset) take_beat();
+    drain_held = drain_valid && !drain_ready && !in_reset;
+    drain_held_beat = drain_beat;
+    drain_held_data = drain_data;
+
+    // busy
+    if (!in_reset && |accept_history[6:3] && !busy) fail("busy low with a step in the pipeline");
+    if (!in_reset && !busy && expected.size() != 0 && edge_count - expected[0].accept_edge >= 3) begin
+      fail("busy low with a block not yet drained");
+    end
+    if (!in_reset && busy && expected.size() == 0 && edge_count - last_accept_edge > 24
+        && edge_count - last_drain_edge > 4 && edge_count - release_edge > 4) begin
+      fail("busy high on an idle tile");
+    end
+
+    was_in_reset = in_reset;
+    reset_sampled = rst_n;
+
+    // next drives
+    if (reset_hold > 0) reset_hold--;
+
+    if (fill_taken || !fill_offer) begin
+      fill_offer = fill_queue.size() > 0;
+      if (fill_offer) fill_record = fill_queue.pop_front();
+    end
+
+    bogus_drive = 0;
+    command_drive = 0;
+    if (command_gap > 0) command_gap--;
+    if (reset_request_command && !rst_n && reset_hold > 1) begin
+      bogus_drive = 1;
+      reset_request_command = 0;
+    end else if (command_queue.size() > 0 && rst_n && reset_hold == 0 && command_gap == 0) begin
+      if (credits > 0) begin
+        command_drive = 1;
+        command_record = command_queue.pop_front();
+        if ($urandom_range(99) < gap_percent) command_gap = int'($urandom_range(4, 1));
+      end else begin
+        credit_stalls++;
+        if (credit_strict) fail("sender out of credits while one-cycle steps should run back to back");
+      end
+    end
+
+    case (drain_mode)
+      "high": drain_ready_next = 1;
+      "latency": drain_ready_next = !figure_printed || $urandom_range(99) < 40;
+      "random": drain_ready_next = $urandom_range(99) < 60;
+      "stretch": begin
+        if (drain_phase == 0) begin
+          drain_ready_next = !drain_ready_next;
+          drain_phase = drain_ready_next ? int'($urandom_range(4, 1)) : int'($urandom_range(90, 30));
+        end
+        drain_phase--;
+      end
+      default: begin
+        if (drain_phase == 0) begin
+          drain_phase = 64;
+          case ($urandom_range(4))
+            0: drain_phase_percent = 100;
+            1: drain_phase_percent = 80;
+            2: drain_phase_percent = 50;
+            3: drain_phase_percent = 20;
+            default: drain_phase_percent = 3;
+          endcase
+        end
+        drain_phase--;
+        drain_ready_next = $urandom_range(99) < drain_phase_percent;
+      end
+    endcase
+    if (drain_block) drain_ready_next = 0;
+
+    if (edge_count >= watchdog_cycles) begin
+      fail($sformatf("watchdog: %0d of %0d blocks drained", blocks_drained, dispatched_blocks));
+      $finish;
+    end
+  end
+
+  // DISPATCH
+  function automatic bit tile_quiet();
+    return command_queue.size() == 0 && !command_drive && fill_queue.size() == 0 && !fill_offer
+           && expected.size() == 0 && !open_block && edge_count - last_accept_edge > 12;
+  endfunction
+
+  function automatic void report_burst();
+    $display("INFO burst: %0d steps in %0d cycles between the first and the last beat 0", timed_steps,
+             last_timed_beat - first_timed_beat);
+  endfunction
+
+  task automatic dispatch();
+    for (int index = 0; index < RECORDS; index++) begin
+      logic [287:0] record = records[index];
+      logic [7:0] kind = record[287:280];
+      int store = int'(record[264]);
+      int word = int'(record[263:256]);      // word of a fill, or activation word of a step
+      int wgt_word = int'(record[271:264]);
+      if (kind == 8'd0) break;
+
+      case (kind)
+        FILL: begin
+          while (blocks_retired <= last_use[store][word]) @(negedge clk);
+          pending_fill[store][word]++;
+          fill_queue.push_back(record);
+        end
+        COMMAND: begin
+          while (pending_fill[0][word] != 0 || pending_fill[1][wgt_word] != 0
+                 || edge_count < last_fill_edge[0][word] + FILL_MARGIN
+                 || edge_count < last_fill_edge[1][wgt_word] + FILL_MARGIN) begin
+            @(negedge clk);
+          end
+          last_use[0][word] = dispatched_blocks;
+          last_use[1][wgt_word] = dispatched_blocks;
+          if (record[273]) dispatched_blocks++;
+          command_queue.push_back(record);
+        end
+        EXPECT: model_beats.push_back(record);
+        IDLE: begin
+          while (!tile_quiet()) @(negedge clk);
+          if ((test == "b2b" || test == "worst") && timed_steps > 0) report_burst();
+          repeat (int'(record[271:256])) @(negedge clk);
+          if (record[273:272] != 2'd0) timed = record[273:272] == 2'd1;
+          timing_lost = 0;
+          first_timed_beat = -1;
+          timed_steps = 0;
+        end
+        RESET: begin
+          while (command_queue.size() != 0 || command_drive) @(negedge clk);
+          drain_block = 1;
+          repeat (int'(record[263:256])) @(negedge clk);
+          reset_hold = int'(record[271:264]);
+          reset_request_command = reset_command;
+          while (reset_hold != 0) @(negedge clk);
+          drain_block = 0;
+        end
+        default: begin
+          fail($sformatf("case record %0d of unknown kind %0d", index, kind));
+          return;
+        end
+      endcase
+    end
+  endtask
+
+  initial begin
+    reset_hold = 8;
+    @(negedge clk);
+    while (reset_hold != 0) @(negedge clk);
+    dispatch();
+
+    while (!tile_quiet()) @(negedge clk);
+    repeat (32) @(negedge clk);
+
+    if (model_beats.size() != 0) fail($sformatf("%0d expected beats of the case never closed", model_beats.size()));
+    if (credits != CREDITS) fail($sformatf("%0d credits held by the tile at the end", CREDITS - credits));
+    if (busy) fail("busy high at the end");
+    if (test == "latency" && !figure_printed) fail("no single-step block of one cycle to measure the latency");
+    if ((test == "b2b" || test == "worst") && timed_steps > 0) report_burst();
+    $display("INFO %0d commands, %0d blocks drained (%0d timed), %0d fills, %0d resets, %0d edges", commands_taken,
+             blocks_drained, timed_blocks, fills_taken, resets_seen, edge_count);
+    $display("INFO fewest credits %0d, credit stalls %0d, longest fill wait %0d edges", credit_low, credit_stalls,
+             fill_wait_max);
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d failures", failures);
+    $finish;
+  end
+
+endmodule
