@@ -87,7 +87,7 @@ Port                          Dir    Bits    Description
 ``drain_beat``                out    1       Beat of the block (0 or 1)
 ``drain_data``                out    256     Eight 32-bit accumulators
 ``drain_ready``               in     1       The beat is taken at this edge
-``busy``                      out    1       Commands queued, steps in the pipeline or results held for draining
+``busy``                      out    1       Commands queued, steps in flight or results held for draining
 ``scan_en``                   in     1       Scan shift enable
 ``scan_in``                   in     8       Chain inputs
 ``scan_out``                  out    8       Chain outputs, driven low in the RTL
@@ -148,10 +148,14 @@ when all are zero. Steps follow one another with no idle cycle while commands ar
 room. Only a fill that has waited 4 cycles (see Fill and contention) costs a step cycle.
 
 The tile latency is 6 cycles: a command taken at E0 makes its first accumulator update at E6, when it finds the tile
-idle. An assertion in the RTL holds this. At the ports it shows as follows. For an isolated single-step block, with
-``drain_ready`` held high, beat 0 is transferred at E8. The drain delay, from the last accumulator update to the
+idle. An assertion in the RTL holds this. At the ports it shows as follows. For an isolated single-step block of one
+cycle (no activation with more than one term), with ``drain_ready`` held high, beat 0 is transferred at E8. A
+single-step block of L cycles gives beat 0 at E(7 + L). The drain delay, from the last accumulator update to the
 transfer of beat 0, is 2 cycles: one to load the drain output register and one for the transfer. The tile bench prints
 ``FIGURE tile_latency_cycles`` as the transfer edge of beat 0 less E0, less the drain delay.
+
+``busy`` rises in the cycle after a command is taken and falls in the cycle after the block's last beat is
+transferred, once no further command is queued.
 
 Drain
 -----
@@ -179,9 +183,10 @@ Fill and contention
 Reset
 -----
 
-``rst_n`` is sampled at ``clk`` and registered inside the tile, so the tile enters and leaves reset one edge after
-it samples ``rst_n``. While the tile is in reset, ``fill_ready``, ``drain_valid``, ``cmd_ready`` and ``busy`` are
-low, and commands and fill words are ignored. The reset clears the command queue, the pipeline and the held results.
+``rst_n`` is sampled at ``clk`` and registered inside the tile. If ``rst_n`` is first sampled low at edge R, a
+command taken at R is dropped, a fill word taken at R is still written, and ``fill_ready``, ``drain_valid``,
+``cmd_ready`` and ``busy`` are low at every later edge until the tile leaves reset. The tile leaves reset at the first
+edge Q that samples ``rst_n`` high, and takes commands and fill words again from Q + 1. The reset clears the command queue, the pipeline and the held results.
 Store words already written are kept. A fill word taken but not yet written may be lost, and the array's sender
 stops its own transfers before the tile's reset acts (see Resets).
 

@@ -1,0 +1,98 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+NUM_CORES ?= 6
+export FLOW_HOME PYTHON_EXE NUM_CORES
+
+KIT := build/kit/asap7
+TILE := build/cta_tile
+TILE_LEVEL := flow/cta_tile
+TILE_RTL = $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('designs/cta_tile.json'))['files']))")
+TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_LEVEL)/config.mk \
+	PLATFORM_DIR=$(KIT) WORK_HOME=$(TILE)/orfs FLOW_VARIANT=base
+TILE_STAGE_ENV = FLOW_LEVEL_DIR=$(TILE_LEVEL) LEVEL_BUILD=$(TILE)
+
+# A stage reruns only when the content of its inputs changes: their hash is its stamp.
+# stage NAME, INPUT FILES, OUTPUT FILE, RECIPE
+define stage
+	@mkdir -p $(dir $(3))
+	@digest=$$(sha256sum $(2) | sha256sum | cut -c1-64); \
+	if [[ -e $(3) && -s $(3).stamp && "$$(cat $(3).stamp)" == "$$digest" ]]; then \
+	    echo "$(1): inputs unchanged, $(3) kept"; \
+	else \
+	    rm -f $(3).stamp; \
+	    $(4); \
+	    test -e $(3); \
+	    echo "$$digest" > $(3).stamp; \
+	fi
+endef
+
+.PHONY: kit synth floorplan pdn scan place check-withdrawn check-floorplan early ci \
+	check-withdrawn-case check-floorplan-case lock-design-bench clean-tile
+
+# KIT
+kit:
+	$(PYTHON_EXE) scripts/kit_setup.py --target $(KIT)
+
+# TILE STAGES
+TILE_FLOW_TCL = flow/tcl/load.tcl $(TILE_LEVEL)/settings.tcl $(TILE_LEVEL)/config.mk $(KIT)/.digest
+
+synth: kit
+	$(call stage,synth,$(TILE_RTL) $(TILE_LEVEL)/config.mk constraints/cta_tile.sdc $(KIT)/.digest,$(TILE)/synth.v,\
+	rm -rf $(TILE)/orfs && \
+	$(TILE_ORFS) $(TILE)/orfs/results/asap7/cta_tile/base/1_2_yosys.v && \
+	cp $(TILE)/orfs/results/asap7/cta_tile/base/1_2_yosys.v $(TILE)/synth.v && \
+	cp $(TILE)/orfs/reports/asap7/cta_tile/base/synth_stat.txt $(TILE)/synth_stat.txt)
+	$(PYTHON_EXE) scripts/check_withdrawn.py --kit $(KIT) $(TILE)/synth.v
+
+floorplan: synth
+	$(call stage,floorplan,$(TILE)/synth.v flow/tcl/floorplan.tcl $(TILE_LEVEL)/macros.tcl $(TILE_LEVEL)/pins.tcl \
+	$(TILE_FLOW_TCL),$(TILE)/floorplan.odb,\
+	$(TILE_STAGE_ENV) $(TILE_ORFS) run RUN_SCRIPT=flow/tcl/floorplan.tcl RUN_LOG_NAME_STEM=2_floorplan)
+
+pdn: floorplan
+	$(call stage,pdn,$(TILE)/floorplan.odb flow/tcl/pdn.tcl $(TILE_LEVEL)/pdn.tcl $(TILE_FLOW_TCL),$(TILE)/pdn.odb,\
+	$(TILE_STAGE_ENV) $(TILE_ORFS) run RUN_SCRIPT=flow/tcl/pdn.tcl RUN_LOG_NAME_STEM=3_pdn)
+
+scan: pdn
+	$(call stage,scan,$(TILE)/pdn.odb flow/tcl/scan.tcl $(TILE_FLOW_TCL),$(TILE)/scan.odb,\
+	$(TILE_STAGE_ENV) $(TILE_ORFS) run RUN_SCRIPT=flow/tcl/scan.tcl RUN_LOG_NAME_STEM=4_scan)
+
+place: scan
+	$(call stage,place,$(TILE)/scan.odb flow/tcl/place.tcl constraints/cta_tile.sdc $(TILE_FLOW_TCL),$(TILE)/placed.odb,\
+	$(TILE_STAGE_ENV) $(TILE_ORFS) run RUN_SCRIPT=flow/tcl/place.tcl RUN_LOG_NAME_STEM=5_place)
+
+# CHECKS
+check-withdrawn: place
+	$(PYTHON_EXE) scripts/check_withdrawn.py --kit $(KIT) $(TILE)/synth.v $(TILE)/placed.v
+
+check-floorplan: place
+	$(TILE_STAGE_ENV) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl | tee $(TILE)/check_floorplan.log
+
+early: place
+	signoff run signoff/cta_tile.toml --early $(TILE)/placed.odb --out $(TILE)/early -j $(NUM_CORES)
+
+# A check that passes a bad input is broken, so each bad case must fail with its own message
+check-withdrawn-case: kit
+	mkdir -p $(TILE)
+	! $(PYTHON_EXE) scripts/check_withdrawn.py --kit $(KIT) tests/cases/withdrawn_bad.v | tee $(TILE)/withdrawn_case.log
+	grep -q "u_sram is a withdrawn fakeram_256x128" $(TILE)/withdrawn_case.log
+
+check-floorplan-case: place
+	$(TILE_STAGE_ENV) openroad -exit -no_init -no_splash tests/cases/floorplan_bad.tcl > $(TILE)/floorplan_bad.log
+	! $(TILE_STAGE_ENV) PLACED_ODB=$(TILE)/floorplan_bad.odb openroad -exit -no_init -no_splash \
+	    scripts/check_floorplan.tcl | tee $(TILE)/floorplan_case.log
+	for item in orientation macros keep-outs pins scan layers; do \
+	    grep -q "FAIL $$item:" $(TILE)/floorplan_case.log || { echo "check_floorplan missed the bad $$item"; exit 1; }; \
+	done
+
+lock-design-bench:
+	signoff run signoff/cta_tile.toml --only lock,design,bench --out $(TILE)/signoff_rtl -j $(NUM_CORES)
+
+ci: check-withdrawn-case lock-design-bench check-withdrawn check-floorplan check-floorplan-case early
+
+clean-tile:
+	rm -rf $(TILE)

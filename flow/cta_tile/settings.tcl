@@ -1,0 +1,40 @@
+# FLOORPLAN
+set utilization 0.54
+set utilization_tolerance 0.002
+set core_margin {left 1.08 bottom 2.16 right 1.08 top 1.08}
+# Core height and origin step by 2.16 um (eight rows, 45 M4 tracks), so that macros flush with the top edge keep
+# their pins on track
+set core_row_step 2.16
+set macro_master fakeram_256x64
+set macro_columns 4
+set macro_channel 14.0
+set macro_row_gap 2.016
+set macro_halo 2.0
+set weight_bank_regexp {u_wgt_store\D*(\d)}
+set activation_bank_regexp {u_act_store\D*(\d)}
+set tap_distance 25
+set pin_layer M3
+set pin_size {0.018 0.5}
+set control_pins {
+    rst_n cmd_valid cmd_first cmd_last cmd_act_addr cmd_wgt_addr cmd_ready
+    fill_valid fill_store fill_addr fill_ready
+    clk
+    drain_valid drain_beat drain_ready busy scan_en scan_in scan_out
+}
+
+# SCAN
+set scan_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_chains 8
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_never_last {}
+
+# PLACEMENT
+set place_density 0.62
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+set setup_margin 0.0
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M5

@@ -1,0 +1,101 @@
+source flow/tcl/load.tcl
+
+# NETLIST
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+}
+read_verilog $build/synth.v
+link_design $::env(DESIGN_NAME)
+source $::env(SET_RC_TCL)
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# SCAN FLOPS
+# swapMaster refuses a master with other pins, so each flop is rebuilt in place as its scan twin
+set scan_enable [[$block findBTerm $scan_enable_port] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(\w+?)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> base flavour]} continue
+    if {![dict exists $scan_map $base]} continue
+    set name [$inst getName]
+    $inst rename "${name}.noscan"
+    set scan [odb::dbInst_create $block [$db findMaster "[dict get $scan_map $base]_$flavour"] $name]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            [$scan findITerm [[$iterm getMTerm] getName]] connect $net
+        }
+    }
+    [$scan findITerm SE] connect $scan_enable
+    odb::dbInst_destroy $inst
+    incr swapped
+}
+puts "floorplan: $swapped flops swapped to scan flops"
+
+# CORE SIZE
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+foreach lib [$db getLibs] {
+    set site [$lib findSite $::env(PLACE_SITE)]
+    if {$site ne "NULL"} break
+}
+set site_width [expr {[$site getWidth] / 1000.0}]
+set left [dict get $core_margin left]
+set bottom [dict get $core_margin bottom]
+set tap_area 0.0
+
+# Taps depend on the outline, so the outline is set again until the utilization holds with them
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set core_area [expr {($cell_area + $tap_area + $macro_area) / $utilization}]
+    set height [expr {round(sqrt($core_area) / $core_row_step) * $core_row_step}]
+    set width [expr {ceil($core_area / $height / $site_width) * $site_width}]
+    set core [list $left $bottom [expr {$left + $width}] [expr {$bottom + $height}]]
+    set die [list 0 0 [expr {[lindex $core 2] + [dict get $core_margin right]}] \
+        [expr {[lindex $core 3] + [dict get $core_margin top]}]]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    initialize_floorplan -site $::env(PLACE_SITE) -die_area $die -core_area $core
+    source $level/macros.tcl
+    tapcell -distance $tap_distance -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
+        -halo_width_x $macro_halo -halo_width_y $macro_halo
+    set tap_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_WELLTAP"} {
+            set tap_area [expr {$tap_area + [$master getWidth] * [$master getHeight] / 1e6}]
+        }
+    }
+    set measured [expr {($cell_area + $tap_area + $macro_area) / ($width * $height)}]
+    puts [format "floorplan: pass %d, core %.3f x %.3f um, utilization %.4f" $pass $width $height $measured]
+    if {abs($measured - $utilization) <= $utilization_tolerance} break
+}
+if {abs($measured - $utilization) > $utilization_tolerance} {
+    error "floorplan: utilization $measured did not settle at $utilization"
+}
+puts [format "floorplan: cells %.1f um2, taps %.1f um2, macros %.1f um2, core %.1f um2" \
+    $cell_area $tap_area $macro_area [expr {$width * $height}]]
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
+# TRACKS AND PINS
+source $::env(MAKE_TRACKS)
+source $level/pins.tcl
+
+write_db $build/floorplan.odb

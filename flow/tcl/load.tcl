@@ -1,0 +1,28 @@
+set level $::env(FLOW_LEVEL_DIR)
+set build $::env(LEVEL_BUILD)
+source $level/settings.tcl
+
+# LIBRARIES
+source $::env(PLATFORM_TCL)
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $lib
+    }
+}
+
+proc load_database {name} {
+    global build
+    read_db $build/$name.odb
+    source $::env(SET_RC_TCL)
+    set_dont_use $::dont_use
+}
+
+proc read_constraints {} {
+    # Scan enable stays free in the flow, so that shift paths get hold repair
+    set ::scan_enable_free 1
+    read_sdc $::env(SDC_FILE)
+
+    # scan_en moves only in shift, at a tenth of the func rate: its fanout tree is held to hold alone
+    set_false_path -setup -from [get_ports $::scan_enable_port]
+}
