@@ -256,7 +256,8 @@ Error responses
 ---------------
 
 - An address outside the map, a size other than 32 bits, or an address that is not word-aligned.
-- A START write while BUSY or CORE_RESET is 1.
+- A write to CTRL while BUSY or CORE_RESET is 1, whatever its data, since the response is decided in the address
+  phase.
 - A write to BLOCKS, STEPS, ACT_BASE, ACT_STRIDE, WGT_BASE or WGT_STRIDE while BUSY is 1.
 
 The configuration is copied into the core domain when the core takes the start request, and the running layer uses
@@ -310,7 +311,7 @@ AHB access while the layer runs                   Reads and IRQ writes served. S
 AHB access during ``hresetn``                     Not taken. ``hreadyout`` 1, ``hresp`` OKAY
 AHB access while the core is in reset             Served. START gives ERROR
 Configuration write during a layer                ERROR, the layer keeps its copy
-START while running                               ERROR, no effect
+START while running                               ERROR, no effect (any CTRL write while BUSY)
 Fill to a tile in reset                           Not taken. ``fill_ready`` is low at the array port
 Command to a tile in reset                        Not sent. The sequencer is in the same reset
 ================================================  ====================================================================

@@ -1,0 +1,155 @@
+// Fill path from the array port to the tiles, one word a cycle to different tiles.
+module fill_route (
+  input  logic                 clk,
+  input  logic                 reset_n,
+  input  logic                 ports_enabled,
+  input  logic                 scan_en,
+
+  input  logic                 fill_valid,
+  input  logic [11:0]          fill_addr,
+  input  logic [255:0]         fill_data,
+  output logic                 fill_ready,
+
+  output logic [7:0]           tile_fill_valid,
+  output logic [3:0]           column_fill_store,
+  output logic [3:0][7:0]      column_fill_addr,
+  output logic [3:0][255:0]    column_fill_data,
+  input  logic [7:0]           tile_fill_ready
+);
+
+  localparam int ENTRIES = 2;
+  localparam int COLUMNS = 4;
+
+  logic                        tiles_released;
+  logic                        ready;
+  logic                        push;
+  logic                        pop;
+  logic                        write_pointer;
+  logic                        read_pointer;
+  logic [ENTRIES-1:0]          entry_valid;
+  logic [ENTRIES-1:0]          entry_valid_next;
+  logic [ENTRIES-1:0]          entry_clk;
+  logic [ENTRIES-1:0][11:0]    entry_addr;
+  logic [ENTRIES-1:0][255:0]   entry_data;
+  logic [11:0]                 head_addr;
+  logic [255:0]                head_data;
+  logic                        head_valid;
+  logic                        broadcast_taken;
+  logic                        broadcast_free;
+  logic [COLUMNS-1:0]          column_clk;
+
+  // PORT
+  // The tiles re-register the core reset, so the port opens one cycle after the core logic leaves
+  // reset, together with the tiles.
+  always_ff @(posedge clk) begin
+    tiles_released <= reset_n;
+  end
+
+  assign push = fill_valid & ready & ports_enabled;
+  assign fill_ready = ready & ports_enabled;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= tiles_released & ~(&entry_valid_next);
+    end
+  end
+
+  // SKID ENTRIES
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic         entry_load;
+    logic [11:0]  addr;
+    logic [255:0] data;
+
+    assign entry_load = push & (write_pointer == e);
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load | ~reset_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      addr <= fill_addr;
+      data <= fill_data;
+    end
+
+    assign entry_addr[e] = addr;
+    assign entry_data[e] = data;
+  end
+
+  assign head_valid = entry_valid[read_pointer];
+  assign head_addr = entry_addr[read_pointer];
+  assign head_data = entry_data[read_pointer];
+  assign pop = head_valid & broadcast_free;
+
+  always_comb begin
+    entry_valid_next = entry_valid;
+    if (push) begin
+      entry_valid_next[write_pointer] = 1'b1;
+    end
+    if (pop) begin
+      entry_valid_next[read_pointer] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      entry_valid <= '0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+    end else begin
+      entry_valid <= entry_valid_next;
+      write_pointer <= write_pointer ^ push;
+      read_pointer <= read_pointer ^ pop;
+    end
+  end
+
+  // BROADCAST STAGE
+  assign broadcast_taken = |(tile_fill_valid & tile_fill_ready);
+  assign broadcast_free = ~(|tile_fill_valid) | broadcast_taken;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tile_fill_valid <= 8'd0;
+    end else if (broadcast_free) begin
+      tile_fill_valid <= {7'd0, pop} << head_addr[11:9];
+    end
+  end
+
+  // One copy of the word per column pair keeps the wires to the tiles short. A copy loads the head whenever the
+  // head is for its column and neither of its two tiles holds an untaken word. That covers every pop to the column,
+  // and the enable depends only on the two tiles next to the copy.
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    logic [1:0]   pair_valid;
+    logic [1:0]   pair_ready;
+    logic         column_load;
+    logic         store;
+    logic [7:0]   addr;
+    logic [255:0] data;
+
+    assign pair_valid = {tile_fill_valid[c + COLUMNS], tile_fill_valid[c]};
+    assign pair_ready = {tile_fill_ready[c + COLUMNS], tile_fill_ready[c]};
+    assign column_load = head_valid & (head_addr[10:9] == c) & (~(|pair_valid) | (|(pair_valid & pair_ready)));
+
+    clock_gate u_column_gate (
+      .clk         (clk),
+      .enable      (column_load | ~reset_n),
+      .test_enable (scan_en),
+      .gated_clk   (column_clk[c])
+    );
+
+    always_ff @(posedge column_clk[c]) begin
+      store <= head_addr[8];
+      addr <= head_addr[7:0];
+      data <= head_data;
+    end
+
+    assign column_fill_store[c] = store;
+    assign column_fill_addr[c] = addr;
+    assign column_fill_data[c] = data;
+  end
+
+endmodule
