@@ -30,8 +30,8 @@ define stage
 	fi
 endef
 
-.PHONY: kit synth floorplan pdn scan place check-withdrawn check-floorplan early ci \
-	check-withdrawn-case check-floorplan-case lock-design-bench clean-tile
+.PHONY: kit synth floorplan pdn scan place abstract abstract-lef abstract-SS abstract-TT abstract-FF \
+	check-withdrawn check-floorplan early ci check-withdrawn-case check-floorplan-case lock-design-bench clean-tile
 
 # KIT
 kit:
@@ -64,6 +64,34 @@ scan: pdn
 place: scan
 	$(call stage,place,$(TILE)/scan.odb flow/tcl/place.tcl constraints/cta_tile.sdc $(TILE_FLOW_TCL),$(TILE)/placed.odb,\
 	$(TILE_STAGE_ENV) $(TILE_ORFS) run RUN_SCRIPT=flow/tcl/place.tcl RUN_LOG_NAME_STEM=5_place)
+
+# TILE ABSTRACT
+# One openroad session a view, so that each Liberty view has its corner alone (make -j3 abstract runs them together)
+TILE_ABSTRACT_SOURCE ?= placed
+TILE_ABSTRACT_SPEF ?=
+TILE_ABSTRACT := $(TILE)/abstract
+TILE_LEF := $(TILE_ABSTRACT)/cta_tile.lef
+TILE_LIB_SS := $(TILE_ABSTRACT)/cta_tile_SS.lib
+TILE_LIB_TT := $(TILE_ABSTRACT)/cta_tile_TT.lib
+TILE_LIB_FF := $(TILE_ABSTRACT)/cta_tile_FF.lib
+TILE_KIT_CORNER_SS := WC
+TILE_KIT_CORNER_TT := TC
+TILE_KIT_CORNER_FF := BC
+TILE_ABSTRACT_INPUTS = $(TILE)/$(TILE_ABSTRACT_SOURCE).odb flow/tcl/abstract.tcl $(TILE_FLOW_TCL)
+TILE_ABSTRACT_RUN = $(TILE_STAGE_ENV) ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) \
+	$(if $(TILE_ABSTRACT_SPEF),ABSTRACT_SPEF=$(TILE_ABSTRACT_SPEF)) $(TILE_ORFS) run RUN_SCRIPT=flow/tcl/abstract.tcl NUM_CORES=1
+
+abstract: abstract-lef abstract-SS abstract-TT abstract-FF
+
+abstract-lef: place
+	$(call stage,abstract-lef,$(TILE_ABSTRACT_INPUTS),$(TILE_LEF),\
+	ABSTRACT_VIEW=lef $(TILE_ABSTRACT_RUN) RUN_LOG_NAME_STEM=6_abstract_lef)
+
+# The corner's libraries are named in the kit's own variables, which the flow's make expands
+abstract-SS abstract-TT abstract-FF: abstract-%: place
+	$(call stage,abstract-$*,$(TILE_ABSTRACT_INPUTS) $(TILE_ABSTRACT_SPEF) constraints/cta_tile.sdc,$(TILE_LIB_$*),\
+	ABSTRACT_VIEW=$* $(TILE_ABSTRACT_RUN) RUN_LOG_NAME_STEM=6_abstract_$* CORNERS=$* \
+	'$*_LIB_FILES=$$($(TILE_KIT_CORNER_$*)_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)')
 
 # CHECKS
 check-withdrawn: place

@@ -21,8 +21,13 @@ if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 10 [all_outputs]
+# The abstract's timing views are written with TILE_ABSTRACT=1, without drivers or loads. write_timing_model would
+# count the drivers into the input arcs and the clock's insertion delay, and the load into every output arc, and
+# the top adds its own again.
+if {![info exists ::env(TILE_ABSTRACT)] || $::env(TILE_ABSTRACT) ne "1"} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+    set_load 10 [all_outputs]
+}
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95

@@ -8,11 +8,12 @@
   "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}, {"port": "hclk", "period_ns": 4.0, "target_ns": 4.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
-  "bench": {"top": "cta_tb", "files": ["tb/cta_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
-            "plusargs": ["+test=workload"]},
+  "bench": {"top": "cta_tb", "files": ["tb/cta_tb.sv"], "inc": [], "data": [], "seconds": 40,
+            "plusargs": ["+test=workload", "+test=worstcase", "+test=short", "+test=long", "+test=slowtile",
+                         "+test=fillcontend", "+test=backpressure", "+test=rstcore", "+test=rstfabric", "+test=ahb"]},
   "spec": "doc/spec.rst",
   "model": "model/cta_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": ["fakeram_256x64", "cta_tile"],
   "platform": "asap7",
   "flow": {"config": "flow/cta/config.mk", "sdc": ["constraints/cta.sdc"]},
   "goal": {"figure": "bench_products_per_cycle", "claimed": null},
