@@ -124,3 +124,6 @@ ci: check-withdrawn-case lock-design-bench check-withdrawn check-floorplan check
 
 clean-tile:
 	rm -rf $(TILE)
+
+# TOP LEVEL
+include flow/cta/cta.mk

@@ -1,0 +1,74 @@
+CTA := build/cta
+CTA_LEVEL := flow/cta
+CTA_RTL = $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('designs/cta.json'))['files']))")
+CTA_TILE_VIEWS ?= $(TILE_ABSTRACT)
+CTA_TILE_TARGETS ?= abstract-lef abstract-SS abstract-FF
+CTA_TILE_FILES = $(CTA_TILE_VIEWS)/cta_tile.lef $(CTA_TILE_VIEWS)/cta_tile_SS.lib $(CTA_TILE_VIEWS)/cta_tile_FF.lib
+CTA_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CTA_LEVEL)/config.mk \
+	PLATFORM_DIR=$(KIT) WORK_HOME=$(CTA)/orfs FLOW_VARIANT=base TILE_VIEWS=$(CTA_TILE_VIEWS)
+CTA_STAGE_ENV = FLOW_LEVEL_DIR=$(CTA_LEVEL) LEVEL_BUILD=$(CTA)
+CTA_FLOW_TCL = flow/tcl/load.tcl $(CTA_LEVEL)/settings.tcl $(CTA_LEVEL)/config.mk $(KIT)/.digest $(CTA_TILE_FILES)
+CTA_OPENROAD = openroad -exit -no_init -no_splash
+
+.PHONY: cta-synth cta-check-withdrawn cta-floorplan cta-pdn cta-sources cta-early-drop cta-early-drop-picture \
+	cta-early-drop-case clean-cta
+
+# TOP STAGES
+cta-synth: kit $(CTA_TILE_TARGETS)
+	$(call stage,cta-synth,$(CTA_RTL) $(CTA_LEVEL)/config.mk constraints/cta.sdc $(CTA_TILE_FILES) $(KIT)/.digest,\
+	$(CTA)/synth.v,\
+	rm -rf $(CTA)/orfs && \
+	$(CTA_ORFS) $(CTA)/orfs/results/asap7/cta/base/1_2_yosys.v && \
+	cp $(CTA)/orfs/results/asap7/cta/base/1_2_yosys.v $(CTA)/synth.v && \
+	cp $(CTA)/orfs/reports/asap7/cta/base/synth_stat.txt $(CTA)/synth_stat.txt)
+
+# The tiles are no kit cells, so the check takes their abstract as known
+cta-check-withdrawn: cta-synth
+	$(PYTHON_EXE) scripts/check_withdrawn.py --kit $(KIT) --lef $(CTA_TILE_VIEWS)/cta_tile.lef $(CTA)/synth.v
+
+cta-floorplan: cta-synth
+	$(call stage,cta-floorplan,$(CTA)/synth.v $(CTA_LEVEL)/floorplan.tcl $(CTA_LEVEL)/pins.tcl doc/interface.rst \
+	$(CTA_FLOW_TCL),$(CTA)/floorplan.odb,\
+	$(CTA_STAGE_ENV) $(CTA_ORFS) run RUN_SCRIPT=$(CTA_LEVEL)/floorplan.tcl RUN_LOG_NAME_STEM=2_floorplan)
+
+cta-pdn: cta-floorplan
+	$(call stage,cta-pdn,$(CTA)/floorplan.odb flow/tcl/pdn.tcl $(CTA_LEVEL)/pdn.tcl $(CTA_LEVEL)/bumps.tcl \
+	$(CTA_FLOW_TCL),$(CTA)/pdn.odb,\
+	$(CTA_STAGE_ENV) $(CTA_ORFS) run RUN_SCRIPT=flow/tcl/pdn.tcl RUN_LOG_NAME_STEM=3_pdn)
+
+# The [power] table of signoff/cta.toml, written from the pads of the power grid
+cta-sources: cta-pdn
+	DB=$(CTA)/pdn.odb SOURCES=$(CTA)/power_sources.toml $(CTA_OPENROAD) $(CTA_LEVEL)/sources.tcl
+	@diff -q <(sed -n '/^\[power\]/,/^$$/p' signoff/cta.toml | sed '/^$$/d') $(CTA)/power_sources.toml \
+	    || echo "cta-sources: signoff/cta.toml differs from $(CTA)/power_sources.toml"
+
+# EARLY DROP
+CTA_DROP := $(CTA)/early_drop
+CTA_DROP_ENV = KIT=$(KIT) EARLY_DROP_DIR=$(CTA_DROP)
+
+cta-early-drop: cta-pdn
+	rm -rf $(CTA_DROP)
+	$(CTA_DROP_ENV) EARLY_DROP_STEP=sinks DB=$(CTA)/pdn.odb $(CTA_OPENROAD) scripts/early_drop.tcl > $(CTA_DROP).sinks.log
+	pins=0; landings=0; \
+	$(CTA_DROP_ENV) SIGNOFF_CONFIG=signoff/cta.toml EARLY_DROP_STEP=solve EARLY_DROP_MODEL=pins DB=$(CTA)/pdn.odb \
+	    $(CTA_OPENROAD) scripts/early_drop.tcl > $(CTA_DROP).pins.log 2>&1 & job=$$!; \
+	$(CTA_DROP_ENV) SIGNOFF_CONFIG=signoff/cta.toml EARLY_DROP_STEP=solve EARLY_DROP_MODEL=landings \
+	    DB=$(CTA_DROP)/sinks.odb $(CTA_OPENROAD) scripts/early_drop.tcl > $(CTA_DROP).landings.log 2>&1 || landings=$$?; \
+	wait $$job || pins=$$?; \
+	grep -h "^model\|^power\|^feeds\|^drop\|^share\|^early_drop:" $(CTA_DROP).pins.log $(CTA_DROP).landings.log; \
+	test $$pins -eq 0 -a $$landings -eq 0
+
+# The landings model again, in an offscreen GUI session that saves the heat map of VDD on M5
+cta-early-drop-picture: cta-early-drop
+	$(CTA_DROP_ENV) SIGNOFF_CONFIG=signoff/cta.toml EARLY_DROP_STEP=solve EARLY_DROP_MODEL=landings \
+	    DB=$(CTA_DROP)/sinks.odb QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash scripts/early_drop.tcl > $(CTA_DROP).picture.log 2>&1
+	test -s $(CTA_DROP)/landings.png
+
+# A feed point off its pad must stop the analysis before it solves anything
+cta-early-drop-case: cta-pdn
+	! $(CTA_DROP_ENV) SIGNOFF_CONFIG=tests/cases/cta_sources_off_pad.toml EARLY_DROP_STEP=solve \
+	    EARLY_DROP_MODEL=pins DB=$(CTA)/pdn.odb $(CTA_OPENROAD) scripts/early_drop.tcl 2>&1 | tee $(CTA_DROP).case.log
+	grep -q "is not the centre of a pad box" $(CTA_DROP).case.log
+
+clean-cta:
+	rm -rf $(CTA)

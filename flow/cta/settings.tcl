@@ -1,0 +1,52 @@
+# FLOORPLAN
+set channel_width 10.0
+set strip_height 30.0
+set edge_margin 10.0
+# Four rows and twenty sites between die and core keep the outer rails off the die edge
+set core_inset 1.08
+set row_halo 1.0
+set tile_master cta_tile
+set tile_regexp {u_tile_(\d+)$}
+set tile_columns 4
+set tap_distance 25
+
+# PINS
+set south_pin_layer M7
+set south_pin_pitch 1.024
+set west_pin_layer M6
+set west_pin_pitch 0.512
+set pin_length 0.4
+
+# POWER GRID
+# Strip straps stop closer to a tile than its rows do, so they cross the outermost rails
+set grid_halo 0.5
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m7_width 0.544
+set upper_width 1.4
+set upper_pitch 5.0
+
+# BUMPS
+set bump_pitch 40.0
+set pad_size 16.0
+set feeds_per_strap 3
+
+# SCAN
+set scan_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_chains 9
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_never_last {*_sync*first_stage*}
+
+# PLACEMENT
+set place_density 0.5
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+set setup_margin 0.0
+set hold_margin 0.0
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
