@@ -206,14 +206,18 @@ command with
 A command goes to all eight tiles in one cycle, when every tile holds a credit. Each tile then runs at its own pace.
 
 The layer is done when the last of its ``16 x (BLOCKS + 1)`` drain beats has been transferred at the array port. Only
-then do ``STATUS.BUSY`` fall and ``STATUS.DONE`` rise.
+then do ``STATUS.BUSY`` fall and ``STATUS.DONE`` rise, within 8 ``hclk`` cycles of that transfer.
+
+Blocks of 4 steps or more run at the pace of their steps. A block drains in 16 beats, so blocks of fewer than 4 steps
+run at one block per 16 cycles while ``drain_ready`` stays high.
 
 Fill
 ----
 
 ``fill_ready`` is registered and the fill path holds up to three words. Words are written in the order in which they
 were transferred. Words to different tiles can be taken one a cycle. A word to a tile waits until that tile takes it,
-and words behind it wait too. While the core is in reset (see Resets) ``fill_ready`` is low.
+and words behind it wait too. With ``drain_ready`` high, a word offered at the port is taken within 12 cycles
+when no other word waits ahead of it, whatever steps its tile runs. While the core is in reset (see Resets) ``fill_ready`` is low.
 
 Drain
 -----

@@ -356,18 +356,23 @@ rate.
 Cell counts
 -----------
 
-The cell counts are planned sizes, not measurements. They are corrected to the first synthesis, and the outline
-joins the limits as an area goal at RTL freeze.
+The requirements estimate 25,000 cells a tile and 13,000 at the top. The first syntheses of the full RTL came out
+above that for the tile, so the planned size is corrected to the measured count. The counts are Yosys's, from
+``make synth`` and ``make cta-synth`` (records of the tile's synthesis and of the top's early drop analysis in runs/).
 
-==============  ================  =======================  =======================  ===================
-Level           Planned cells     First synthesis          Sign-off ``cells``       Synthesis bar
-==============  ================  =======================  =======================  ===================
-``cta_tile``    25,000            not yet run              50,000                   75,000
-``cta``         13,000 own        not yet run              26,000                   39,000
-Array           213,000           not yet run
-==============  ================  =======================  =======================  ===================
+============  ==========  ===============  ============  ==================  =============
+Level         Estimate    First synthesis  Planned size  Sign-off ``cells``  Synthesis bar
+============  ==========  ===============  ============  ==================  =============
+``cta_tile``  25,000      50,632           47,000        50,000              75,000
+``cta``       13,000 own  11,434 own       13,000 own    26,000              39,000
+Array         213,000                      389,000
+============  ==========  ===============  ============  ==================  =============
 
-The sign-off ``cells`` is twice each planned size, as a ceiling, and sign-off's size check allows the synthesized
+The tile's count is about twice the estimate because each of its 16 PEs maps to about 2,470 cells: eight lane
+shifters built as one-hot AND-OR selections and adders kept as parallel-prefix structures, which the slow corner
+needs at 1.0 GHz. A synthesis with the kit's ripple adder cells gave 39,862 cells and missed the period by 296 ps
+after placement. The latest tile synthesis gives 46,948 cells, of which 44,853 count as logic for sign-off's size
+check. The sign-off ``cells`` is twice each estimate, as a ceiling, and sign-off's size check allows the synthesized
 netlist 1.5 times that. The array figure is eight tiles and the top's own cells, with the 64 macros besides.
 
 ``FILTER_COLUMNS``
@@ -445,21 +450,21 @@ Utilization and outlines
 
 Utilization is the standard-cell area of the scan-inserted netlist, taps included, plus the macro area, over the
 core area at the floorplan. The tile's outline is set from it at 54%, and the placed and routed figures are reported
-beside it. The figures below rest on the cell-area estimate and are estimates until the first synthesis.
+beside it. The figures are from the tile's first placement run (record in runs/).
 
 =====================================  ==================  =================================================
 Item                                   Value               Basis
 =====================================  ==================  =================================================
 Macros                                 5,618 um2           8 x 16.72 x 42.0 um
-Standard cells with scan and taps      about 3,900 um2     estimate, with about 335 um2 for the scan swap and
-                                                           122 um2 of taps
-Tile core                              about 17,800 um2    (3,900 + 5,618) / 0.54 = 17,626, rounded up
-Tile outline                           about 135 um        square, core about 133 um
-Top outline                            about 590 x 320 um  tiles, channels, strip and edge margins
+Standard cells with scan and taps      6,578 um2           scan-inserted netlist, 107 um2 of it taps
+Tile core                              22,592 um2          (6,578 + 5,618) / 0.54
+Tile outline                           151.6 x 154.4 um    core 149.4 x 151.2 um and its margins
+Top outline                            656.3 x 358.9 um    tiles, channels, strip and edge margins
 =====================================  ==================  =================================================
 
-Top width is 4 x 135 um of tiles, 3 x 10 um of channels and 10 um at each end. Top height is 2 x 135 um of tiles,
-the 30 um strip and 10 um at each edge. The top is 1.84 times as wide as it is tall.
+The plan's estimate of 3,900 um2 of cells gave a tile of about 135 um and a top of 590 x 320 um. The measured cell
+area is 1.7 times that estimate. Top width is 4 tiles, 3 channels of 10 um and the edge margins. Top height is 2
+tiles, the 30 um strip and the edge margins. The top is 1.83 times as wide as it is tall.
 
 Drop budget
 -----------
@@ -474,7 +479,7 @@ Floorplan
 Tile floorplan
 --------------
 
-The tile is about 135 um square. Its pins are on its south edge, which faces the strip in R0.
+The tile is 151.6 x 154.4 um. Its pins are on its south edge, which faces the strip in R0.
 
 - Macros fill the north 86 um in two rows of four, in R0 and flush with the north core edge. Weight banks form the
   upper row and activation banks the lower row. Column c holds weight bank c and activation bank c.
@@ -482,7 +487,7 @@ The tile is about 135 um square. Its pins are on its south edge, which faces the
   30.72 um wide and the four take 123 um, from the west core edge. The rest of the band's width holds cells.
 - Channel c holds its column's address logic, operand registers, recoders and step-length copy next to the macro
   pins, so each bank read reaches its register within the cycle.
-- The PE array fills the south band, about 135 x 45 um. PE column w sits under activation bank w, so the terms, which
+- The PE array fills the south band, about 150 x 60 um. PE column w sits under activation bank w, so the terms, which
   change every cycle, run straight down on short wires. PE rows are filter columns, and each weight vector, which
   changes once a step, spreads across its row.
 - Port registers and the drain logic lie along the south edge, next to the pins.
@@ -493,7 +498,7 @@ The tile is about 135 um square. Its pins are on its south edge, which faces the
 Top floorplan
 -------------
 
-The top is about 590 x 320 um. Tiles stand in two rows of four, with plain channels of 10 um between neighbours, and
+The top is 656.3 x 358.9 um. Tiles stand in two rows of four, with plain channels of 10 um between neighbours, and
 the strip of about 30 um between the rows holds all of the top's logic.
 
 - Tile t stands in column t mod 4, counted west to east. Tiles 0 to 3 form the north row in R0 with their pins
