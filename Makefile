@@ -31,7 +31,8 @@ define stage
 endef
 
 .PHONY: kit synth floorplan pdn scan place abstract abstract-lef abstract-SS abstract-TT abstract-FF \
-	check-withdrawn check-floorplan early ci check-withdrawn-case check-floorplan-case lock-design-bench clean-tile
+	check-withdrawn check-floorplan check-flow check-flow-case early ci check-withdrawn-case check-floorplan-case function-cta_tile function-cta ci-tile ci-top \
+	cta-early-synth clean-tile
 
 # KIT
 kit:
@@ -49,7 +50,7 @@ synth: kit
 	$(PYTHON_EXE) scripts/check_withdrawn.py --kit $(KIT) $(TILE)/synth.v
 
 floorplan: synth
-	$(call stage,floorplan,$(TILE)/synth.v flow/tcl/floorplan.tcl $(TILE_LEVEL)/macros.tcl $(TILE_LEVEL)/pins.tcl \
+	$(call stage,floorplan,$(TILE)/synth.v flow/tcl/floorplan.tcl flow/tcl/scan_swap.tcl $(TILE_LEVEL)/macros.tcl $(TILE_LEVEL)/pins.tcl \
 	$(TILE_FLOW_TCL),$(TILE)/floorplan.odb,\
 	$(TILE_STAGE_ENV) $(TILE_ORFS) run RUN_SCRIPT=flow/tcl/floorplan.tcl RUN_LOG_NAME_STEM=2_floorplan)
 
@@ -58,7 +59,7 @@ pdn: floorplan
 	$(TILE_STAGE_ENV) $(TILE_ORFS) run RUN_SCRIPT=flow/tcl/pdn.tcl RUN_LOG_NAME_STEM=3_pdn)
 
 scan: pdn
-	$(call stage,scan,$(TILE)/pdn.odb flow/tcl/scan.tcl $(TILE_FLOW_TCL),$(TILE)/scan.odb,\
+	$(call stage,scan,$(TILE)/pdn.odb flow/tcl/scan.tcl flow/tcl/scan_nets.tcl $(TILE_FLOW_TCL),$(TILE)/scan.odb,\
 	$(TILE_STAGE_ENV) $(TILE_ORFS) run RUN_SCRIPT=flow/tcl/scan.tcl RUN_LOG_NAME_STEM=4_scan)
 
 place: scan
@@ -103,6 +104,19 @@ check-floorplan: place
 early: place
 	signoff run signoff/cta_tile.toml --early $(TILE)/placed.odb --out $(TILE)/early -j $(NUM_CORES)
 
+# The placed tile holds no constraint that matches nothing, no unconstrained endpoint, no illegal macro and no
+# unconnected supply
+check-flow: place
+	$(TILE_STAGE_ENV) $(TILE_ORFS) run RUN_SCRIPT=flow/tcl/check_flow.tcl RUN_LOG_NAME_STEM=check_flow
+
+check-flow-case: place
+	$(TILE_STAGE_ENV) openroad -exit -no_init -no_splash tests/cases/flow_bad.tcl > $(TILE)/flow_bad.log
+	! $(TILE_STAGE_ENV) CHECK_STAGE=flow_bad CHECK_SDC=tests/cases/flow_bad.sdc $(TILE_ORFS) run \
+	    RUN_SCRIPT=flow/tcl/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_case > $(TILE)/flow_case.log 2>&1
+	for item in unmatched unconstrained macros supplies; do \
+	    grep -q "FAIL $$item:" $(TILE)/flow_case.log || { echo "check_flow missed the bad $$item"; exit 1; }; \
+	done
+
 # A check that passes a bad input is broken, so each bad case must fail with its own message
 check-withdrawn-case: kit
 	mkdir -p $(TILE)
@@ -117,13 +131,31 @@ check-floorplan-case: place
 	    grep -q "FAIL $$item:" $(TILE)/floorplan_case.log || { echo "check_floorplan missed the bad $$item"; exit 1; }; \
 	done
 
-lock-design-bench:
-	signoff run signoff/cta_tile.toml --only lock,design,bench --out $(TILE)/signoff_rtl -j $(NUM_CORES)
+# FUNCTION
+# Lock, design, testbench and mutants at each level, each run in its own folder
+FUNCTION_CHECKS := lock,design,bench,mutants
 
-ci: check-withdrawn-case lock-design-bench check-withdrawn check-floorplan check-floorplan-case early
+function-cta_tile function-cta: function-%:
+	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) --out build/signoff/function_$* -j $(FUNCTION_JOBS)
+
+FUNCTION_JOBS ?= 4
+
+# CI
+# The tile runs through placement with its own checks; the top is held to its constraints on its synthesized netlist
+ci-tile: check-withdrawn-case check-withdrawn check-floorplan check-floorplan-case check-flow check-flow-case early
+
+ci-top: cta-check-withdrawn cta-early-synth
+
+cta-early-synth: cta-synth
+	signoff run signoff/cta.toml --early $(CTA)/synth.v --out $(CTA)/early_synth -j $(NUM_CORES)
+
+ci: function-cta_tile function-cta ci-tile ci-top
 
 clean-tile:
 	rm -rf $(TILE)
 
 # TOP LEVEL
 include flow/cta/cta.mk
+
+# OWN CHECKS
+include flow/checks.mk

@@ -1,0 +1,160 @@
+set level $::env(TARGETS_LEVEL)
+set database $::env(TARGETS_DB)
+set floorplan_database $::env(TARGETS_FLOORPLAN_DB)
+set out $::env(TARGETS_OUT)
+set kit $::env(KIT)
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+set withdrawn_options [expr {[info exists ::env(TARGETS_WITHDRAWN_OPTIONS)] ? $::env(TARGETS_WITHDRAWN_OPTIONS) : ""}]
+
+# Limits of the specification
+set slvt_share_max 25.0
+set channel_max 12.0
+set utilization_plan 54.0
+
+set failures 0
+proc judge {ok item message} {
+    global failures
+    if {$ok} {
+        puts "check_targets: PASS $item: $message"
+    } else {
+        puts "check_targets: FAIL $item: $message"
+        incr failures
+    }
+}
+
+proc microns {value} {
+    return [expr {$value / 1000.0}]
+}
+
+proc physical_only {master} {
+    return [expr {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST} \
+        || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]}]
+}
+
+# Cells and taps, macros and core in um2, as the floorplan defines utilization
+proc area_figures {block} {
+    set cells 0.0
+    set macros 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+        if {[$master isBlock]} {
+            set macros [expr {$macros + $area}]
+        } elseif {[$master getType] ne "CORE_SPACER" && ![regexp {^(FILLER|DECAP)} [$master getName]]} {
+            set cells [expr {$cells + $area}]
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+    return [list $cells $macros $core_area]
+}
+
+foreach file [list $database $floorplan_database] {
+    if {![file readable $file]} {
+        puts "check_targets: FAIL, cannot read $file"
+        exit 1
+    }
+}
+file mkdir $out
+
+# UTILIZATION
+# Reported only: the floorplan check holds it to the outline
+set floorplan_db [odb::dbDatabase_create]
+odb::read_db $floorplan_db $floorplan_database
+lassign [area_figures [[$floorplan_db getChip] getBlock]] cells macros core_area
+if {$core_area > 0 && $cells > 0} {
+    set floorplan_utilization [expr {100.0 * ($cells + $macros) / $core_area}]
+    puts [format "check_targets: FIGURE utilization_floorplan_pct %.2f (cells and taps %.0f um2, macros %.0f um2,\
+        core %.0f um2, planned %.0f%%)" $floorplan_utilization $cells $macros $core_area $utilization_plan]
+} else {
+    judge 0 utilization "no cells or no core area in $floorplan_database"
+}
+
+read_db $database
+set block [ord::get_db_block]
+lassign [area_figures $block] cells macros core_area
+if {$core_area > 0 && $cells > 0} {
+    puts [format "check_targets: FIGURE utilization_layout_pct %.2f (cells and taps %.0f um2, in %s)" \
+        [expr {100.0 * ($cells + $macros) / $core_area}] $cells [file tail $database]]
+} else {
+    judge 0 utilization "no cells or no core area in $database"
+}
+
+# THRESHOLD VOLTAGES
+set counted 0
+set slvt 0
+set slvt_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [physical_only $master]} continue
+    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    incr counted
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {_SL$} [$master getName]]} {
+        incr slvt
+        set slvt_area [expr {$slvt_area + $area}]
+    }
+}
+if {$counted == 0} {
+    judge 0 slvt "no standard cells in $database"
+} else {
+    set share [expr {100.0 * $slvt / $counted}]
+    puts [format "check_targets: FIGURE slvt_share_pct %.2f (%d of %d cells, %.2f%% of their area)" \
+        $share $slvt $counted [expr {100.0 * $slvt_area / $cell_area}]]
+    judge [expr {$share <= $slvt_share_max}] slvt \
+        [format "%.2f%% of cells are SLVT, at most %.0f%%" $share $slvt_share_max]
+}
+
+# WITHDRAWN SHAPES
+# The netlist is written from the database under judgement, so the two cannot differ
+set netlist $out/netlist.v
+write_verilog $netlist
+set command [list $python scripts/check_withdrawn.py --kit $kit {*}$withdrawn_options $netlist]
+if {[catch {exec {*}$command 2>@1} report]} {
+    puts $report
+    judge 0 withdrawn "check_withdrawn failed on the database's netlist"
+} else {
+    puts $report
+    judge [string match "*check_withdrawn: PASS*" $report] withdrawn "check_withdrawn on the database's netlist"
+}
+
+# CHANNELS
+if {$level eq "cta"} {
+    set tiles {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "cta_tile"} {
+            set box [$inst getBBox]
+            lappend tiles [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {[llength $tiles] < 2} {
+        judge 0 channels "[llength $tiles] cta_tile instances in $database"
+    } else {
+        set widths {}
+        foreach row [lsort -unique [lmap tile $tiles {lindex $tile 2}]] {
+            set members [lsort -integer -index 1 [lsearch -all -inline -index 2 $tiles $row]]
+            for {set i 1} {$i < [llength $members]} {incr i} {
+                lassign [lindex $members [expr {$i - 1}]] west_name - - west_right
+                lassign [lindex $members $i] east_name east_left
+                set width [microns [expr {$east_left - $west_right}]]
+                lappend widths $width
+                judge [expr {$width > 0 && $width <= $channel_max}] channels \
+                    [format "%.3f um between %s and %s, at most %.0f um" $width $west_name $east_name $channel_max]
+            }
+        }
+        if {[llength $widths] == 0} {
+            judge 0 channels "no two tiles share a row"
+        } else {
+            puts [format "check_targets: FIGURE channel_max_um %.3f" [tcl::mathfunc::max {*}$widths]]
+        }
+    }
+} else {
+    puts "check_targets: channels: not judged, $level holds no tiles"
+}
+
+if {$failures} {
+    puts "check_targets: FAIL, $failures items"
+    exit 1
+}
+puts "check_targets: PASS"
