@@ -53,8 +53,9 @@ cells, top 3,420 registers and 8,000 other cells), every clock running, at 1 GHz
 This gives 15.5 mW per tile and 7.9 mW at the top, which we round up to 19 mW and 9 mW for buffers, glitches and
 the top's clock trunk.
 
-A hardened block's current is drawn from one point of each supply pin, at the pin's middle. With pins that run the
-tile's full height, each tile's 50 mA then enters the top's grid at one row of M6 straps. We solved two models:
+A hardened block's current is drawn from one point of each supply pin shape, at the shape's middle. With shapes
+that run the tile's full height, each tile's 50 mA entered the top's grid at one row of M6 straps, which is why the
+tile's abstract now writes each M5 strap as pieces (below). We solved two models:
 
 - Block pins, the tiles as they are, with 35 mW each on their instances. This is the model of any drop analysis
   that reads the abstract.
@@ -64,7 +65,8 @@ tile's full height, each tile's 50 mA then enters the top's grid at one row of M
 Results
 =======
 
-``make cta-early-drop`` on the placed tile's abstract printed::
+The first runs used abstracts whose supply pins were the tile's full-height M5 straps. On the placed tile's
+abstract ``make cta-early-drop`` then printed::
 
     model pins
     power 289.0 mW (tiles 8 x 35.0 mW, top logic 9.0 mW over 1651 strip taps)
@@ -76,8 +78,26 @@ Results
     drop VDD 2.62 mV 0.374 % at PHY_EDGE_ROW_647_Right_67 (655.1280, 175.7700)
     drop VSS 5.33 mV 0.762 % at PHY_EDGE_ROW_714_1_Right_7864 (8.9100, 193.8600)
 
-We also solved the stand-in with the tile's size and its supply pins cut into 5.4 um pieces, to see the block-pin
-model with the current spread.
+The block-pin model was over the share, and the whole excess was the single point at which each tile's current
+entered. A stand-in with the tile's size and its supply pins cut into 5.4 um pieces read the landing figures.
+
+The tile's abstract (``make abstract-lef``, ``flow/tcl/abstract.tcl``) now writes each of its 28 M5 straps per net
+as 29 pieces of about 5.2 um, close to the top's M6 pitch of 5.12 um, 812 pieces per net. Neighbouring pieces
+overlap by 0.4 um, more than an M6 strap is wide, so every M5 to M6 via array of the top lies whole on one piece.
+pdngen then placed 8,428 VDD and 8,417 VSS via arrays down to M5, the same as on the full-height pins, where
+abutting pieces had lost 112 arrays. The top's floorplan has also changed since the first runs: its keep-outs have
+no rows, so the strip's 9 mW now spreads over 1,583 tap and end cells. ``make cta-early-drop`` on that floorplan
+printed::
+
+    model pins
+    power 289.0 mW (tiles 8 x 35.0 mW, top logic 9.0 mW over 1583 strip taps)
+    feeds VDD 77 pads, 693 points
+    feeds VSS 76 pads, 684 points
+    drop VDD 2.58 mV 0.369 % at PHY_EDGE_ROW_607_1_Right_133 (8.9100, 164.9700)
+    drop VSS 5.38 mV 0.768 % at PHY_EDGE_ROW_608_1_Right_134 (8.9100, 165.2400)
+    model landings
+    drop VDD 2.62 mV 0.374 % at PHY_EDGE_ROW_607_1_Right_133 (8.9100, 164.9700)
+    drop VSS 5.42 mV 0.774 % at PHY_EDGE_ROW_714_1_Right_18 (8.9100, 193.8600)
 
 ===============================================  ==========  ==========  ==========  ==============
 Tile view                                        Model       VDD         VSS         Worst
@@ -87,29 +107,27 @@ Stand-in, 135 x 135 um, full-height pins         landings    4.89 mV     5.67 mV
 Placed tile's abstract, full-height pins         pins        14.44 mV    15.10 mV    2.16%, over
 Placed tile's abstract, full-height pins         landings    2.62 mV     5.33 mV     0.76%
 Stand-in, 151.6 x 154.4 um, pins in 5.4 um cuts  pins        2.61 mV     5.18 mV     0.74%
+Placed tile's abstract, pins in 5.2 um pieces    pins        2.58 mV     5.38 mV     0.77%
+Placed tile's abstract, pins in 5.2 um pieces    landings    2.62 mV     5.42 mV     0.77%
 ===============================================  ==========  ==========  ==========  ==============
 
-In the landings model the worst points are the end cells at the two ends of the strip, where its rows meet the die
-edge. On the placed tile's abstract the tiles' own landings read at most 1.74 mV (0.25%) and the strip's tap cells
-2.31 mV (0.33%).
-
-The top's grid meets its share with half of it to spare. The block-pin model does not, and the whole excess is the
-single point at which each tile's current enters. Cut into pieces, the same pins read the landing figures. The
-sign-off drop check reads the tile's abstract, so the abstract should give each M5 supply strap as pieces of about
-one M6 pitch. With such pieces pdngen removed 112 of the top's M5 to M6 via arrays that straddled two pieces, which
-cost nothing measurable here.
+With the pieces, both models agree within 0.05 mV, and the top's grid meets its share of 11.2 mV with half of it to
+spare. The tiles themselves read at most 1.34 mV (0.19%) in the block-pin model and 1.40 mV in the landings model,
+from the solver's voltage files. The worst points of both models are the end cells of the short rows at the strip's
+west end, between the die edge and the first tiles.
 
 .. image:: early_drop.png
    :width: 600
 
-The picture is the landings model's VDD drop on M5 over the placed tile's abstract, from
-``make cta-early-drop-picture``. Blue is least, red is most, and the worst cells are at the strip's two ends.
+The picture is the landings model's VDD drop on M5 over the abstract with pieces, from
+``make cta-early-drop-picture``. Blue is least, red is most, and the worst cells are at the strip's west end.
 
 Not covered
 ===========
 
-- No cell of the top is placed. The strip's current sits on its tap cells, the port buffers of the south margin
-  and the clock trunk in the middle channel draw nothing, and no decap is counted.
+- The analysis reads the power grid's database, in which no cell of the top is placed. The strip's current sits on
+  its tap cells, the port buffers of the south margin and the clock trunk in the middle channel draw nothing, and
+  no decap is counted.
 - The drop inside the tile, from its M5 straps to its cells and macros, is the tile's share and is not solved here.
 - Typical corner only, with currents from the plan's budget and our estimate, not from a workload.
 - No DRC of the grid was run.

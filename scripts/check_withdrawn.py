@@ -47,23 +47,38 @@ def instances(text):
             yield module, found["master"].lstrip("\\"), found["name"].lstrip("\\")
 
 
+def lef_masters(lef):
+    try:
+        return set(re.findall(r"^MACRO\s+(\S+)", lef.read_text(), flags=re.M))
+    except (OSError, UnicodeDecodeError) as error:
+        raise SystemExit(f"check_withdrawn: FAIL, cannot read {lef}: {error}")
+
+
 def kit_masters(kit):
     names = set()
     lefs = sorted((kit / "lef").glob("*.lef"))
     if not lefs:
         raise SystemExit(f"check_withdrawn: FAIL, no LEF in the kit copy {kit}")
     for lef in lefs:
-        names.update(re.findall(r"^MACRO\s+(\S+)", lef.read_text(), flags=re.M))
+        names.update(lef_masters(lef))
     return names
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--kit", type=Path, default=Path("build/kit/asap7"))
+    parser.add_argument("--lef", type=Path, action="append", default=[],
+                        help="abstract of a hardened block, whose macros count as known")
     parser.add_argument("netlists", nargs="+", type=Path)
     args = parser.parse_args()
 
     masters = kit_masters(args.kit)
+    for lef in args.lef:
+        block = lef_masters(lef)
+        if not block:
+            print(f"check_withdrawn: FAIL, no MACRO in {lef}")
+            return 1
+        masters.update(block)
     texts = {}
     for path in args.netlists:
         try:

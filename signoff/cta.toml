@@ -78,7 +78,7 @@ reason = "shift takes the core reset from the pin around the synchronizer, whose
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the strip's chains stitched on the placed database; the RTL links the tiles' chains and ties scan_out[8] low"
+reason = "scan flops are swapped in at the floorplan and the strip's flops stitched into the chains after global placement; the RTL links the tiles' chains to scan_out[7:0] and ties scan_out[8] low"
 
 # STRUCTURE
 [[allow]]

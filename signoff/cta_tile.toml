@@ -2,7 +2,13 @@ include = "signoff/cta_tile.limits.toml"
 design = "designs/cta_tile.json"
 
 [files]
-synth = "build/cta_tile/synth.v"
+synth = "build/cta_tile_backend/synth.v"
+odb = "build/cta_tile_backend/final.odb"
+gds = "build/cta_tile_backend/final.gds"
+
+# Power follows the bench's mixed traffic with gaps, which keeps the banks and the PE array busy
+[power]
+workload = "+test=random +seed=1"
 
 [[mode]]
 name = "func"

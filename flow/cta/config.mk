@@ -28,3 +28,7 @@ export DONT_USE_CELLS = DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1000
+# The stock adder map makes the sequencer's counters ripple chains of HAxp5, which repair can only buffer
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0

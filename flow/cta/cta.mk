@@ -2,7 +2,7 @@ CTA := build/cta
 CTA_LEVEL := flow/cta
 CTA_RTL = $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('designs/cta.json'))['files']))")
 CTA_TILE_VIEWS ?= $(TILE_ABSTRACT)
-CTA_TILE_TARGETS ?= abstract-lef abstract-SS abstract-FF
+CTA_TILE_TARGETS ?= abstract-lef abstract-SS abstract-TT abstract-FF
 CTA_TILE_FILES = $(CTA_TILE_VIEWS)/cta_tile.lef $(CTA_TILE_VIEWS)/cta_tile_SS.lib $(CTA_TILE_VIEWS)/cta_tile_FF.lib
 CTA_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CTA_LEVEL)/config.mk \
 	PLATFORM_DIR=$(KIT) WORK_HOME=$(CTA)/orfs FLOW_VARIANT=base TILE_VIEWS=$(CTA_TILE_VIEWS)
@@ -10,8 +10,8 @@ CTA_STAGE_ENV = FLOW_LEVEL_DIR=$(CTA_LEVEL) LEVEL_BUILD=$(CTA)
 CTA_FLOW_TCL = flow/tcl/load.tcl $(CTA_LEVEL)/settings.tcl $(CTA_LEVEL)/config.mk $(KIT)/.digest $(CTA_TILE_FILES)
 CTA_OPENROAD = openroad -exit -no_init -no_splash
 
-.PHONY: cta-synth cta-check-withdrawn cta-floorplan cta-pdn cta-sources cta-early-drop cta-early-drop-picture \
-	cta-early-drop-case clean-cta
+.PHONY: cta-synth cta-check-withdrawn cta-floorplan cta-pdn cta-scan cta-place cta-early cta-check-floorplan \
+	cta-check-floorplan-case cta-picture cta-sources cta-early-drop cta-early-drop-picture cta-early-drop-case clean-cta
 
 # TOP STAGES
 cta-synth: kit $(CTA_TILE_TARGETS)
@@ -27,7 +27,8 @@ cta-check-withdrawn: cta-synth
 	$(PYTHON_EXE) scripts/check_withdrawn.py --kit $(KIT) --lef $(CTA_TILE_VIEWS)/cta_tile.lef $(CTA)/synth.v
 
 cta-floorplan: cta-synth
-	$(call stage,cta-floorplan,$(CTA)/synth.v $(CTA_LEVEL)/floorplan.tcl $(CTA_LEVEL)/pins.tcl doc/interface.rst \
+	$(call stage,cta-floorplan,$(CTA)/synth.v $(CTA_LEVEL)/floorplan.tcl flow/tcl/scan_swap.tcl $(CTA_LEVEL)/pins.tcl \
+	$(CTA_LEVEL)/pin_order.tcl doc/interface.rst \
 	$(CTA_FLOW_TCL),$(CTA)/floorplan.odb,\
 	$(CTA_STAGE_ENV) $(CTA_ORFS) run RUN_SCRIPT=$(CTA_LEVEL)/floorplan.tcl RUN_LOG_NAME_STEM=2_floorplan)
 
@@ -35,6 +36,42 @@ cta-pdn: cta-floorplan
 	$(call stage,cta-pdn,$(CTA)/floorplan.odb flow/tcl/pdn.tcl $(CTA_LEVEL)/pdn.tcl $(CTA_LEVEL)/bumps.tcl \
 	$(CTA_FLOW_TCL),$(CTA)/pdn.odb,\
 	$(CTA_STAGE_ENV) $(CTA_ORFS) run RUN_SCRIPT=flow/tcl/pdn.tcl RUN_LOG_NAME_STEM=3_pdn)
+
+cta-scan: cta-pdn
+	$(call stage,cta-scan,$(CTA)/pdn.odb $(CTA_LEVEL)/scan.tcl flow/tcl/scan_nets.tcl $(CTA_FLOW_TCL),$(CTA)/scan.odb,\
+	$(CTA_STAGE_ENV) $(CTA_ORFS) run RUN_SCRIPT=$(CTA_LEVEL)/scan.tcl RUN_LOG_NAME_STEM=4_scan)
+
+cta-place: cta-scan
+	$(call stage,cta-place,$(CTA)/scan.odb flow/tcl/place.tcl constraints/cta.sdc $(CTA_LEVEL)/flow.sdc \
+	$(CTA_FLOW_TCL),$(CTA)/placed.odb,\
+	$(CTA_STAGE_ENV) $(CTA_ORFS) run RUN_SCRIPT=flow/tcl/place.tcl RUN_LOG_NAME_STEM=5_place)
+
+# CHECKS
+cta-early: cta-place
+	signoff run signoff/cta.toml --early $(CTA)/placed.odb --out $(CTA)/early -j $(NUM_CORES)
+
+cta-check-floorplan: cta-place
+	$(CTA_STAGE_ENV) $(CTA_OPENROAD) scripts/check_floorplan_cta.tcl | tee $(CTA)/check_floorplan.log
+
+# Each bad item of the case must fail with its own message
+cta-check-floorplan-case: cta-place
+	$(CTA_STAGE_ENV) $(CTA_OPENROAD) tests/cases/floorplan_cta_bad.tcl > $(CTA)/floorplan_bad.log
+	! $(CTA_STAGE_ENV) PLACED_ODB=$(CTA)/floorplan_bad.odb $(CTA_OPENROAD) scripts/check_floorplan_cta.tcl \
+	    | tee $(CTA)/floorplan_case.log
+	for item in utilization channels orientation pins scan layers; do \
+	    grep -q "FAIL $$item:" $(CTA)/floorplan_case.log \
+	        || { echo "check_floorplan_cta missed the bad $$item"; exit 1; }; \
+	done
+
+# The placed top in offscreen GUI sessions, reduced for the run record: the die, on which a cell is smaller than a
+# pixel, and the middle of the strip
+cta-picture: cta-place
+	PICTURE_ODB=$(CTA)/placed.odb PICTURE_PNG=$(CTA)/placed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -no_splash scripts/layout_picture.tcl > $(CTA)/picture.log 2>&1
+	PICTURE_ODB=$(CTA)/placed.odb PICTURE_PNG=$(CTA)/placed_strip.png QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -no_splash $(CTA_LEVEL)/strip_picture.tcl >> $(CTA)/picture.log 2>&1
+	convert $(CTA)/placed.png -resize 600x -colors 64 runs/cta_placed.png
+	convert $(CTA)/placed_strip.png -resize 600x -colors 64 runs/cta_placed_strip.png
 
 # The [power] table of signoff/cta.toml, written from the pads of the power grid
 cta-sources: cta-pdn

@@ -1,19 +1,4 @@
-proc ports_named {block name} {
-    set single [$block findBTerm $name]
-    if {$single ne "NULL"} {
-        return [list $name]
-    }
-    set bits {}
-    foreach bterm [$block getBTerms] {
-        if {[regexp "^$name\\\[(\\d+)\\\]$" [$bterm getName] -> bit]} {
-            lappend bits [list $bit [$bterm getName]]
-        }
-    }
-    if {![llength $bits]} {
-        error "pins: no port $name"
-    }
-    return [lmap entry [lsort -integer -index 0 $bits] {lindex $entry 1}]
-}
+source $level/pin_order.tcl
 
 # Centre of the track nearest to a coordinate, across the layer's tracks
 proc nearest_track {block layer_name coordinate direction} {
@@ -28,49 +13,9 @@ proc nearest_track {block layer_name coordinate direction} {
     return [ord::dbu_to_microns [expr {$origin + round(double($units - $origin) / $step) * $step}]]
 }
 
-# SOUTH EDGE ORDER
-# The global buffer's order is the table of the interface document, read as it stands
-set document doc/interface.rst
-set stream [open $document]
-set lines [split [read $stream] "\n"]
-close $stream
-set start [lsearch -exact $lines "South edge pin order"]
-if {$start < 0} {
-    error "pins: $document has no section South edge pin order"
-}
-set south_order {}
-set borders 0
-foreach line [lrange $lines [expr {$start + 2}] end] {
-    if {[regexp {^=+\s+=+\s*$} $line]} {
-        incr borders
-        if {$borders == 3} break
-        continue
-    }
-    if {$borders == 0 || [string trim $line] eq "" || [regexp {^Group\s} $line]} continue
-    if {[regexp {^\d+\s+``(\w+)\[(\d+)\]``\s+to\s+``(\w+)\[(\d+)\]``\s*$} $line -> first low last high]} {
-        if {$first ne $last || $low > $high} {
-            error "pins: unreadable range in '$line'"
-        }
-        for {set bit $low} {$bit <= $high} {incr bit} {
-            lappend south_order "$first\[$bit\]"
-        }
-    } elseif {[regexp {^\d+\s+``(\w+)``} $line -> name]} {
-        lappend south_order $name
-    } else {
-        error "pins: unreadable line in South edge pin order: '$line'"
-    }
-}
-if {$borders != 3 || ![llength $south_order]} {
-    error "pins: the South edge pin order table in $document is incomplete"
-}
-
-# WEST EDGE ORDER
-# From north to south: fabric clock and reset, AHB-Lite inputs, AHB-Lite outputs, core reset, test ports
-set west_order {}
-foreach name {hclk hresetn hsel htrans hwrite hsize hburst hprot hready haddr hwdata hreadyout hresp hrdata irq
-              rst_n scan_en scan_in scan_out} {
-    lappend west_order {*}[ports_named $block $name]
-}
+# ORDER
+set south_order [south_pin_order doc/interface.rst]
+set west_order [west_pin_order $block]
 
 # COVERAGE
 set ordered {}

@@ -9,6 +9,8 @@ set tile_master cta_tile
 set tile_regexp {u_tile_(\d+)$}
 set tile_columns 4
 set tap_distance 25
+set max_channel_width 12.0
+set max_strip_utilization 0.60
 
 # PINS
 set south_pin_layer M7
@@ -36,15 +38,24 @@ set feeds_per_strap 3
 # SCAN
 set scan_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_chains 9
+set scan_core_chains 8
+set scan_core_clock clk
+set scan_fabric_clock hclk
+set scan_last_tile u_tile_7
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_never_last {*_sync*first_stage*}
+set scan_exempt {u_reset_sync/clear_stage*}
 
 # PLACEMENT
 set place_density 0.5
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
-set setup_margin 0.0
+# Repair leaves 20 ps for legalization, which moves the long port paths most
+set setup_margin 20.0
+# Global placement leaves some cells over a tile, and legalization moves them by more than half its height
+set max_displacement {1000 400}
+set legalized_repair 1
 set hold_margin 0.0
 
 # ROUTING

@@ -9,6 +9,40 @@ file mkdir $views
 # Every layer the tile uses is blocked whole: the top crosses the tiles on M6 and M7 only, and a placed tile has no
 # signal wires yet to block
 if {$view eq "lef"} {
+    # SUPPLY PIECES
+    # The top's drop analyses draw a block's current from the middle of each supply pin shape, so each M5 strap is
+    # written as pieces of about one M6 pitch of the top. Neighbours overlap by more than an M6 strap is wide, so
+    # that every M5 to M6 via array of the top lies whole on one piece.
+    set piece_pitch 5.12
+    set piece_overlap 0.4
+    set block [ord::get_db_block]
+    foreach net {VDD VSS} {
+        set bterm [$block findBTerm $net]
+        set shapes {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        set pieces 0
+        foreach shape $shapes {
+            lassign $shape layer left bottom right top
+            set count [expr {max(1, round(($top - $bottom) / [ord::microns_to_dbu $piece_pitch]))}]
+            set step [expr {($top - $bottom) / $count}]
+            set half_overlap [expr {[ord::microns_to_dbu $piece_overlap] / 2}]
+            for {set piece 0} {$piece < $count} {incr piece} {
+                set low [expr {max($bottom, $bottom + $piece * $step - $half_overlap)}]
+                set high [expr {$piece == $count - 1 ? $top : $bottom + ($piece + 1) * $step + $half_overlap}]
+                odb::dbBox_create $bpin $layer $left $low $right $high
+                incr pieces
+            }
+        }
+        $bpin setPlacementStatus FIRM
+        puts "abstract: $net has [llength $shapes] straps in $pieces pieces"
+    }
+
     write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 } else {
     if {$::env(CORNERS) ne $view} {

@@ -25,4 +25,9 @@ proc read_constraints {} {
 
     # scan_en moves only in shift, at a tenth of the func rate: its fanout tree is held to hold alone
     set_false_path -setup -from [get_ports $::scan_enable_port]
+
+    # Constraints of the flow alone, for a level that needs them
+    if {[file exists $::level/flow.sdc]} {
+        read_sdc $::level/flow.sdc
+    }
 }

@@ -16,8 +16,21 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 write_db $build/place_repair.odb
 
 # DETAILED PLACEMENT
-detailed_placement
+# Global placement leaves some cells over a macro, which may stand far from the nearest row
+set displacement [expr {[info exists max_displacement] ? [list -max_displacement $max_displacement] : {}}]
+detailed_placement {*}$displacement
+
+# REPAIR AFTER LEGALIZATION
+if {[info exists legalized_repair] && $legalized_repair} {
+    estimate_parasitics -placement
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    detailed_placement {*}$displacement
+}
 optimize_mirroring
+
+# Repair buffers join the supplies only through the grid's connection rules
+global_connect
 check_placement -verbose
 write_db $build/placed.odb
 write_verilog $build/placed.v

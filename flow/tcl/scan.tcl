@@ -1,5 +1,6 @@
 source flow/tcl/load.tcl
 load_database pdn
+source flow/tcl/scan_nets.tcl
 set block [ord::get_db_block]
 
 # PLACEMENT FOR STITCHING
@@ -16,55 +17,6 @@ foreach inst [$block getInsts] {
 set flops [lsort -integer -index 1 $flops]
 set count [llength $flops]
 puts "scan: $count scan flops in $scan_chains chains"
-
-proc output_net {block inst} {
-    set pin [$inst findITerm QN]
-    set net [$pin getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "[$inst getName]_scan_out"]
-        $pin connect $net
-    }
-    return $net
-}
-
-proc port_net {block name} {
-    set port [$block findBTerm $name]
-    if {$port eq "NULL"} {
-        error "scan: no port $name"
-    }
-    set net [$port getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $name]
-        $port connect $net
-    }
-    return $net
-}
-
-# The RTL drives scan_out low: its tie cells and buffers go once the port leaves them
-proc remove_unloaded {net} {
-    if {[llength [$net getBTerms]]} return
-    set drivers {}
-    foreach pin [$net getITerms] {
-        if {[$pin isInputSignal]} return
-        if {[$pin isOutputSignal]} {
-            lappend drivers [$pin getInst]
-        }
-    }
-    odb::dbNet_destroy $net
-    foreach inst $drivers {
-        set inputs {}
-        foreach pin [$inst getITerms] {
-            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} return
-            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-                lappend inputs [$pin getNet]
-            }
-        }
-        odb::dbInst_destroy $inst
-        foreach input $inputs {
-            remove_unloaded $input
-        }
-    }
-}
 
 # Each chain takes a strip of the core: up its west half and back down its east half, to the pins on the south edge
 for {set chain 0} {$chain < $scan_chains} {incr chain} {

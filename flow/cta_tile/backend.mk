@@ -1,0 +1,41 @@
+# TILE BACKEND
+# The stages copy the placed database and its netlist from TILE_PLACED_DIR. A frozen copy elsewhere may stand in
+# for the tile's own build: make final TILE_PLACED_DIR=DIR TILE_PLACED_TARGET=
+TILE_BACKEND ?= build/cta_tile_backend
+TILE_PLACED_DIR ?= $(TILE)
+TILE_PLACED_TARGET ?= place
+TILE_BACKEND_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_LEVEL)/config.mk \
+	PLATFORM_DIR=$(KIT) WORK_HOME=$(TILE_BACKEND)/orfs FLOW_VARIANT=base
+TILE_BACKEND_ENV = FLOW_LEVEL_DIR=$(TILE_LEVEL) LEVEL_BUILD=$(TILE_BACKEND)
+TILE_BACKEND_TCL = $(TILE_FLOW_TCL) $(TILE_LEVEL)/backend.tcl constraints/cta_tile.sdc
+
+# A variable of the flow's platform setup, as the flow's make expands it
+tile_flow_variable = $(shell $(TILE_BACKEND_ORFS) print-$(1) | sed -n 's/^$(1): //p')
+
+.PHONY: cts route final gds
+
+cts: $(TILE_PLACED_TARGET)
+	$(call stage,cts,$(TILE_PLACED_DIR)/placed.odb $(TILE_PLACED_DIR)/synth.v flow/tcl/cts.tcl $(TILE_BACKEND_TCL),\
+	$(TILE_BACKEND)/cts.odb,\
+	cp $(TILE_PLACED_DIR)/placed.odb $(TILE_PLACED_DIR)/synth.v $(TILE_BACKEND)/ && \
+	$(TILE_BACKEND_ENV) $(TILE_BACKEND_ORFS) run RUN_SCRIPT=flow/tcl/cts.tcl RUN_LOG_NAME_STEM=6_cts)
+
+route: cts
+	$(call stage,route,$(TILE_BACKEND)/cts.odb flow/tcl/route.tcl $(TILE_BACKEND_TCL),$(TILE_BACKEND)/routed.odb,\
+	$(TILE_BACKEND_ENV) $(TILE_BACKEND_ORFS) run RUN_SCRIPT=flow/tcl/route.tcl RUN_LOG_NAME_STEM=7_route)
+
+final: route
+	$(call stage,final,$(TILE_BACKEND)/routed.odb flow/tcl/final.tcl $(TILE_BACKEND_TCL),$(TILE_BACKEND)/final.odb,\
+	$(TILE_BACKEND_ENV) $(TILE_BACKEND_ORFS) run RUN_SCRIPT=flow/tcl/final.tcl RUN_LOG_NAME_STEM=8_final)
+
+# The .lyt names its LEFs relative to the DEF's folder, or the stream loses its vias with only a warning.
+# fakeram_256x64 ships no GDS, so its cell stays empty and sign-off takes it as a black box.
+gds: final
+	$(call stage,gds,$(TILE_BACKEND)/final.def $(TILE_LEVEL)/backend.mk $(KIT)/.digest,$(TILE_BACKEND)/final.gds,\
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	    --output $(TILE_BACKEND)/klayout.lyt --reference-dir $(TILE_BACKEND) --lef-files \
+	    $(call tile_flow_variable,TECH_LEF) $(call tile_flow_variable,SC_LEF) $(call tile_flow_variable,ADDITIONAL_LEFS) && \
+	GDS_ALLOW_EMPTY=fakeram_256x64 klayout -zz -rd design_name=cta_tile -rd in_def=$(TILE_BACKEND)/final.def \
+	    -rd in_files="$(call tile_flow_variable,GDS_FILES)" -rd seal_file= -rd layer_map= \
+	    -rd tech_file=$(TILE_BACKEND)/klayout.lyt -rd out_file=$(TILE_BACKEND)/final.gds \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TILE_BACKEND)/gds.log)

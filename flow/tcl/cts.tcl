@@ -1,0 +1,202 @@
+source flow/tcl/load.tcl
+source $level/backend.tcl
+load_database placed
+read_constraints
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_wire_rc -clock -layer $clock_wire_layer
+set block [ord::get_db_block]
+
+# MACRO CLOCK PINS
+set macro_sinks {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $macro_clock_pins $master]} continue
+    set iterm [$inst findITerm [dict get $macro_clock_pins $master]]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend macro_sinks $iterm [$net getName]
+    $iterm disconnect
+}
+puts "cts: [expr {[llength $macro_sinks] / 2}] macro clock pins taken off the tree"
+
+# CLOCK TREE
+repair_clock_inverters
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    -repair_clock_nets
+
+set_propagated_clock [all_clocks]
+
+# MACRO BRANCH
+# The macros of a clock get a branch of their own, fed from the chain ahead of the register tree at the tap whose
+# arrival brings them nearest the registers' mean. A leaf of the register tree would carry a macro's 25 fF pin down
+# a long wire, over 100 ps late, and slow its registers too. The branch's root sits below the macros and each
+# column's buffer between its pins, since wires across a macro detour around it, which the estimate can't see.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc input_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc pin_of {iterm} {
+    return [lindex [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] 0]
+}
+
+# {clock ps}: the rising clock's arrival at an instance pin
+proc rise_arrival {iterm corner} {
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [[pin_of $iterm] vertices] 0] rise 1]
+    set clock [lindex [dict keys $times] 0]
+    return [list $clock [expr {[dict get $times $clock $corner] * 1e12}]]
+}
+
+# {x y} in um: the mean place of instance pins
+proc centre {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] -> x y
+        set sum_x [expr {$sum_x + $x / 1000.0}]
+        set sum_y [expr {$sum_y + $y / 1000.0}]
+    }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+proc mean_arrival {iterms corner} {
+    set sum 0.0
+    foreach iterm $iterms {
+        lassign [rise_arrival $iterm $corner] clock time
+        set sum [expr {$sum + $time}]
+    }
+    return [list $clock [expr {$sum / [llength $iterms]}]]
+}
+
+set corner [lindex $::env(CORNERS) 0]
+set macro_roots {}
+foreach {iterm name} $macro_sinks {
+    dict lappend macro_roots $name $iterm
+}
+set branch 0
+dict for {name iterms} $macro_roots {
+    # Taps: each net of the buffer chain ahead of the register tree, with the pin where the chain goes on
+    set tap [$block findNet $name]
+    set chain {}
+    set register_root [$block findNet ${name}_regs]
+    if {$register_root ne "NULL"} {
+        set consumer [input_of [[driver_of $register_root] getInst]]
+        while {1} {
+            set tap [$consumer getNet]
+            lappend chain $tap $consumer
+            set driver [driver_of $tap]
+            if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+            set consumer [input_of [$driver getInst]]
+        }
+        set tap [lindex $chain 0]
+    }
+
+    # A buffer for each column of macros, fed by one at the columns' centre
+    set columns {}
+    foreach iterm $iterms {
+        $iterm connect $tap
+        lassign [centre [list $iterm]] x y
+        foreach key [dict keys $columns] {
+            if {abs($key - $x) <= $macro_column_width} {
+                set x $key
+                break
+            }
+        }
+        dict lappend columns $x $iterm
+    }
+    set centres [lmap {key members} $columns {centre $members}]
+    set sum_x 0.0
+    set bottom Inf
+    foreach point $centres {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+    }
+    foreach iterm $iterms {
+        set bottom [expr {min($bottom, [[[$iterm getInst] getBBox] yMin] / 1000.0)}]
+    }
+    insert_buffer -buffer_cell $clock_buffer -load_pins [lmap iterm $iterms {pin_of $iterm}] \
+        -location [list [expr {$sum_x / [llength $centres]}] [expr {$bottom - $macro_trunk_offset}]] \
+        -buffer_name clkbuf_macro_$branch -net_name clknet_macro_$branch
+    set root_input [input_of [[driver_of [[lindex $iterms 0] getNet]] getInst]]
+    foreach {key members} $columns point $centres {
+        insert_buffer -buffer_cell $clock_buffer -load_pins [lmap iterm $members {pin_of $iterm}] -location $point \
+            -buffer_name clkbuf_macro_${branch}_column -net_name clknet_macro_${branch}_column
+    }
+
+    # Move the branch to the tap that brings its mean arrival nearest the registers'
+    if {[llength $chain]} {
+        estimate_parasitics -placement
+        lassign [mean_arrival $iterms $corner] clock macro_mean
+        set register_mean [mean_clock_arrival $clock $corner]
+        lassign [rise_arrival [lindex $chain 1] $corner] clock tap_arrival
+        set target [expr {$register_mean - ($macro_mean - $tap_arrival)}]
+        set best Inf
+        foreach {net consumer} $chain {
+            lassign [rise_arrival $consumer $corner] clock arrival
+            if {abs($arrival - $target) < $best} {
+                set best [expr {abs($arrival - $target)}]
+                set tap $net
+            }
+        }
+        $root_input disconnect
+        $root_input connect $tap
+    }
+    estimate_parasitics -placement
+    lassign [mean_arrival $iterms $corner] clock macro_mean
+    set root_buffer [$root_input getInst]
+    puts "cts: macro branch buffer [$root_buffer getName] at [$root_buffer getLocation]"
+    puts [format "cts: %d macro pins of %s from %s, mean arrival %.1f ps against the registers' %.1f ps at %s" \
+        [llength $iterms] $name [$tap getName] $macro_mean [mean_clock_arrival $clock $corner] $corner]
+    incr branch
+}
+
+detailed_placement
+
+# PORT BUDGETS
+# The constraints count port delays from the registers' mean clock arrival, which exists only now
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+write_db $build/cts.odb
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+foreach corner $::env(CORNERS) {
+    report_checks -path_delay min_max -corner $corner -format slack_only -digits 1
+}
+report_checks -path_delay max -group_path_count 3 -corner [lindex $::env(CORNERS) 0] -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 3 -corner [lindex $::env(CORNERS) 1] -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1
+report_design_area

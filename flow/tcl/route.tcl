@@ -1,0 +1,47 @@
+source flow/tcl/load.tcl
+source $level/backend.tcl
+load_database cts
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# GLOBAL ROUTE
+pin_access
+global_route -congestion_report_file $build/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# REPAIR
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/congestion_timing.rpt
+
+global_connect
+check_placement -verbose
+write_guides $build/route.guide
+write_db $build/global_route.odb
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+foreach corner $::env(CORNERS) {
+    report_checks -path_delay min_max -corner $corner -format slack_only -digits 1
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log -drc_report_iter_step 5 -verbose 1
+check_antennas -report_file $build/antennas.log
+write_db $build/routed.odb

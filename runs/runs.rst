@@ -1,0 +1,49 @@
+========
+Run table
+========
+
+Each row is one run that decided something, newest last, with the record that describes it. Slack is at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the SRAM and the specification's uncertainties, and hold is before
+any clock tree unless a tree is named. Overflow and DRC count are blank where the run stopped before routing. Area is
+the standard-cell area with scan and taps over the core area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 8 10 8 8 6 18 10
+
+   * - Level
+     - Stage reached
+     - WNS, ps
+     - TNS, ps
+     - Hold, ps
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - ``cta_tile``
+     - placement, stock adder map
+     - -295.7
+     - -31,912.6
+     -
+     -
+     -
+     - 4,847 um2 cells after synthesis
+     - tile synthesis
+   * - ``cta_tile``
+     - placement, empty adder map, ``-noabc``
+     - +68.0
+     - 0
+     -
+     -
+     -
+     - 6,393 um2 cells after synthesis
+     - tile synthesis
+   * - ``cta_tile``
+     - placement, 4,857 registers
+     - +7.4
+     - 0
+     - -13.1
+     -
+     -
+     - 6,578 of 22,592 um2 core (54.0%)
+     - tile placement
