@@ -7,10 +7,12 @@ concrete cases through it. Each row gives a failing case, its severity, the fix 
 or run that covers it. DR-15 to DR-17 are further failing cases against the same architecture. The specification and
 the Tody-CTA interface carry every fix.
 
-The covering runs are those of the tile bench (``latency``, ``dr01``, ``backtoback``, ``worstcase``, ``contention``,
-``backpressure``, ``reset``, ``random``), of the top bench (``workload``, ``worstcase``, ``short``, ``slowtile``,
-``fillcontend``, ``backpressure``, ``rstcore``, ``rstfabric``, ``ahb``) and of the flow. None of them has been run
-yet.
+The covering runs are those of the tile bench (``latency``, ``dr01``, ``b2b``, ``worst``, ``fill``, ``drain``,
+``reset``, ``random``), of the top bench (``workload``, ``worstcase``, ``short``, ``slowtile``,
+``fillcontend``, ``backpressure``, ``rstcore``, ``rstfabric``, ``ahb``) and of the flow. Every bench run named
+here passes under sign-off on the current RTL. The top bench also has a ``long`` run of
+256-step blocks. DR-04's four-state run is ``make xcheck``. The runs on the layout
+(DR-10's floorplan check, DR-11's early drop) are recorded in runs/, and sign-off's own ir check has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +49,7 @@ yet.
        flags and ``drain_valid`` were unknown after reset.
      - high
      - Every clock gate's enable includes its domain's reset.
-     - Four-state Icarus run (planned), with no control output unknown after reset. Sign-off gate-level simulation
+     - Four-state Icarus run (``make xcheck``), with no control output unknown after reset. Sign-off gate-level simulation
        from all ones
    * - DR-05
      - ``hresetn`` alone at step 20 of block 2 in a layer of 16 blocks of 36 steps. The configuration cleared under
@@ -75,7 +77,7 @@ yet.
        empty queue loaded X from an unread bank.
      - medium
      - Eight entries, with commands sent against credits. Every operand load is qualified by a valid read.
-     - Tile bench, ``backtoback`` (all-zero steps, one a cycle). Top bench, ``slowtile``
+     - Tile bench, ``b2b`` (all-zero steps, one a cycle). Top bench, ``slowtile``
    * - DR-09
      - ``FILTER_COLUMNS`` of 3 gives 768 products a step. 5 or 6 need a weight store above 64 kbit, a store word
        wider than the fill word and more drain beats than the tag can name.
@@ -108,7 +110,7 @@ yet.
        blocked fills to all tiles for the whole layer.
      - medium
      - A fill that has waited 4 cycles takes the next port cycle, and the step stalls for one cycle.
-     - Tile bench, ``contention``. Top bench, ``fillcontend``, with a bounded wait
+     - Tile bench, ``fill``. Top bench, ``fillcontend``, with a bounded wait
    * - DR-14
      - Sign-off lets synthesis reach 1.5 times ``cells``, so a ceiling of 50,000 admits a 75,000-cell tile.
      - low

@@ -481,10 +481,11 @@ Tile floorplan
 
 The tile is 151.6 x 154.4 um. Its pins are on its south edge, which faces the strip in R0.
 
-- Macros fill the north 86 um in two rows of four, in R0 and flush with the north core edge. Weight banks form the
+- Macros fill the north 86 um (two macros and a 2 um gap) in two rows of four, in R0 and flush with the north core
+  edge. Weight banks form the
   upper row and activation banks the lower row. Column c holds weight bank c and activation bank c.
-- A 14 um cell channel lies on the west side of each macro column, where the macro's pins are. A column is
-  30.72 um wide and the four take 123 um, from the west core edge. The rest of the band's width holds cells.
+- A cell channel lies on the west side of each macro column, where the macro's pins are. The plan's 14 um became
+  20.6 um on the measured tile, since the four columns share its full width: each column is 37.3 um wide.
 - Channel c holds its column's address logic, operand registers, recoders and step-length copy next to the macro
   pins, so each bank read reaches its register within the cycle.
 - The PE array fills the south band, about 150 x 60 um. PE column w sits under activation bank w, so the terms, which
@@ -540,8 +541,9 @@ Power grid
   Signals at the top route up to M7.
 - Bumps. The top is fed at bump sites on a 40 um grid, VDD and VSS alternating. Each bump is modelled as a 16 um pad
   on the M9 straps with several feed points under it, not as one point or a whole strap.
-- Strap pitches are set by the drop analysis. The top grid gets an early drop analysis before the tile is frozen. Its
-  result is not yet available.
+- Strap pitches are set by the drop analysis. The top grid's early drop analysis (record in runs/) reads 0.77% on
+  the worse rail against the top's 1.6%, with the tile's current spread over its M5 straps. It rests on estimated
+  logic power and the placed tile's abstract.
 
 Design for test
 ===============
@@ -589,20 +591,23 @@ mux and the schedule and every latency stay as they were. We use no 128x64 or ot
 The kit copy that the flow uses has no 256x128 views, and every netlist is checked for withdrawn shapes.
 
 Each bank is ``fakeram_256x64``, 16.72 x 42.0 um, in R0 with its pins on the west edge. Offsets are measured east and
-south from the core's north-west corner, before snapping to the placement grid. The read-path slack is that of C1,
+south from the core's north-west corner of the placed tile, whose macro channels came out 20.6 um wide. The read-path slack is that of C1,
 from the macro's clock pin through ``rd_out`` to the operand and step-length registers, at SS.
 
 ======  ==============================  ===============  ===================  =====================
 Bank    Holds                           West edge (um)   North edge (um)      Read-path slack
 ======  ==============================  ===============  ===================  =====================
-W0      Weight store, filter column 0   14.00            0 (upper row)        not yet measured
-W1      Weight store, filter column 1   44.72            0 (upper row)        not yet measured
-W2      Weight store, filter column 2   75.44            0 (upper row)        not yet measured
-W3      Weight store, filter column 3   106.16           0 (upper row)        not yet measured
-A0      Activation store, window 0      14.00            42.0 (lower row)     not yet measured
-A1      Activation store, window 1      44.72            42.0 (lower row)     not yet measured
-A2      Activation store, window 2      75.44            42.0 (lower row)     not yet measured
-A3      Activation store, window 3      106.16           42.0 (lower row)     not yet measured
+W0      Weight store, filter column 0   20.63            0 (upper row)        +696.9 ps
+W1      Weight store, filter column 1   57.94            0 (upper row)        +700.6 ps
+W2      Weight store, filter column 2   95.31            0 (upper row)        +701.3 ps
+W3      Weight store, filter column 3   132.68           0 (upper row)        +689.1 ps
+A0      Activation store, window 0      20.63            44.02 (lower row)    +170.1 ps
+A1      Activation store, window 1      57.94            44.02 (lower row)    +175.4 ps
+A2      Activation store, window 2      95.31            44.02 (lower row)    +137.4 ps
+A3      Activation store, window 3      132.68           44.02 (lower row)    +152.9 ps
 ======  ==============================  ===============  ===================  =====================
 
-The slack column is filled from the first placed run of the tile, and from the routed run at sign-off.
+The slack column comes from the placed tile at commit 1766ce6 (``make place``), with ideal clocks and placement
+parasitics, read by a worst path from each macro's ``rd_out``. It rests on the SRAM's typical-only view and is an
+estimate until the routed run. The activation banks bind, because their words feed the term counts and the
+step-length maximum over all four columns. The weight banks' words only load the operand registers.

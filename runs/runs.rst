@@ -1,6 +1,6 @@
-========
+=========
 Run table
-========
+=========
 
 Each row is one run that decided something, newest last, with the record that describes it. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the SRAM and the specification's uncertainties, and hold is before
@@ -47,3 +47,48 @@ the standard-cell area with scan and taps over the core area.
      -
      - 6,578 of 22,592 um2 core (54.0%)
      - tile placement
+   * - ``cta``
+     - early drop, tile current at one point a supply pin
+     - 
+     - 
+     - 
+     - 
+     - 
+     - drop 2.06% VDD, 2.16% VSS against 1.6%
+     - early drop
+   * - ``cta``
+     - early drop, tile straps in 5 um pieces
+     - 
+     - 
+     - 
+     - 
+     - 
+     - drop 0.37% VDD, 0.77% VSS against 1.6%
+     - early drop
+   * - ``cta``
+     - placement, keep-outs without rows
+     - -14.3
+     - -26.9
+     - 
+     - 
+     - 
+     - 
+     - top placement
+   * - ``cta``
+     - placement, stitched after a placement with pins
+     - +28.4
+     - 0
+     - -105.9
+     - 
+     - 
+     - strip 2,260 of 18,011 um2 rows (12.5%)
+     - top placement
+   * - ``cta``
+     - global route trial of the placed top
+     - -58.2
+     - -264.8
+     - 
+     - 0
+     - 
+     - 
+     - top placement
