@@ -31,3 +31,22 @@ proc read_constraints {} {
         read_sdc $::level/flow.sdc
     }
 }
+
+# Repair may give an inner net the name of a port whose own net is another. A written netlist then joins the two,
+# so such a net takes a new name before each database is written.
+proc free_port_names {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        set port [$block findBTerm $name]
+        if {$port eq "NULL" || [$port getNet] eq $net} continue
+        set index 0
+        while {[$block findNet "${name}_inner$index"] ne "NULL"} {
+            incr index
+        }
+        $net rename "${name}_inner$index"
+        incr renamed
+    }
+    puts "free_port_names: $renamed nets renamed"
+}

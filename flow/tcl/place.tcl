@@ -32,6 +32,7 @@ optimize_mirroring
 # Repair buffers join the supplies only through the grid's connection rules
 global_connect
 check_placement -verbose
+free_port_names
 write_db $build/placed.odb
 write_verilog $build/placed.v
 
