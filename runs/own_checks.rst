@@ -20,7 +20,7 @@ Make target                 Result                                              
 ==========================  ==========================================================  =======
 ``xcheck``                  PASS at ``cta`` and ``cta_tile``                            11 s
 ``xcheck-case``             FAIL as intended, ``drain_valid`` unknown at both levels     13 s
-``scan-shift-cta_tile``     FAIL, chains 2 and 5 (below)                                34 s
+``scan-shift-cta_tile``     FAIL, chains 2 and 5 (below); PASS after the fix            34 s
 ``scan-shift-case``         FAIL as intended, chain 0 fed from ``scan_en``              38 s
 ``check-targets-cta_tile``  PASS                                                        3 s
 ``check-targets-case``      FAIL as intended, SLVT share and channels                   4 s
@@ -105,3 +105,15 @@ Each clock shifts its own chains while the other stands still. With eight tiles 
 we estimate the run at half an hour to an hour in Icarus, from the tile's 28 s of simulation. The targets check
 takes the top's database with ``TARGETS_LEVEL=cta``, and ``check_withdrawn.py`` then needs the tile's abstract as a
 known cell through ``TARGETS_WITHDRAWN_OPTIONS``.
+
+After the fix
+=============
+
+The placement stage now renames every inner net that carries a port's name before it writes the database
+(``free_port_names`` in ``flow/tcl/load.tcl``). It renamed two nets in the tile and nine at the top, and placed
+slack stayed at +7.4 ps and +28.4 ps. ``make scan-shift-cta_tile`` then passed::
+
+    scan_shift: chain 7: 64 bits back on clk after 608 cycles, inverted 0
+    scan_shift: PASS, 8 chains of cta_tile shift 64 bits each (38 s)
+
+``make ci`` runs the tile's scan shift and its bad case from then on. The top's shift has not been run.

@@ -48,12 +48,15 @@ Closed:
 - Kit setup without the withdrawn 256x128 views, constraints for `func` and `shift` at both levels, and our own
   flow from synthesis through power grid, scan and placement, with a database after each stage.
 - `signoff run --early` gives SIGNOFF PARTIAL at both levels, with every check it makes passing.
+- Own checks: a four-state reset run at both levels (no control output unknown), a scan shift through the tile's
+  eight chains, the SLVT share and withdrawn shapes, and the flow's check for constraints that match nothing,
+  unconstrained endpoints, illegal macros and unconnected supplies. Each is shown failing on a bad input.
 - Early static drop of the top grid within the top's share.
 
 Open, each listed in `signoff/pending` or in the run records:
 - Clock trees, hold repair, routing, GDS and a complete `signoff run` at either level.
-- The placed tile's written netlist breaks two scan chains: nets that repair named after a port
-  (`scan_out[2]`, `scan_out[5]`) short the port to its last flop when written. The database itself is right.
+- A scan shift through the top's nine chains has not been run (estimated at 30 to 60 minutes in Icarus). The
+  tile's eight chains shift back in `make scan-shift-cta_tile`.
 - A global route of the top shows -58 ps in the fill path's skid buffer, whose head select fans out to 542 gate
   inputs and four column copies across the strip in one cycle. It needs an RTL register stage.
 - The tile's `cmd_valid` reaches its queue through the write decode, 412.6 ps of the 420 ps the tile keeps for
@@ -77,9 +80,10 @@ The project needs the installed tools below, and `.ci/run` installs the rest fro
 
     make ci
 
-This runs `signoff run --only lock,design,bench,mutants` at both levels, the tile's flow through placement with its
-floorplan, flow and withdrawn-shape checks (each also shown failing on a bad input from `tests/cases/`), and
-`signoff run --early` on the placed tile and on the top's synthesized netlist. `.ci/run` calls it with `make -j3`.
+This runs `signoff run --only lock,design,bench,mutants` at both levels, both levels' flows through placement
+with their floorplan, flow, withdrawn-shape, target and scan-shift checks (each also shown failing on a bad input
+from `tests/cases/`), the four-state reset run, and `signoff run --early` on both placed levels and on the top's
+synthesized netlist. `.ci/run` calls it with `make -j3`, and a run from a clean clone took about 20 minutes.
 
 ## Layout of the repository
 
