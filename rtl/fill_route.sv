@@ -17,23 +17,24 @@ module fill_route (
   input  logic [7:0]           tile_fill_ready
 );
 
-  localparam int ENTRIES = 2;
   localparam int COLUMNS = 4;
 
   logic                        tiles_released;
   logic                        ready;
   logic                        push;
   logic                        pop;
-  logic                        write_pointer;
-  logic                        read_pointer;
-  logic [ENTRIES-1:0]          entry_valid;
-  logic [ENTRIES-1:0]          entry_valid_next;
-  logic [ENTRIES-1:0]          entry_clk;
-  logic [ENTRIES-1:0][11:0]    entry_addr;
-  logic [ENTRIES-1:0][255:0]   entry_data;
+  logic                        head_valid;
+  logic                        head_free;
+  logic                        head_load;
+  logic                        head_clk;
   logic [11:0]                 head_addr;
   logic [255:0]                head_data;
-  logic                        head_valid;
+  logic                        skid_valid;
+  logic                        skid_valid_next;
+  logic                        skid_load;
+  logic                        skid_clk;
+  logic [11:0]                 skid_addr;
+  logic [255:0]                skid_data;
   logic                        broadcast_taken;
   logic                        broadcast_free;
   logic [COLUMNS-1:0]          column_clk;
@@ -52,59 +53,57 @@ module fill_route (
     if (!reset_n) begin
       ready <= 1'b0;
     end else begin
-      ready <= tiles_released & ~(&entry_valid_next);
+      ready <= tiles_released & ~skid_valid_next;
     end
   end
 
-  // SKID ENTRIES
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    logic         entry_load;
-    logic [11:0]  addr;
-    logic [255:0] data;
-
-    assign entry_load = push & (write_pointer == e);
-
-    clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (entry_load | ~reset_n),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk[e])
-    );
-
-    always_ff @(posedge entry_clk[e]) begin
-      addr <= fill_addr;
-      data <= fill_data;
-    end
-
-    assign entry_addr[e] = addr;
-    assign entry_data[e] = data;
-  end
-
-  assign head_valid = entry_valid[read_pointer];
-  assign head_addr = entry_addr[read_pointer];
-  assign head_data = entry_data[read_pointer];
+  // HEAD AND SKID REGISTERS
+  // The oldest word always stands in the head register, which drives the column copies with no logic between,
+  // because those wires cross the strip. The multiplexer sits on the port side instead, where its select is a
+  // register that settles long before the port's data arrives.
   assign pop = head_valid & broadcast_free;
-
-  always_comb begin
-    entry_valid_next = entry_valid;
-    if (push) begin
-      entry_valid_next[write_pointer] = 1'b1;
-    end
-    if (pop) begin
-      entry_valid_next[read_pointer] = 1'b0;
-    end
-  end
+  assign head_free = ~head_valid | pop;
+  assign head_load = head_free & (skid_valid | push);
+  assign skid_load = push & ~head_free;
+  assign skid_valid_next = skid_load | (skid_valid & ~head_free);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      entry_valid <= '0;
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
     end else begin
-      entry_valid <= entry_valid_next;
-      write_pointer <= write_pointer ^ push;
-      read_pointer <= read_pointer ^ pop;
+      head_valid <= head_load | ~head_free;
+      skid_valid <= skid_valid_next;
     end
+  end
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load | ~reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (skid_valid) begin
+      head_addr <= skid_addr;
+      head_data <= skid_data;
+    end else begin
+      head_addr <= fill_addr;
+      head_data <= fill_data;
+    end
+  end
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load | ~reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_addr <= fill_addr;
+    skid_data <= fill_data;
   end
 
   // BROADCAST STAGE
