@@ -132,8 +132,8 @@ check-floorplan-case: place
 	done
 
 # FUNCTION
-# Lock, design, testbench and mutants at each level, each run in its own folder
-FUNCTION_CHECKS := lock,design,bench,mutants
+# Lock, design, testbench, mutants and coverage at each level, each run in its own folder
+FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
 function-cta_tile function-cta: function-%:
 	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) --out build/signoff/function_$* -j $(FUNCTION_JOBS)

@@ -514,7 +514,9 @@ module cta_tb;
     else if (fabric_reset_seen && (!hreadyout || hresp)) begin
       fail("slave not ready with OKAY outside a data phase");
     end
-    if (!hresetn) fabric_reset_seen = 1'b1;
+    // A shift scrambles the slave's flops in a scan netlist, so it is judged again only after a fabric reset edge.
+    if (scan_en) fabric_reset_seen = 1'b0;
+    else if (!hresetn) fabric_reset_seen = 1'b1;
 
     // address phase
     if (hready && hsel && htrans[1]) begin
@@ -742,8 +744,11 @@ module cta_tb;
   endfunction
 
   // POWER-UP
-  // Both resets start asserted; rst_n falls after time zero so that its synchronizer sees an edge.
+  // Both resets start asserted; rst_n falls after time zero so that its synchronizer sees an edge. The design's
+  // assertions stay off until rst_n is released, because the tiles' reset comes through synchronizer flops that
+  // hold their power-up values for the first few edges.
   task automatic power_up();
+    $assertoff;
     #0.2;
     rst_n = 1'b0;
     hresetn = 1'b0;
@@ -752,6 +757,7 @@ module cta_tb;
     @(posedge clk);
     #(clk_period * 0.4);
     rst_n = 1'b1;
+    $asserton;
     wait_core_ready();
     ahb_expect(STATUS, '0);
   endtask
@@ -1139,11 +1145,15 @@ module cta_tb;
     fill_activations(0, TILES - 1, 0, 8, KIND_WORST);
     fill_weights(0, TILES - 1, 0, 24);
 
-    // reset values with the core still in reset
+    // reset values with the core still in reset, the first 16 clk cycles in shift mode
+    $assertoff;
     #0.2;
     rst_n = 1'b0;
     hresetn = 1'b0;
-    wait_hclk(10);
+    scan_en = 1'b1;
+    wait_hclk(4);
+    scan_en = 1'b0;
+    wait_hclk(6);
     hresetn = 1'b1;
     status = '0;
     for (int i = 0; i < 6 && status !== STATUS_CORE_RESET; i++) ahb_read(STATUS, status);
@@ -1159,6 +1169,7 @@ module cta_tb;
     ahb_expect(STATUS, STATUS_CORE_RESET);
     #(clk_period * 0.3);
     rst_n = 1'b1;
+    $asserton;
     wait_core_ready();
     ahb_expect(STATUS, '0);
     wait_fill_idle();

@@ -102,6 +102,7 @@ module cta_tile_tb;
   // MONITOR STATE
   longint edge_count = 0;
   bit reset_sampled = 1'b0;
+  bit reset_applied = 1'b0;
   bit in_reset = 1'b0;
   bit was_in_reset = 1'b0;
   longint release_edge = 0;
@@ -505,74 +506,76 @@ module cta_tile_tb;
     bit quiet;
     edge_count++;
     in_reset = !reset_sampled;
-    if (edge_count == 1) in_reset = 0;
     fill_taken = 0;
 
-    // reset
-    if (in_reset && !was_in_reset && edge_count > 1) enter_reset();
-    if (in_reset) begin
-      if (fill_ready || drain_valid || cmd_ready || busy) begin
-        fail($sformatf("output high in reset: fill_ready %0d drain_valid %0d cmd_ready %0d busy %0d",
-                       fill_ready, drain_valid, cmd_ready, busy));
+    // The tile's flops keep their power-up values until it has sampled rst_n low, so no output is judged before.
+    if (reset_applied) begin
+      // reset
+      if (in_reset && !was_in_reset) enter_reset();
+      if (in_reset) begin
+        if (fill_ready || drain_valid || cmd_ready || busy) begin
+          fail($sformatf("output high in reset: fill_ready %0d drain_valid %0d cmd_ready %0d busy %0d",
+                         fill_ready, drain_valid, cmd_ready, busy));
+        end
       end
-    end
-    if (!in_reset && was_in_reset) begin
-      release_edge = edge_count;
-      release_report = edge_count > 16;
-      if (release_report) $display("INFO tile out of reset at edge %0d, fill offered %0d", edge_count, fill_valid);
-    end
-
-    // fill port
-    if (fill_valid && fill_ready && !in_reset) begin
-      if (release_report) $display("INFO first fill after the reset taken at edge %0d", edge_count);
-      release_report = 0;
-      take_fill();
-      fill_taken = 1;
-      fill_wait = 0;
-    end else if (fill_valid && !in_reset) begin
-      fill_wait++;
-      if (fill_wait > fill_wait_max) fill_wait_max = fill_wait;
-      if (fill_wait >= FILL_WAIT_LIMIT) fail($sformatf("fill waited %0d edges", fill_wait));
-      quiet = edge_count - last_accept_edge > 16 && expected.size() == 0 && !open_block
-              && edge_count - release_edge > 4;
-      if (quiet && fill_wait >= IDLE_FILL_WAIT_LIMIT) begin
-        fail($sformatf("fill waited %0d edges on an idle tile", fill_wait));
+      if (!in_reset && was_in_reset) begin
+        release_edge = edge_count;
+        release_report = edge_count > 16;
+        if (release_report) $display("INFO tile out of reset at edge %0d, fill offered %0d", edge_count, fill_valid);
       end
-    end
 
-    // command port
-    accept_history = accept_history << 1;
-    if (cmd_valid && !in_reset) take_command();
-    if (cmd_ready && !in_reset) begin
-      credits++;
-      if (credits > CREDITS) fail("cmd_ready returned a credit for no command");
-    end
-    if (credits < credit_low) credit_low = credits;
-
-    // drain port
-    if (!in_reset && drain_held) begin
-      if (!drain_valid || drain_beat != drain_held_beat || drain_data != drain_held_data) begin
-        fail("drain beat changed while drain_ready was low");
+      // fill port
+      if (fill_valid && fill_ready && !in_reset) begin
+        if (release_report) $display("INFO first fill after the reset taken at edge %0d", edge_count);
+        release_report = 0;
+        take_fill();
+        fill_taken = 1;
+        fill_wait = 0;
+      end else if (fill_valid && !in_reset) begin
+        fill_wait++;
+        if (fill_wait > fill_wait_max) fill_wait_max = fill_wait;
+        if (fill_wait >= FILL_WAIT_LIMIT) fail($sformatf("fill waited %0d edges", fill_wait));
+        quiet = edge_count - last_accept_edge > 16 && expected.size() == 0 && !open_block
+                && edge_count - release_edge > 4;
+        if (quiet && fill_wait >= IDLE_FILL_WAIT_LIMIT) begin
+          fail($sformatf("fill waited %0d edges on an idle tile", fill_wait));
+        end
       end
-    end
-    if (!in_reset && expected.size() != 0 && expected[0].timed) check_offer();
-    if (drain_valid && drain_ready && !in_reset) take_beat();
-    drain_held = drain_valid && !drain_ready && !in_reset;
-    drain_held_beat = drain_beat;
-    drain_held_data = drain_data;
 
-    // busy
-    if (!in_reset && |accept_history[6:3] && !busy) fail("busy low with a step in the pipeline");
-    if (!in_reset && !busy && expected.size() != 0 && edge_count - expected[0].accept_edge >= 3) begin
-      fail("busy low with a block not yet drained");
-    end
-    if (!in_reset && busy && expected.size() == 0 && edge_count - last_accept_edge > 24
-        && edge_count - last_drain_edge > 4 && edge_count - release_edge > 4) begin
-      fail("busy high on an idle tile");
-    end
+      // command port
+      accept_history = accept_history << 1;
+      if (cmd_valid && !in_reset) take_command();
+      if (cmd_ready && !in_reset) begin
+        credits++;
+        if (credits > CREDITS) fail("cmd_ready returned a credit for no command");
+      end
+      if (credits < credit_low) credit_low = credits;
 
-    was_in_reset = in_reset;
+      // drain port
+      if (!in_reset && drain_held) begin
+        if (!drain_valid || drain_beat != drain_held_beat || drain_data != drain_held_data) begin
+          fail("drain beat changed while drain_ready was low");
+        end
+      end
+      if (!in_reset && expected.size() != 0 && expected[0].timed) check_offer();
+      if (drain_valid && drain_ready && !in_reset) take_beat();
+      drain_held = drain_valid && !drain_ready && !in_reset;
+      drain_held_beat = drain_beat;
+      drain_held_data = drain_data;
+
+      // busy
+      if (!in_reset && |accept_history[6:3] && !busy) fail("busy low with a step in the pipeline");
+      if (!in_reset && !busy && expected.size() != 0 && edge_count - expected[0].accept_edge >= 3) begin
+        fail("busy low with a block not yet drained");
+      end
+      if (!in_reset && busy && expected.size() == 0 && edge_count - last_accept_edge > 24
+          && edge_count - last_drain_edge > 4 && edge_count - release_edge > 4) begin
+        fail("busy high on an idle tile");
+      end
+      was_in_reset = in_reset;
+    end
     reset_sampled = rst_n;
+    if (!rst_n) reset_applied = 1;
 
     // next drives
     if (reset_hold > 0) reset_hold--;
