@@ -31,6 +31,7 @@ define stage
 endef
 
 .PHONY: kit synth floorplan pdn scan place abstract abstract-lef abstract-SS abstract-TT abstract-FF \
+	abstract-final abstract-final-lef abstract-final-SS abstract-final-TT abstract-final-FF abstract-final-gds \
 	check-withdrawn check-floorplan check-flow check-flow-case early ci check-withdrawn-case check-floorplan-case function-cta_tile function-cta ci-tile ci-top \
 	cta-early-synth clean-tile
 
@@ -94,6 +95,27 @@ abstract-SS abstract-TT abstract-FF: abstract-%: place
 	ABSTRACT_VIEW=$* $(TILE_ABSTRACT_RUN) RUN_LOG_NAME_STEM=6_abstract_$* CORNERS=$* \
 	'$*_LIB_FILES=$$($(TILE_KIT_CORNER_$*)_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)')
 
+# Routed views from the final database and its extracted parasitics, with the GDS for the top's merge
+TILE_FINAL_ABSTRACT_INPUTS = $(TILE_BACKEND)/final.odb $(TILE_BACKEND)/final.spef flow/tcl/abstract.tcl $(TILE_FLOW_TCL)
+TILE_FINAL_ABSTRACT_RUN = $(TILE_BACKEND_ENV) ABSTRACT_SOURCE=final ABSTRACT_SPEF=$(TILE_BACKEND)/final.spef \
+	$(TILE_BACKEND_ORFS) run RUN_SCRIPT=flow/tcl/abstract.tcl NUM_CORES=1
+
+abstract-final: abstract-final-lef abstract-final-SS abstract-final-TT abstract-final-FF abstract-final-gds
+
+abstract-final-lef: final
+	$(call stage,abstract-final-lef,$(TILE_FINAL_ABSTRACT_INPUTS),$(TILE_BACKEND)/abstract/cta_tile.lef,\
+	ABSTRACT_VIEW=lef $(TILE_FINAL_ABSTRACT_RUN) RUN_LOG_NAME_STEM=9_abstract_lef)
+
+abstract-final-SS abstract-final-TT abstract-final-FF: abstract-final-%: final
+	$(call stage,abstract-final-$*,$(TILE_FINAL_ABSTRACT_INPUTS) constraints/cta_tile.sdc,\
+	$(TILE_BACKEND)/abstract/cta_tile_$*.lib,\
+	ABSTRACT_VIEW=$* $(TILE_FINAL_ABSTRACT_RUN) RUN_LOG_NAME_STEM=9_abstract_$* CORNERS=$* \
+	'$*_LIB_FILES=$$($(TILE_KIT_CORNER_$*)_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)')
+
+abstract-final-gds: gds
+	$(call stage,abstract-final-gds,$(TILE_BACKEND)/final.gds,$(TILE_BACKEND)/abstract/cta_tile.gds,\
+	cp $(TILE_BACKEND)/final.gds $(TILE_BACKEND)/abstract/cta_tile.gds)
+
 # CHECKS
 check-withdrawn: place
 	$(PYTHON_EXE) scripts/check_withdrawn.py --kit $(KIT) $(TILE)/synth.v $(TILE)/placed.v
@@ -154,6 +176,9 @@ ci: function-cta_tile function-cta ci-tile ci-top xcheck xcheck-case scan-shift-
 
 clean-tile:
 	rm -rf $(TILE)
+
+# TILE BACKEND
+include flow/cta_tile/backend.mk
 
 # TOP LEVEL
 include flow/cta/cta.mk

@@ -1,5 +1,7 @@
 include = "signoff/cta_tile.limits.toml"
 design = "designs/cta_tile.json"
+# Time-outs tripled for a routed tile of 51,000 cells and 295,000 fillers
+patience = 3
 
 [files]
 synth = "build/cta_tile_backend/synth.v"

@@ -2,17 +2,19 @@
 # The stages copy the placed database and its netlist from TILE_PLACED_DIR. A frozen copy elsewhere may stand in
 # for the tile's own build: make final TILE_PLACED_DIR=DIR TILE_PLACED_TARGET=
 TILE_BACKEND ?= build/cta_tile_backend
+# Detailed routing repeats exactly only at a fixed thread count
+TILE_BACKEND_THREADS = 10
 TILE_PLACED_DIR ?= $(TILE)
 TILE_PLACED_TARGET ?= place
 TILE_BACKEND_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_LEVEL)/config.mk \
-	PLATFORM_DIR=$(KIT) WORK_HOME=$(TILE_BACKEND)/orfs FLOW_VARIANT=base
+	PLATFORM_DIR=$(KIT) WORK_HOME=$(TILE_BACKEND)/orfs FLOW_VARIANT=base NUM_CORES=$(TILE_BACKEND_THREADS)
 TILE_BACKEND_ENV = FLOW_LEVEL_DIR=$(TILE_LEVEL) LEVEL_BUILD=$(TILE_BACKEND)
 TILE_BACKEND_TCL = $(TILE_FLOW_TCL) $(TILE_LEVEL)/backend.tcl constraints/cta_tile.sdc
 
 # A variable of the flow's platform setup, as the flow's make expands it
 tile_flow_variable = $(shell $(TILE_BACKEND_ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
-.PHONY: cts route final gds
+.PHONY: cts route eco final gds picture
 
 cts: $(TILE_PLACED_TARGET)
 	$(call stage,cts,$(TILE_PLACED_DIR)/placed.odb $(TILE_PLACED_DIR)/synth.v flow/tcl/cts.tcl $(TILE_BACKEND_TCL),\
@@ -24,8 +26,22 @@ route: cts
 	$(call stage,route,$(TILE_BACKEND)/cts.odb flow/tcl/route.tcl $(TILE_BACKEND_TCL),$(TILE_BACKEND)/routed.odb,\
 	$(TILE_BACKEND_ENV) $(TILE_BACKEND_ORFS) run RUN_SCRIPT=flow/tcl/route.tcl RUN_LOG_NAME_STEM=7_route)
 
-final: route
-	$(call stage,final,$(TILE_BACKEND)/routed.odb flow/tcl/final.tcl $(TILE_BACKEND_TCL),$(TILE_BACKEND)/final.odb,\
+# Two rounds of repair on the extracted routed tile. Each routes globally again and keeps the wires of unchanged
+# nets for detailed routing, and the second sees the wires of the first. Extraction has a session of its own, since
+# it drops the router's patches from the database that it reads.
+# tile_eco_round SOURCE, TARGET
+tile_eco_round = $(TILE_BACKEND_ENV) EXTRACT_SOURCE=$(1) $(TILE_BACKEND_ORFS) run RUN_SCRIPT=flow/tcl/extract.tcl \
+	    RUN_LOG_NAME_STEM=7_extract_$(1) && \
+	$(TILE_BACKEND_ENV) ECO_SOURCE=$(1) ECO_TARGET=$(2) $(TILE_BACKEND_ORFS) run RUN_SCRIPT=flow/tcl/eco.tcl \
+	    RUN_LOG_NAME_STEM=7_$(2)
+
+eco: route
+	$(call stage,eco,$(TILE_BACKEND)/routed.odb flow/tcl/extract.tcl flow/tcl/eco.tcl $(TILE_LEVEL)/eco.tcl \
+	$(TILE_BACKEND_TCL),$(TILE_BACKEND)/eco.odb,\
+	$(call tile_eco_round,routed,eco_1) && $(call tile_eco_round,eco_1,eco))
+
+final: eco
+	$(call stage,final,$(TILE_BACKEND)/eco.odb flow/tcl/final.tcl $(TILE_BACKEND_TCL),$(TILE_BACKEND)/final.odb,\
 	$(TILE_BACKEND_ENV) $(TILE_BACKEND_ORFS) run RUN_SCRIPT=flow/tcl/final.tcl RUN_LOG_NAME_STEM=8_final)
 
 # The .lyt names its LEFs relative to the DEF's folder, or the stream loses its vias with only a warning.
@@ -39,3 +55,9 @@ gds: final
 	    -rd in_files="$(call tile_flow_variable,GDS_FILES)" -rd seal_file= -rd layer_map= \
 	    -rd tech_file=$(TILE_BACKEND)/klayout.lyt -rd out_file=$(TILE_BACKEND)/final.gds \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TILE_BACKEND)/gds.log)
+
+# The final tile in an offscreen GUI session, reduced for the run record
+picture: final
+	PICTURE_ODB=$(TILE_BACKEND)/final.odb PICTURE_PNG=$(TILE_BACKEND)/final.png QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -no_splash scripts/layout_picture.tcl > $(TILE_BACKEND)/picture.log 2>&1
+	convert $(TILE_BACKEND)/final.png -resize 480x -colors 32 runs/cta_tile_routed.png

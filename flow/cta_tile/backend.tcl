@@ -5,17 +5,21 @@ set clock_cluster_diameter 40
 # The platform's clock wire estimate is 51 ohm/um, while the tree runs on M4 and M5 at about 19
 set clock_wire_layer M5
 set min_clock_layer M4
-# Macro clock pins leave the tree builder's macro tree and join a leaf of the register tree
+# Macro clock pins stay off the tree builder's macro tree and get a branch from the register tree's trunk, with a
+# buffer for each column of macros and a root this far below them
 set macro_clock_pins {fakeram_256x64 clk}
 set macro_column_width 10.0
 set macro_trunk_offset 3.0
 
 # REPAIR
-# Hold inside the tile reads a few ps better than in flat timing at the top
-set hold_margin 6.0
+# Routing lengthened SRAM address nets by about 20 ps after repair at global route, and cost fast-corner hold a
+# few ps. Hold inside the tile also reads a few ps better than in flat timing at the top.
+set repair_setup_margin 10.0
+set hold_margin 10.0
 
 # ROUTING
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
 
 # FILL
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each flavour needs fill of its own implant
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

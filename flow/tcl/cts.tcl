@@ -106,7 +106,7 @@ dict for {name iterms} $macro_roots {
         set tap [lindex $chain 0]
     }
 
-    # A buffer for each column of macros, fed by one at the columns' centre
+    # A buffer for each column of macros, fed by one below them
     set columns {}
     foreach iterm $iterms {
         $iterm connect $tap
@@ -177,12 +177,13 @@ report_worst_slack -min -digits 1
 
 # REPAIR
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin $repair_setup_margin
 detailed_placement
 optimize_mirroring
 global_connect
 check_placement -verbose
+free_port_names
 write_db $build/cts.odb
 
 # REPORTS

@@ -1,6 +1,6 @@
 source flow/tcl/load.tcl
 source $level/backend.tcl
-load_database routed
+load_database eco
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
@@ -12,6 +12,7 @@ global_connect
 
 # DATABASE AND NETLIST
 # Written ahead of extraction, which drops the router's patches
+free_port_names
 write_db $build/final.odb
 write_def $build/final.def
 set physical {}

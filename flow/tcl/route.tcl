@@ -22,7 +22,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
@@ -31,6 +31,7 @@ global_route -end_incremental -congestion_report_file $build/congestion_timing.r
 global_connect
 check_placement -verbose
 write_guides $build/route.guide
+free_port_names
 write_db $build/global_route.odb
 
 estimate_parasitics -global_routing
@@ -44,4 +45,5 @@ foreach corner $::env(CORNERS) {
 # DETAILED ROUTE
 detailed_route -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $build/antennas.log
+free_port_names
 write_db $build/routed.odb
