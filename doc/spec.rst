@@ -531,7 +531,16 @@ Clocking
   drain registers, the fill path and the register file by their enables. Each enable includes the domain's reset, taken
   from the timed reset flops for ``clk`` and from ``hresetn`` for ``hclk``. The test enable of every gate is
   ``scan_en``.
-- Skew and insertion-delay targets are set from the first clock-tree run of each level.
+- Skew and insertion-delay targets are set from the first clock-tree run of each level, at the port registers and at
+  every corner. Skew is the spread of their clock arrivals, and insertion delay is the latest arrival.
+
+=========  =====  ========================  ==============  ==============================================
+Level      Clock  Insertion delay, at most  Skew, at most   First tree (SS)
+=========  =====  ========================  ==============  ==============================================
+cta_tile   clk    400 ps                    100 ps          279 to 400 ps, skew 121 ps, 686 port registers
+=========  =====  ========================  ==============  ==============================================
+
+The tile's skew target keeps its port registers within the 50 ps of their mean that sign-off allows on each side.
 
 Power grid
 ==========

@@ -2,7 +2,8 @@ OWN_CHECKS := build/own_checks
 TARGETS_ENV = KIT=$(KIT) PYTHON_EXE=$(PYTHON_EXE)
 OWN_OPENROAD = openroad -exit -no_init -no_splash
 
-.PHONY: xcheck xcheck-case scan-shift-cta_tile scan-shift-case check-targets-cta_tile check-targets-case
+.PHONY: xcheck xcheck-case scan-shift-cta_tile scan-shift-cta scan-shift-case check-targets-cta_tile check-targets-case \
+	flat-timing flat-timing-case
 
 # FOUR-STATE RESET RUN
 xcheck:
@@ -23,6 +24,20 @@ scan-shift-cta_tile: place
 	$(PYTHON_EXE) scripts/scan_shift.py --netlist $(TILE)/placed.v --top cta_tile --chains 8 --clock clk \
 	    --out $(OWN_CHECKS)/scan_shift_cta_tile
 
+# The top shifts through the netlists of both levels, each clock its own chains while the other stands still
+scan-shift-cta: cta-place place
+	$(PYTHON_EXE) scripts/scan_shift.py --netlist $(CTA)/placed.v --netlist $(TILE)/placed.v --top cta --chains 9 \
+	    --clock clk --chain-clock 8=hclk --timeout 7200 --out $(OWN_CHECKS)/scan_shift_cta
+
+# The final netlists carry the clock tree and the hold buffers, through which the chains must still shift
+scan-shift-final-cta_tile: final
+	$(PYTHON_EXE) scripts/scan_shift.py --netlist $(TILE_BACKEND)/final.v --top cta_tile --chains 8 --clock clk \
+	    --out $(OWN_CHECKS)/scan_shift_final_cta_tile
+
+scan-shift-final-cta: cta-final final
+	$(PYTHON_EXE) scripts/scan_shift.py --netlist $(CTA)/final.v --netlist $(TILE_BACKEND)/final.v --top cta \
+	    --chains 9 --clock clk --chain-clock 8=hclk --timeout 7200 --out $(OWN_CHECKS)/scan_shift_final_cta
+
 # One scan input of the placed tile moves to scan_en in a copy of the netlist
 scan-shift-case: place
 	mkdir -p $(OWN_CHECKS)/scan_case
@@ -40,6 +55,60 @@ check-targets-cta_tile: place
 	    TARGETS_OUT=$(OWN_CHECKS)/targets_cta_tile $(OWN_OPENROAD) scripts/check_targets.tcl \
 	    | tee $(OWN_CHECKS)/targets_cta_tile.log
 
+# TARGETS OF THE FINAL DATABASES
+# Limits by clock, in ps, as a Tcl dictionary (clk 100 hclk 400); with none given, those items fail
+TARGETS_SKEW_MAX_PS_cta_tile ?= clk 100
+TARGETS_INSERTION_MAX_PS_cta_tile ?= clk 400
+TARGETS_SKEW_MAX_PS_cta ?=
+TARGETS_INSERTION_MAX_PS_cta ?=
+TARGETS_FINAL_DB_cta_tile = $(TILE_BACKEND)/final.odb
+TARGETS_FINAL_DB_cta = $(CTA)/final.odb
+
+# targets_final LEVEL, DATABASE, OUT
+targets_final = $(TARGETS_ENV) TARGETS_LEVEL=$(1) TARGETS_DB=$(2) TARGETS_FLOORPLAN_DB=$(TARGETS_FLOORPLAN_$(1)) \
+	TARGETS_NETLISTS="$(TARGETS_NETLISTS_$(1))" TARGETS_SDC=constraints/$(1).sdc TARGETS_SPEF=$(TARGETS_SPEF_$(1)) \
+	TARGETS_LIBERTY_SLOW="$(TARGETS_LIBERTY_SLOW_$(1))" TARGETS_LIBERTY_FAST="$(TARGETS_LIBERTY_FAST_$(1))" \
+	TARGETS_SKEW_MAX_PS="$(TARGETS_SKEW_MAX_PS_$(1))" TARGETS_INSERTION_MAX_PS="$(TARGETS_INSERTION_MAX_PS_$(1))" \
+	TARGETS_WITHDRAWN_OPTIONS="$(TARGETS_WITHDRAWN_$(1))" TARGETS_OUT=$(3) $(OWN_OPENROAD) -threads 1 \
+	scripts/check_targets.tcl
+
+TARGETS_FLOORPLAN_cta_tile = $(TILE)/floorplan.odb
+TARGETS_NETLISTS_cta_tile = $(TILE_BACKEND)/final.v
+TARGETS_SPEF_cta_tile = $(TILE_BACKEND)/final.spef
+TARGETS_LIBERTY_SLOW_cta_tile = $(FLAT_LIBERTY_slow)
+TARGETS_LIBERTY_FAST_cta_tile = $(FLAT_LIBERTY_fast)
+
+TARGETS_FLOORPLAN_cta = $(CTA)/floorplan.odb
+TARGETS_NETLISTS_cta = $(CTA)/final.v
+TARGETS_SPEF_cta = $(CTA)/final.spef
+TARGETS_LIBERTY_SLOW_cta = $(FLAT_LIBERTY_slow) $(CTA_TILE_VIEWS)/cta_tile_SS.lib
+TARGETS_LIBERTY_FAST_cta = $(FLAT_LIBERTY_fast) $(CTA_TILE_VIEWS)/cta_tile_FF.lib
+TARGETS_WITHDRAWN_cta = --lef $(CTA_TILE_VIEWS)/cta_tile.lef
+
+.PHONY: check-targets-final-cta_tile check-targets-final-cta check-targets-final-case-cta_tile \
+	check-targets-final-case-cta
+
+check-targets-final-cta_tile: final
+check-targets-final-cta: cta-final
+check-targets-final-cta_tile check-targets-final-cta: check-targets-final-%:
+	mkdir -p $(OWN_CHECKS)
+	$(call targets_final,$*,$(TARGETS_FINAL_DB_$*),$(OWN_CHECKS)/targets_final_$*) \
+	    | tee $(OWN_CHECKS)/targets_final_$*.log
+
+# Two cells in three swapped to SLVT, and at the top one tile moved 4 um east, which widens the channel to its west
+# beyond the limit
+check-targets-final-case-cta_tile: final
+check-targets-final-case-cta: cta-final
+check-targets-final-case-cta_tile check-targets-final-case-cta: check-targets-final-case-%:
+	mkdir -p $(OWN_CHECKS)
+	TARGETS_SOURCE_DB=$(TARGETS_FINAL_DB_$*) TARGETS_BAD_DB=$(OWN_CHECKS)/targets_final_bad_$*.odb \
+	    $(OWN_OPENROAD) tests/cases/targets_bad.tcl
+	! $(call targets_final,$*,$(OWN_CHECKS)/targets_final_bad_$*.odb,$(OWN_CHECKS)/targets_final_case_$*) \
+	    | tee $(OWN_CHECKS)/targets_final_case_$*.log
+	for item in slvt $(if $(filter cta,$*),channels); do \
+	    grep -q "FAIL $$item:" $(OWN_CHECKS)/targets_final_case_$*.log || { echo "check_targets missed the bad $$item"; exit 1; }; \
+	done
+
 # Two cells in three swapped to SLVT, judged as the top, which must also miss its tiles
 check-targets-case: place
 	mkdir -p $(OWN_CHECKS)
@@ -51,3 +120,46 @@ check-targets-case: place
 	for item in slvt channels; do \
 	    grep -q "FAIL $$item:" $(OWN_CHECKS)/targets_case.log || { echo "check_targets missed the bad $$item"; exit 1; }; \
 	done
+
+# FLAT TIMING
+# Both levels' final netlists, with the tile's parasitics read once for each copy. The flow's extraction serves
+# both corners, since the kit has one set of rules. make signoff gives signoff's own netlists and parasitics instead.
+FLAT_TIMING := $(OWN_CHECKS)/flat_timing
+FLAT_TIMING_TARGETS ?= final cta-final
+FLAT_TOP_NETLIST ?= $(CTA)/final.v
+FLAT_TILE_NETLIST ?= $(TILE_BACKEND)/final.v
+FLAT_TOP_SPEF ?= $(CTA)/final.spef
+FLAT_TILE_SPEF ?= $(TILE_BACKEND)/final.spef
+FLAT_TOP_SPEF_slow ?= $(FLAT_TOP_SPEF)
+FLAT_TOP_SPEF_fast ?= $(FLAT_TOP_SPEF)
+FLAT_TILE_SPEF_slow ?= $(FLAT_TILE_SPEF)
+FLAT_TILE_SPEF_fast ?= $(FLAT_TILE_SPEF)
+FLAT_SESSIONS := func-slow func-fast shift-slow shift-fast
+FLAT_LIBERTY_slow = $(filter-out %/cta_tile_SS.lib,$(call tile_flow_variable,SLOW_LIB_FILES))
+FLAT_LIBERTY_fast = $(filter-out %/cta_tile_FF.lib,$(call tile_flow_variable,FAST_LIB_FILES))
+
+# One sta session for each mode and corner, so that no corner's clock latency leaks into another's
+flat_timing_run = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBERTY="$(FLAT_LIBERTY_$(2))" \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TOP_SPEF=$(strip $(3)) \
+	FLAT_TILE_SPEF=$(FLAT_TILE_SPEF_$(2)) FLAT_SDC=constraints/cta.sdc FLAT_OUT=$(strip $(4)) \
+	sta -exit -no_init -no_splash -threads 1 scripts/flat_timing.tcl
+
+flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS))
+	grep -h "FIGURE\|PASS$$\|FAIL" $(addprefix $(FLAT_TIMING)/,$(addsuffix .log,$(FLAT_SESSIONS)))
+
+.PHONY: $(addprefix flat-timing-,$(FLAT_SESSIONS))
+$(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%: $(FLAT_TIMING_TARGETS)
+	mkdir -p $(FLAT_TIMING)
+	$(call flat_timing_run,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),\
+	    $(FLAT_TOP_SPEF_$(word 2,$(subst -, ,$*))),$(FLAT_TIMING)/$*) > $(FLAT_TIMING)/$*.log 2>&1 \
+	    || { grep "FAIL" $(FLAT_TIMING)/$*.log; exit 1; }
+
+# The top's parasitics keep their first net and lose the rest, as if its SPEF were left out
+flat-timing-case: $(FLAT_TIMING_TARGETS)
+	mkdir -p $(FLAT_TIMING)
+	sed -f tests/cases/flat_spef_left_out.sed $(FLAT_TOP_SPEF_slow) > $(FLAT_TIMING)/case_top.spef
+	! $(call flat_timing_run,func,slow,$(FLAT_TIMING)/case_top.spef,$(FLAT_TIMING)/case) \
+	    | tee $(FLAT_TIMING)/case.log
+	grep -q "FAIL annotation:" $(FLAT_TIMING)/case.log
+
+include flow/signoff.mk

@@ -1,6 +1,6 @@
-==========================
-Own checks on the tile
-==========================
+==========
+Own checks
+==========
 
 We ran the project's own checks that signoff does not make: the four-state reset run of the RTL at both levels,
 the scan shift simulation of the placed tile, and the targets check of the placed tile. Each check also ran once on
@@ -102,9 +102,9 @@ through each tile instance::
         --chains 9 --clock clk --chain-clock 8=hclk --out build/own_checks/scan_shift_cta
 
 Each clock shifts its own chains while the other stands still. With eight tiles and chains about eight times as long,
-we estimate the run at half an hour to an hour in Icarus, from the tile's 28 s of simulation. The targets check
+we estimated the run at half an hour to an hour in Icarus, from the tile's 28 s of simulation. The targets check
 takes the top's database with ``TARGETS_LEVEL=cta``, and ``check_withdrawn.py`` then needs the tile's abstract as a
-known cell through ``TARGETS_WITHDRAWN_OPTIONS``.
+known cell through ``TARGETS_WITHDRAWN_OPTIONS``. The second round below ran the shift.
 
 After the fix
 =============
@@ -116,4 +116,180 @@ slack stayed at +7.4 ps and +28.4 ps. ``make scan-shift-cta_tile`` then passed::
     scan_shift: chain 7: 64 bits back on clk after 608 cycles, inverted 0
     scan_shift: PASS, 8 chains of cta_tile shift 64 bits each (38 s)
 
-``make ci`` runs the tile's scan shift and its bad case from then on. The top's shift has not been run.
+``make ci`` runs the tile's scan shift and its bad case from then on.
+
+Second round: the top's scan shift, flat timing and the final targets
+======================================================================
+
+We added three checks for the routed levels and ran what the build allowed. The top had only its placed database,
+and the tile had a final database, netlist and SPEF from an earlier backend pass. We used those to develop the
+checks, and none of their figures is a result of the design.
+
+=====================================  =============================================================  ==========
+Make target                            Result                                                         Time
+=====================================  =============================================================  ==========
+``scan-shift-cta``                     PASS, nine chains of the placed top                            61 min
+``scan-shift-final-cta_tile``          FAIL on the earlier tile final, chains 2 and 5                 48 s
+``scan-shift-final-cta_tile``          PASS on the current tile final                                 50 s
+``check-targets-final-cta_tile``       FAIL on the current tile final, port-register skew 121 ps      2 min
+``flat-timing-func-slow``              FAIL as expected on development inputs (below)                 14 min
+``flat-timing-func-fast``              FAIL as expected on development inputs                         14 min
+``flat-timing-shift-slow``             FAIL as expected on development inputs                         5 min
+``flat-timing-shift-fast``             FAIL as expected on development inputs                         6 min
+``flat-timing-case``                   FAIL as intended, the top's parasitics left out                11 min
+``check-targets-final-case-cta_tile``  FAIL as intended, SLVT share                                   2 min
+``check-targets-final-case-cta``       FAIL as intended on the placed top, SLVT share and channels     30 s
+=====================================  =============================================================  ==========
+
+The make targets ran with ``-o`` for the stages they depend on, or with ``FLAT_TIMING_TARGETS`` empty, on one thread
+while the tile was routed and on three after. The scan shift was stopped for about 16 minutes of its 61 while
+``flat-timing-func-slow`` and the targets case ran, so that we kept to one thread.
+
+Scan shift of the placed top
+----------------------------
+
+``make scan-shift-cta`` traced the nine chains of ``build/cta/placed.v`` through the eight copies of
+``build/cta_tile/placed.v`` and shifted 64 bits through each. Every chain came back whole on its own clock. Chain
+lengths are the top's strip flops and chain c of all eight tiles::
+
+    scan_shift: chain 0: 73 bits back on clk after 5273 cycles, inverted 1
+    scan_shift: chain 7: 64 bits back on clk after 5282 cycles, inverted 0
+    scan_shift: chain 8: 64 bits back on hclk after 76 cycles, inverted 0
+    scan_shift: PASS, 9 chains of cta shift 64 bits each (3665 s)
+
+=====  =====  ======  ================
+Chain  Clock  Flops   Bits compared
+=====  =====  ======  ================
+0      clk    5,273   73, inverted
+1-3    clk    5,274   72
+4      clk    5,273   73, inverted
+5, 6   clk    5,274   72
+7      clk    5,282   64
+8      hclk   76      64
+=====  =====  ======  ================
+
+On the earlier tile final, ``make scan-shift-final-cta_tile`` found the port-name fault of the first round again,
+on both chains it had hit then::
+
+    scan_shift: chain 2: cta_tile: the chain to scan_out[2] meets scan_out[2], which has 2 drivers:
+        \window_column[1].filter_row[0].u_pe/result[24]$_DFF_P_ QN, an assign
+    scan_shift: chain 5: cta_tile: the chain to scan_out[5] meets scan_out[5], which has 2 drivers:
+        \window_column[1].filter_row[1].u_pe/accumulator[28]$_DFF_P_ QN, an assign
+    scan_shift: FAIL, 3 chain faults in the netlist (47 s)
+
+The tile's final from the current flow, after its ECO, shifts all eight chains::
+
+    scan_shift: chain 7: 64 bits back on clk after 608 cycles, inverted 0
+    scan_shift: PASS, 8 chains of cta_tile shift 64 bits each (50 s)
+
+The top's final netlist does not exist, so ``scan-shift-final-cta`` has not been run.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` links the top's final netlist and the tile's in one OpenSTA session, reads the top's
+SPEF and then the tile's once for each copy with ``read_spef -path u_tile_N``, and sources ``constraints/cta.sdc``
+with ``SIGNOFF_MODE`` set and every clock propagated. Each mode and corner has a session of its own, since with
+several corners loaded a clock's latency mixes them. The check fails on a file it cannot read, on any warning or
+error from the Liberty, netlist, SPEF or SDC readers, on a driver with a load that the parasitics miss in whole or
+in part, and on a negative setup or hold slack. It prints WNS and TNS at setup and hold, and for each tile copy the
+worst path that starts or ends inside it, with the clock skew between its two registers.
+
+Two kinds of message are set aside, and each is printed:
+
+- The kit's Liberty warning 1212, on timing groups of some output pins, which the reader drops.
+- A SPEF warning on a tile output that the top leaves open (``busy``), whose port node has no net outside the tile.
+
+Drivers without a load need no parasitics (the tree's dummy clock loads, the unread AHB inputs and the open
+``busy``), and they are counted apart.
+
+We ran all four sessions on development inputs: the placed top, written from ``placed.odb`` without its
+physical cells and with parasitics estimated from placement (``estimate_parasitics -placement -spef_file``), and
+the tile's earlier final netlist and SPEF. A session reads 426,498 instances in about 290 s, takes 5 to 14 minutes
+on one thread and peaks at 7 GB. In ``func`` at the slow corner::
+
+    flat_timing: func slow: tile outputs left open by the top, port node not annotated: u_tile_0/busy, ...
+    flat_timing: func slow: PASS inputs: 0 warnings or errors in reading libraries, netlists, parasitics and constraints
+    flat_timing: func slow: FAIL annotation: 0 loaded drivers not annotated and 16 in part (2576 without a load set aside)
+    flat_timing: func slow: FIGURE setup_wns_ps -2616.4 setup_tns_ps -6871547.6 hold_wns_ps -2248.0 hold_tns_ps -10177450.4
+    flat_timing: func slow: setup u_tile_0: slack -2616.4 ps, skew 2300.0 ps, from u_tile_0/u_drain/drain_valid$_DFF_P_/QN
+        to u_drain_collect/g_pair[0].u_pair_gate/u_cell/ENA
+
+=======  ======  ============  ==============  ===========  ==============
+Mode     Corner  Setup WNS ps  Setup TNS ps    Hold WNS ps  Hold TNS ps
+=======  ======  ============  ==============  ===========  ==============
+func     slow    -2,616.4      -6,871,547.6    -2,248.0     -10,177,450.4
+func     fast    -1,611.9      -2,037,903.4    -1,887.9     -8,705,999.8
+shift    slow    -13.5         -13.5           -1,667.5     -457,211.7
+shift    fast    +568.9        0               -1,544.2     -481,434.5
+=======  ======  ============  ==============  ===========  ==============
+
+The slack means nothing yet: the placed top has no clock tree, so its ``clk`` net reaches the tiles 2.8 ns late.
+Note that ``at_mean_arrival`` in the SDC takes the mean over every register of the flat design, the tiles' included,
+where signoff at the top counts only the top's own. In ``shift`` at the slow corner the reference pin fell on a
+tile flop. A port path of the top then reads differently from signoff's top run, by as much as the clock arrives
+apart at the top's registers and the tiles'.
+
+The 16 partly annotated drivers are real faults of the earlier tile netlist. In each copy, the last flop of chain 5
+(``.QN(scan_out[5])``) and the output buffer behind ``assign scan_out[5] = \scan_out[5]4823`` drive the same net,
+which also feeds a buffer inside the tile. That is the port-name fault of the first round, in a netlist written
+before the flow's later stages took up the rename. OpenSTA gave no warning of the two drivers, so only the
+annotation item showed it.
+
+The bad case keeps the header and the first net of the top's SPEF and cuts the rest with
+``tests/cases/flat_spef_left_out.sed``, as if the file had been left out. A SPEF with no net at all stops the reader
+with a syntax error, which the script also fails on, but does not reach the annotation item::
+
+    flat_timing: func slow: PASS inputs: 0 warnings or errors in reading libraries, netlists, parasitics and constraints
+    flat_timing: func slow: FAIL annotation: 12943 loaded drivers not annotated and 3347 in part (2894 without a load
+        set aside), in build/own_checks/flat_timing/case/annotation.rpt
+
+The run on the real finals, both modes at both corners, is open until the top has a final database.
+
+Targets of the final databases
+------------------------------
+
+``scripts/check_targets.tcl`` now also takes a routed database with its SPEF, SDC and both corners' Liberty. It
+finds the port registers (those behind the data inputs and ahead of the outputs, scan ports left out), and gives
+the late rising clock latency from the clock port to each at both corners, with its range as the skew. It judges
+each against a limit by clock, and fails that item where no limit is given. It also runs ``check_withdrawn.py`` on
+the flow's final netlists beside the one it writes from the database. On the tile's current final database::
+
+    check_targets: FIGURE utilization_layout_pct 56.74 (cells and taps 7200 um2, in final.odb)
+    check_targets: FIGURE slvt_share_pct 0.43 (225 of 52695 cells, 0.30% of their area)
+    check_targets: PASS withdrawn: check_withdrawn on build/cta_tile_backend/final.v
+    check_targets: FIGURE port_registers clk slow: 686 registers, insertion 279.0 to 400.0 ps, mean 310.5 ps, skew 121.0 ps
+    check_targets: earliest u_drain/drain_data[185]$_DFF_P_, latest u_ctrl/cmd_ready$_DFF_P_
+    check_targets: FIGURE port_registers clk fast: 686 registers, insertion 163.8 to 258.6 ps, mean 186.6 ps, skew 94.8 ps
+
+===============================  ========================  ==================
+Figure                           Tile final                Specification
+===============================  ========================  ==================
+SLVT share of cells              0.43%, 225 of 52,695      at most 25%
+Utilization, final               56.74%                    reported only
+Withdrawn shapes                 none                      none
+Port register insertion, SS      279.0 to 400.0 ps         at most 400 ps
+Port register skew, SS / FF      121.0 / 94.8 ps           at most 100 ps
+===============================  ========================  ==================
+
+The register of ``cmd_ready`` takes its clock 90 ps after the mean of the port registers at SS, and is the latest
+of them at both corners.
+
+The specification first set no number for skew or insertion delay at the port registers, so both items failed.
+It now gives the tile's from this first tree (section Clocks): insertion at most 400 ps and skew at most 100 ps.
+With them the tile's final fails on skew at SS alone::
+
+    check_targets: PASS insertion: clk slow: 400.0 ps at the port registers, at most 400 ps
+    check_targets: FAIL skew: clk slow: 121.0 ps across the port registers, at most 100 ps
+    check_targets: PASS skew: clk fast: 94.8 ps across the port registers, at most 100 ps
+
+The bad case swaps two cells in three to SLVT, and at the top also moves ``u_tile_1`` 4 um east. On the
+tile it failed on the SLVT share (66.78%). The top's final database does not exist, so we ran the top's target and
+its case on the placed top in its place, with the estimated SPEF above. Both ran through every item, and the case
+failed as intended::
+
+    check_targets: FAIL slvt: 66.67% of cells are SLVT, at most 25%
+    check_targets: FAIL channels: 14.026 um between u_tile_0 and u_tile_1, at most 12 um
+
+On the placed top the channels read 9.990 to 10.026 um and 141 ``hclk`` port registers were found beside 807 on
+``clk``. Its clock figures mean nothing before the tree.

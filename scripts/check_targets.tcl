@@ -5,6 +5,14 @@ set out $::env(TARGETS_OUT)
 set kit $::env(KIT)
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
 set withdrawn_options [expr {[info exists ::env(TARGETS_WITHDRAWN_OPTIONS)] ? $::env(TARGETS_WITHDRAWN_OPTIONS) : ""}]
+proc optional {name} {
+    return [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+}
+set netlists [optional TARGETS_NETLISTS]
+set sdc [optional TARGETS_SDC]
+set spef [optional TARGETS_SPEF]
+set skew_max [optional TARGETS_SKEW_MAX_PS]
+set insertion_max [optional TARGETS_INSERTION_MAX_PS]
 
 # Limits of the specification
 set slvt_share_max 25.0
@@ -49,7 +57,7 @@ proc area_figures {block} {
     return [list $cells $macros $core_area]
 }
 
-foreach file [list $database $floorplan_database] {
+foreach file [concat [list $database $floorplan_database] $netlists] {
     if {![file readable $file]} {
         puts "check_targets: FAIL, cannot read $file"
         exit 1
@@ -70,6 +78,21 @@ if {$core_area > 0 && $cells > 0} {
     judge 0 utilization "no cells or no core area in $floorplan_database"
 }
 
+# The clock items need both corners' libraries ahead of the database
+set corners {slow fast}
+if {$sdc ne ""} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        set files [optional TARGETS_LIBERTY_[string toupper $corner]]
+        if {[llength $files] == 0} {
+            puts "check_targets: FAIL, no Liberty for the $corner corner"
+            exit 1
+        }
+        foreach file $files {
+            read_liberty -corner $corner $file
+        }
+    }
+}
 read_db $database
 set block [ord::get_db_block]
 lassign [area_figures $block] cells macros core_area
@@ -107,16 +130,18 @@ if {$counted == 0} {
 }
 
 # WITHDRAWN SHAPES
-# The netlist is written from the database under judgement, so the two cannot differ
+# The database's own netlist is written here, so the two cannot differ. The flow's netlists are judged beside it.
 set netlist $out/netlist.v
 write_verilog $netlist
-set command [list $python scripts/check_withdrawn.py --kit $kit {*}$withdrawn_options $netlist]
-if {[catch {exec {*}$command 2>@1} report]} {
-    puts $report
-    judge 0 withdrawn "check_withdrawn failed on the database's netlist"
-} else {
-    puts $report
-    judge [string match "*check_withdrawn: PASS*" $report] withdrawn "check_withdrawn on the database's netlist"
+foreach file [concat [list $netlist] $netlists] {
+    set command [list $python scripts/check_withdrawn.py --kit $kit {*}$withdrawn_options $file]
+    if {[catch {exec {*}$command 2>@1} report]} {
+        puts $report
+        judge 0 withdrawn "check_withdrawn failed on $file"
+    } else {
+        puts $report
+        judge [string match "*check_withdrawn: PASS*" $report] withdrawn "check_withdrawn on $file"
+    }
 }
 
 # CHANNELS
@@ -151,6 +176,86 @@ if {$level eq "cta"} {
     }
 } else {
     puts "check_targets: channels: not judged, $level holds no tiles"
+}
+
+# PORT REGISTERS
+# Registers behind the data inputs and ahead of the outputs, with their clock's latency from its port at each
+# corner, late and rising as sign-off takes it. Only a routed database with its parasitics has a tree to judge.
+proc clock_latencies {pin} {
+    set found {}
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner clock]} {
+            dict set found $clock $corner [expr {([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e12}]
+        }
+    }
+    $paths finish
+    return $found
+}
+
+if {$sdc ne ""} {
+    foreach file [list $sdc $spef] {
+        if {![file readable $file]} {
+            judge 0 clocks "cannot read $file"
+        }
+    }
+}
+if {$sdc ne "" && [file readable $sdc] && [file readable $spef]} {
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+    set ::clock_tree_built 1
+    set ::env(SIGNOFF_MODE) func
+    source $sdc
+    set_propagated_clock [all_clocks]
+    worst_slack -max
+
+    # Scan ports are left out: a chain's first and last flops stand anywhere in the block, and they shift at 10 ns
+    set scan_ports [get_ports -quiet scan_*]
+    set inputs [lmap port [all_inputs -no_clocks] {expr {$port in $scan_ports ? [continue] : $port}}]
+    set outputs [lmap port [all_outputs] {expr {$port in $scan_ports ? [continue] : $port}}]
+    set cells [get_cells -quiet [concat \
+        [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+        [get_fanin -to $outputs -startpoints_only -only_cells -flat]]]
+    set latencies {}
+    set registers {}
+    foreach cell $cells {
+        set master [[ord::get_db] findMaster [get_property $cell ref_name]]
+        if {$master ne "NULL" && [$master isBlock]} continue
+        foreach pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"] {
+            dict for {clock by_corner} [clock_latencies $pin] {
+                dict for {corner latency} $by_corner {
+                    dict lappend latencies [list $clock $corner] $latency
+                    dict lappend registers [list $clock $corner] [get_full_name $cell]
+                }
+            }
+        }
+    }
+    if {[dict size $latencies] == 0} {
+        judge 0 clocks "no port register with a propagated clock"
+    }
+    dict for {key values} $latencies {
+        lassign $key clock corner
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set names [dict get $registers $key]
+        puts [format "check_targets: FIGURE port_registers %s %s: %d registers, insertion %.1f to %.1f ps,\
+            mean %.1f ps, skew %.1f ps" $clock $corner [llength $values] $low $high $mean [expr {$high - $low}]]
+        puts "check_targets: earliest [lindex $names [lsearch -exact -real $values $low]],\
+            latest [lindex $names [lsearch -exact -real $values $high]]"
+        if {![dict exists $insertion_max $clock] || ![dict exists $skew_max $clock]} {
+            judge 0 clocks "$clock $corner: no limit given for insertion delay or skew at the port registers"
+            continue
+        }
+        judge [expr {$high <= [dict get $insertion_max $clock]}] insertion [format \
+            "%s %s: %.1f ps at the port registers, at most %s ps" $clock $corner $high [dict get $insertion_max $clock]]
+        judge [expr {$high - $low <= [dict get $skew_max $clock]}] skew [format \
+            "%s %s: %.1f ps across the port registers, at most %s ps" $clock $corner [expr {$high - $low}] \
+            [dict get $skew_max $clock]]
+    }
 }
 
 if {$failures} {

@@ -19,4 +19,13 @@ if {$swapped == 0} {
 }
 puts "targets_bad: $swapped cells swapped to SLVT"
 
+# SECOND TILE 4 UM EAST
+set tile [$block findInst u_tile_1]
+if {$tile ne "NULL"} {
+    lassign [$tile getLocation] x y
+    $tile setPlacementStatus PLACED
+    $tile setLocation [expr {$x + 4 * [$block getDbUnitsPerMicron]}] $y
+    puts "targets_bad: u_tile_1 moved 4 um east"
+}
+
 write_db $::env(TARGETS_BAD_DB)
