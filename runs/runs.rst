@@ -92,3 +92,39 @@ the standard-cell area with scan and taps over the core area.
      - 
      - 
      - top placement
+   * - ``cta``
+     - global route trial, fill route with its head register (b3d6843)
+     - -14.5
+     - -33.8
+     - 
+     - 0
+     - 
+     - 
+     - top placement
+   * - ``cta_tile``
+     - pass 1, final (before the port-name fix)
+     - -18.3
+     - -53.7
+     - -13.5
+     - 0
+     - 0
+     - 7,010 um2 cells
+     - tile route
+   * - ``cta_tile``
+     - pass 2, detailed route, hold after the tree at FF
+     - -43.9
+     - -130.9
+     - -20.6
+     - 0
+     - 0
+     - 57% core
+     - tile route
+   * - ``cta_tile``
+     - ECO round 1, final, signoff OPEN (2fd912d)
+     - -46.9
+     - -202.5
+     - -15.9
+     - 0
+     - 0
+     - 7,093 um2 cells, 57% core
+     - tile route
