@@ -2,7 +2,8 @@ include = "signoff/cta.limits.toml"
 design = "designs/cta.json"
 
 [vars]
-tile_views = "build/cta_tile/abstract"
+# The routed tile's views; a run on the placed tile's gives -D tile_views=build/cta_tile/abstract
+tile_views = "build/cta_tile_backend/abstract"
 
 [files]
 synth = "build/cta/synth.v"

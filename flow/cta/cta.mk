@@ -1,4 +1,4 @@
-CTA := build/cta
+CTA ?= build/cta
 CTA_LEVEL := flow/cta
 CTA_RTL = $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('designs/cta.json'))['files']))")
 CTA_TILE_VIEWS ?= $(TILE_ABSTRACT)
@@ -9,9 +9,12 @@ CTA_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 CTA_STAGE_ENV = FLOW_LEVEL_DIR=$(CTA_LEVEL) LEVEL_BUILD=$(CTA)
 CTA_FLOW_TCL = flow/tcl/load.tcl $(CTA_LEVEL)/settings.tcl $(CTA_LEVEL)/config.mk $(KIT)/.digest $(CTA_TILE_FILES)
 CTA_OPENROAD = openroad -exit -no_init -no_splash
+# signoff/cta.toml names the routed tile's views, and a run on other views names them
+CTA_SIGNOFF_VARS = -D tile_views=$(CTA_TILE_VIEWS)
 
 .PHONY: cta-synth cta-check-withdrawn cta-floorplan cta-pdn cta-scan cta-place cta-early cta-check-floorplan \
-	cta-check-floorplan-case cta-picture cta-sources cta-early-drop cta-early-drop-picture cta-early-drop-case clean-cta
+	cta-check-floorplan-case cta-picture cta-sources cta-early-drop cta-early-drop-picture cta-early-drop-case clean-cta \
+	cta-cts cta-global-route cta-route cta-final cta-gds cta-routed-picture cta-signoff
 
 # TOP STAGES
 cta-synth: kit $(CTA_TILE_TARGETS)
@@ -46,9 +49,57 @@ cta-place: cta-scan
 	$(CTA_FLOW_TCL),$(CTA)/placed.odb,\
 	$(CTA_STAGE_ENV) $(CTA_ORFS) run RUN_SCRIPT=flow/tcl/place.tcl RUN_LOG_NAME_STEM=5_place)
 
+# BACKEND STAGES
+# The routed tile's views take the placed tile's place with CTA_TILE_VIEWS and CTA_TILE_TARGETS, and every stage
+# from synthesis then runs again
+CTA_BACKEND_TCL = $(CTA_FLOW_TCL) $(CTA_LEVEL)/backend.tcl $(CTA_LEVEL)/clocks.tcl constraints/cta.sdc $(CTA_LEVEL)/flow.sdc
+
+cta-cts: cta-place
+	$(call stage,cta-cts,$(CTA)/placed.odb $(CTA_LEVEL)/cts.tcl $(CTA_BACKEND_TCL),$(CTA)/cts.odb,\
+	$(CTA_STAGE_ENV) $(CTA_ORFS) run RUN_SCRIPT=$(CTA_LEVEL)/cts.tcl RUN_LOG_NAME_STEM=6_cts)
+
+cta-global-route: cta-cts
+	$(call stage,cta-global-route,$(CTA)/cts.odb $(CTA_LEVEL)/global_route.tcl $(CTA_BACKEND_TCL),$(CTA)/global_route.odb,\
+	$(CTA_STAGE_ENV) $(CTA_ORFS) run RUN_SCRIPT=$(CTA_LEVEL)/global_route.tcl RUN_LOG_NAME_STEM=7_1_global_route)
+
+cta-route: cta-global-route
+	$(call stage,cta-route,$(CTA)/global_route.odb $(CTA_LEVEL)/route.tcl $(CTA_BACKEND_TCL),$(CTA)/routed.odb,\
+	$(CTA_STAGE_ENV) $(CTA_ORFS) run RUN_SCRIPT=$(CTA_LEVEL)/route.tcl RUN_LOG_NAME_STEM=7_2_route)
+
+cta-final: cta-route
+	$(call stage,cta-final,$(CTA)/routed.odb $(CTA_LEVEL)/final.tcl $(CTA_BACKEND_TCL),$(CTA)/final.odb,\
+	$(CTA_STAGE_ENV) $(CTA_ORFS) run RUN_SCRIPT=$(CTA_LEVEL)/final.tcl RUN_LOG_NAME_STEM=8_final)
+
+# A variable of the flow's platform setup, as the flow's make expands it
+cta_flow_variable = $(shell $(CTA_ORFS) print-$(1) | sed -n 's/^$(1): //p')
+
+# The tile's stream holds its own cells, and its empty fakeram_256x64, for which the kit ships no GDS. The .lyt names
+# its LEFs relative to the DEF's folder, or the stream loses its vias with only a warning.
+cta-gds: cta-final
+	$(call stage,cta-gds,$(CTA)/final.def $(CTA_TILE_VIEWS)/cta_tile.gds $(CTA_LEVEL)/cta.mk $(KIT)/.digest,$(CTA)/final.gds,\
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	    --output $(CTA)/klayout.lyt --reference-dir $(CTA) --lef-files \
+	    $(call cta_flow_variable,TECH_LEF) $(call cta_flow_variable,SC_LEF) $(call cta_flow_variable,ADDITIONAL_LEFS) && \
+	GDS_ALLOW_EMPTY=fakeram_256x64 klayout -zz -rd design_name=cta -rd in_def=$(CTA)/final.def \
+	    -rd in_files="$(call cta_flow_variable,GDS_FILES) $(CTA_TILE_VIEWS)/cta_tile.gds" -rd seal_file= -rd layer_map= \
+	    -rd tech_file=$(CTA)/klayout.lyt -rd out_file=$(CTA)/final.gds \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(CTA)/gds.log)
+
+# The routed top for the run record, reduced as the placed one
+cta-routed-picture: cta-final
+	PICTURE_ODB=$(CTA)/final.odb PICTURE_PNG=$(CTA)/routed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -no_splash scripts/layout_picture.tcl > $(CTA)/routed_picture.log 2>&1
+	convert $(CTA)/routed.png -resize 600x -colors 64 runs/cta_routed.png
+
+# SIGN-OFF
+CTA_SIGNOFF_JOBS ?= 4
+
+cta-signoff: cta-gds
+	signoff run signoff/cta.toml $(CTA_SIGNOFF_VARS) --out $(CTA)/signoff -j $(CTA_SIGNOFF_JOBS)
+
 # CHECKS
 cta-early: cta-place
-	signoff run signoff/cta.toml --early $(CTA)/placed.odb --out $(CTA)/early -j $(NUM_CORES)
+	signoff run signoff/cta.toml $(CTA_SIGNOFF_VARS) --early $(CTA)/placed.odb --out $(CTA)/early -j $(NUM_CORES)
 
 cta-check-floorplan: cta-place
 	$(CTA_STAGE_ENV) $(CTA_OPENROAD) scripts/check_floorplan_cta.tcl | tee $(CTA)/check_floorplan.log
