@@ -166,6 +166,15 @@ Not run
 
 - ECO round 2 through detailed routing, and therefore its final database, views and sign-off. The stamp of
   ``eco.odb`` belongs to round 1's script, so ``make eco`` reruns both rounds from ``routed.odb``.
+- A run of the committed ECO stage (``make eco`` in a separate build folder, from a copy of the same routed
+  database, 10 threads) stopped after 64 minutes in its first round's detailed route, at the second optimization
+  iteration with 2,219 violations left::
+
+      [ERROR DRT-1231] Pin fill_word\[142\]$_DFF_P_/SE does not have access point
+      Error: eco.tcl, 336 DRT-1231
+
+  The pin's net was not among those the round changed. Until the stage destroys the wires of such nets as well and
+  routes again, ``make eco``, and so ``make signoff``, stops there.
 - The committed ECO stage is the two-round script. The version of ``flow/tcl/eco.tcl`` that made the recorded
   round-1 database, whose taps were judged on extracted parasitics, was not kept, so the figures of the ECO round 1
   column can't be rebuilt exactly from the repository. The routed database before the ECO can.
