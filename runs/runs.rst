@@ -128,3 +128,21 @@ the standard-cell area with scan and taps over the core area.
      - 0
      - 7,093 um2 cells, 57% core
      - tile route
+   * - ``cta``
+     - global route on the routed tile's views, repaired
+     - -116.7
+     - -1,573.9
+     - +0.1
+     - 0
+     - 
+     - 636,198 um wire
+     - top route
+   * - ``cta``
+     - final after detailed route (4601462), signoff FAIL
+     - -135.6
+     - -2,148.1
+     - -39.9
+     - 0
+     - 0
+     - 737,120 fillers
+     - top route

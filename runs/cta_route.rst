@@ -1,0 +1,263 @@
+====================================
+Top clock tree, routing and GDS
+====================================
+
+We took the top ``cta`` from placement through the clock tree, global and detailed routing, fill, extraction and
+the GDS merge, on the routed tile's views in ``build/cta_tile_backend/abstract`` (LEF, one Liberty view per corner,
+GDS), which ``make abstract-final`` wrote at 17:26 from the tile's database after its ECO. The run was::
+
+    make cta-gds CTA_TILE_VIEWS=build/cta_tile_backend/abstract CTA_TILE_TARGETS= NUM_CORES=8
+
+Every stage from synthesis ran again, since the tile's views are inputs of each. The RTL was that of commit
+``1450947``, with the head register of the fill path. Clocks are propagated from the tree on, and each later stage
+reads ``constraints/cta.sdc`` again with ``::clock_tree_built`` set, so that port budgets count from the registers'
+mean clock arrival at each corner. Timing in the flow loads the slow and fast corners together, with 5% derates and
+10% on the tile.
+
+Flow
+====
+
+The top's backend stages are Tcl of its own in ``flow/cta/``, with their settings in ``flow/cta/backend.tcl`` and
+the clock reports in ``flow/cta/clocks.tcl``.
+
+======================  ================================  ==========================================================
+Target                  Script                            Result in ``build/cta``
+======================  ================================  ==========================================================
+``cta-cts``             ``flow/cta/cts.tcl``              ``cts.odb``
+``cta-global-route``    ``flow/cta/global_route.tcl``     ``global_route.odb``, ``route.guide``
+``cta-route``           ``flow/cta/route.tcl``            ``routed.odb``
+``cta-final``           ``flow/cta/final.tcl``            ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
+``cta-gds``             ``flow/cta/cta.mk``               ``final.gds``
+``cta-routed-picture``  ``scripts/layout_picture.tcl``    ``runs/cta_routed.png``
+``cta-signoff``         ``flow/cta/cta.mk``               ``signoff/``
+======================  ================================  ==========================================================
+
+Each stage is hashed like the earlier ones. ``CTA_TILE_VIEWS`` and ``CTA_TILE_TARGETS`` select the tile's views,
+and their defaults are still the placed tile's abstract, which CI uses through placement.
+``signoff/cta.toml`` names the routed tile's views, and ``CTA_SIGNOFF_VARS`` passes other views to the command.
+
+Clock tree
+==========
+
+``clk`` enters at the middle of the south edge and has two parts.
+
+- The strip's registers are on trees of the tree builder (``BUFx12``, clusters of 20 within 40 um), built while
+  the eight tile clock pins are disconnected. ``set_wire_rc -clock -layer M5`` replaces the platform's estimate of
+  51 ohm/um.
+- The tiles' branch is our own, in ``BUFx16f``: two stops up the middle channel (6 and 90 um above the pin), a
+  buffer at the strip's centre, one for each half of the strip and one for each column, between the column's two
+  tile pins. All eight pins are at the same depth.
+
+The tile's insertion delay is read from its Liberty views, midway between the rising clock's
+``min_clock_tree_path`` and ``max_clock_tree_path``: 295.6 ps in the SS view and 189.5 ps in the FF view. The tiles'
+pins must lead the top's registers by that much. Before balancing they led by 157.3 ps too little at SS, so six
+delay buffers went ahead of the register trees, the last one sized to trim the rest.
+
+Each RTL clock gate clocked up to 268 registers along the whole strip, and the tree builder clocked it some 300 ps
+ahead of them, which its enable could not meet. The stage clones each gate for every band of the strip that holds
+its registers, at most 24 registers over 40 um, as an ``ICGx4``: 131 copies. ``hclk`` has its own small tree at the
+strip's west end.
+
+========================================  =================  =================  ==================
+Figure (slow / fast corner)               Tree (placement)   Global route       Extracted
+========================================  =================  =================  ==================
+``clk`` register mean                     563.9 / 350.2 ps   592.6 / 370.1 ps   571.1 / 357.6 ps
+``clk`` registers at SS                   503 to 748 ps      535 to 770 ps      513 to 756 ps
+Tile pins at SS                           272 to 273 ps      258 to 309 ps      227 to 257 ps
+Tiles' registers against the top's mean   +3.7 to +4.7 ps    -39.1 to +12.1 ps  -49.0 to -19.0 ps
+Same at FF                                +28.8 to +29.7 ps  -4.5 to +42.1 ps   -11.9 to +15.5 ps
+Fill and drain input registers at SS      -44.7 to +51.8 ps  -48.4 to +39.3 ps  -44.8 to +36.5 ps
+Fill and drain output registers at SS     -25.0 to +29.5 ps  -29.1 to +32.0 ps  -34.6 to +25.4 ps
+AHB-Lite registers at SS                  -14.3 to +5.4 ps   -15.7 to +5.9 ps   -15.5 to +5.8 ps
+``hclk`` register mean                    138.5 / 81.1 ps    142.2 / 83.3 ps    130.7 / 77.6 ps
+========================================  =================  =================  ==================
+
+Port registers are measured against their clock's mean. The tiles' registers are their pin arrival plus the view's
+insertion delay.
+
+How the tree came about
+=======================
+
+We developed the tree on the placed top of the earlier RTL, with trial views that we wrote from the tile's first
+routed database (``flow/tcl/abstract.tcl`` on its ``final.odb`` and SPEF, insertion 294.8 ps at SS and 188.1 ps at
+FF). Figures are at the tree stage with placement parasitics unless noted.
+
+==========================================================  ===========  ==========  ===============================
+Trial                                                       WNS          Hold        Note
+==========================================================  ===========  ==========  ===============================
+Stock tree for the registers, own tile branch and balance   -145.8 ps    stopped     RSZ-0060 at 3,542 hold buffers
+Gates cloned per 40 registers or 60 um (77 ``ICGx1``)       -143.0 ps    stopped     RSZ-0060 at 3,658 hold buffers
+Per 24 registers or 40 um (131 ``ICGx4``), 50% buffer cap   -158.6 ps    met         4,255 hold buffers
+The same after global routing                               -136.3 ps    +1.3 ps     no overflow, 638,680 um
+==========================================================  ===========  ==========  ===============================
+
+- With the stock tree, the 13 ``clk`` gates were the builder's macro sinks. It clocked them about 300 ps ahead of
+  their registers and added 19 delay buffers to the register tree. The registers spread from 561 to 802 ps at SS,
+  and enables from the ports missed setup by 146 ps (``u_fill_route`` entry gates, from ``fill_valid``).
+- Cloning brings each copy's clock within about 80 ps of its registers, but the enable must now reach copies along
+  the whole strip, so the worst slack hardly moved. Every remaining setup miss is such an enable.
+- Two attempts to move late registers to another leaf of their clock (by distance, then by lateness) put up to 26
+  registers on one far leaf and made the spread worse. We dropped them. A few registers behind the builder's
+  long-wire buffers stay up to 185 ps late (748 ps against a mean of 564 ps at the final run's tree stage).
+- The tiles' branch in ``BUFx12`` needed 343 ps from the pin at SS. ``BUFx16f`` took 42 ps off, and as much
+  delay from the register side.
+
+Timing by stage
+===============
+
+Setup is at SS and hold the worse of SS and FF, both with the parasitics of the stage. The ``clk`` port budgets
+count from the registers' mean arrival from the tree on.
+
+=======================  ==========  ============  ==========  =========================================
+Stage                    WNS         TNS           Hold        Note
+=======================  ==========  ============  ==========  =========================================
+Placement                +21.6 ps    0             -105.9 ps   ideal clocks
+Tree, before repair      -910.2 ps                 -218.0 ps   enables of the gate copies not buffered
+Tree, repaired           -178.8 ps   -3,351.0 ps   +7.2 ps     3,726 hold buffers
+Global route             -135.2 ps   -5,050.5 ps   -40.5 ps    before repair
+Global route, repaired   -116.7 ps   -1,573.9 ps   +0.1 ps     636 hold buffers more
+Extracted                -135.6 ps   -2,148.1 ps   -39.9 ps    after detailed routing and fill
+=======================  ==========  ============  ==========  =========================================
+
+The setup misses after repair are all clock gate enables that start at a port:
+
+- ``fill_valid`` to the copies of ``u_fill_route/u_head_gate`` and ``u_skid_gate`` (-116.7 ps),
+- ``drain_ready`` to ``u_drain_collect/u_out_gate`` (-63.1 ps),
+- and the column gates of ``u_fill_route``.
+
+The worst path at global route, shortened::
+
+    Startpoint: fill_valid (input port clocked by clk)
+    Endpoint: u_fill_route/u_head_gate/u_cell_clone11 (rising clock gating-check end-point clocked by clk)
+                      621.9 ^ u_drain_collect/drain_data[160]$_DFF_P_/CLK   (the reference register)
+                      400.0 1021.9 v input external delay
+         8.2   29.2   14.1 1036.0 v fill_valid (in)
+        33.4   18.3   27.5 1085.1 v u_fill_route/wire8257/Y (BUFx12f_ASAP7_75t_SL)
+        16.9   22.8   80.2 1165.2 v u_fill_route/wire8256/Y (BUFx12f_ASAP7_75t_SL)
+         4.5   30.9   56.1 1221.4 v u_fill_route/_4219_/Y (AO21x2_ASAP7_75t_SL)
+         7.1   40.1   43.2 1264.5 v u_fill_route/_4221_/Y (AO21x2_ASAP7_75t_SL)
+        19.1   18.7   60.9 1354.6 v wire8495/Y (BUFx16f_ASAP7_75t_SL)
+        17.5   21.1   59.0 1413.5 v wire8494/Y (BUFx12f_ASAP7_75t_SL)
+        19.0   15.7   41.0 1454.5 v wire8493/Y (BUFx12f_ASAP7_75t_SL)
+               76.4   24.4 1478.9 v u_fill_route/u_head_gate/u_cell_clone11/ENA (ICGx4_ASAP7_75t_L)
+                          1442.8 ^ u_fill_route/u_head_gate/u_cell_clone11/CLK
+                           -30.0   clock uncertainty
+                           -50.7   library setup time
+                          -116.7   slack (VIOLATED)
+
+The gate copy is clocked 179 ps ahead of the reference register, and the enable needs 457 ps from the pin, most of
+it in wire from the pin at the strip's west end and along the copies. At placement, with ideal clocks, such paths
+had 68 to 84 ps (record "Top placement, first pass"). The tree cannot give that back. The gate must be clocked
+ahead of its own registers, and a copy near them has a long enable. The enables need a register between the port
+and the gate, which is a change of the RTL.
+
+After extraction the worst setup path starts at a register, ``u_fill_route/tile_fill_valid[3]``, and ends at the
+same gate copies (-135.6 ps). Hold misses by 39.9 ps at SS and 35.8 ps at FF, on fill inputs whose skid register
+is clocked 57 ps after the register that the port budget counts from (``fill_data[53]`` to
+``u_fill_route/skid_data[53]``).
+
+The tiles' branch after routing
+===============================
+
+At the tree the eight tile pins were within 1 ps of each other. After global routing the west half read 40 ps
+slower than the east, and after extraction the east tiles lead the top's registers by 48 ps at SS and the west ones
+by 19 to 26 ps. The route guides show why: ``clknet_tile_west`` runs 81 um and 52 um on M2, while
+``clknet_tile_east`` runs on M4 and M6. The stage sets clock layers of M4 to M7, and the nets carry the tree's
+non-default rule. In a second global route of the same tree with the branch's nets marked as clock nets
+(``setSigType CLOCK``), every slack came out the same to 0.1 ps, so the marking is not the cause, and we dropped
+it. Why the router took M2 there is open. A route of the branch ahead of global routing, or a layer range of its
+own for these nets, is still to be tried.
+
+The balance itself moves between stages, because the tree is built on placement estimates at the wire RC of M5:
+
+- at the tree, the tiles' registers were 4 ps behind the top's mean at SS and 29 ps at FF;
+- extracted, they are 19 to 49 ps ahead at SS and between 12 ps ahead and 16 ps behind at FF.
+
+The FF offset follows from the corners: the tile's insertion shrinks to 64% at FF, and the wire-bound branch only to
+about 70%.
+
+Routing
+=======
+
+Global routing on M2 to M7 had no overflow in any pass, with 636,198 um of wire after repair:
+
+=====  ==========  ==========  =====  ========
+Layer  Resource    Demand      Usage  Overflow
+=====  ==========  ==========  =====  ========
+M2     1,514,237   236,548     15.6%  0
+M3     1,802,985   221,399     12.3%  0
+M4     1,367,445   266,719     19.5%  0
+M5     1,288,755   24,586      1.9%   0
+M6     2,324,753   180,197     7.8%   0
+M7     5,018,176   115,983     2.3%   0
+=====  ==========  ==========  =====  ========
+
+Detailed routing ended with no violation after seven passes (8,353 markers after the first, 1,039 after the
+second, 623 after the third), with 605,652 um of signal wire and 253,705 vias, and ``check_antennas`` found
+nothing. It took 1 h 32 min on 8 threads, 29 min in the first pass and 39 min in the second. Most first-pass
+markers were on M2 and M3 (end-of-line keep-outs, shorts and spacing), where the strip's cells and their 4,362
+hold buffers sit. Fill placed 737,120 filler cells. The GDS merge found every cell but the empty
+``fakeram_256x64`` inside the tile, as intended.
+
+Run times
+=========
+
+==============================  ====================  ==============
+Stage                           Target                Time
+==============================  ====================  ==============
+Synthesis                       ``cta-synth``         20 s
+Floorplan                       ``cta-floorplan``     15 s
+Power grid                      ``cta-pdn``           3 min
+Scan                            ``cta-scan``          39 s
+Placement                       ``cta-place``         3 min 34 s
+Clock tree and repair           ``cta-cts``           5 min
+Global route and repair         ``cta-global-route``  14 min
+Detailed route                  ``cta-route``         1 h 33 min
+Fill, netlist, extraction       ``cta-final``         1 min 48 s
+GDS                             ``cta-gds``           34 s
+==============================  ====================  ==============
+
+Every stage ran with ``NUM_CORES=8``. With a hold margin of 10 ps, hold repair at global route had taken over 25
+minutes when we stopped it, and ``route_hold_margin`` of 0 brought the whole stage to 14 minutes.
+
+Repair after routing
+====================
+
+The routed top misses the slew limit of 320 ps at 136 pins at SS, which global routing did not see. The worst is
+511 ps at ``wire4894/A``, and many are the nets that cross the south row to the output buffers at the pins
+(``output8014/A``, 509 ps). Global routing now runs ``repair_design`` once more after hold repair, since hold
+buffers at the far end of long nets had broken the limit at about 10 pins there. In a second global route of the
+same tree this left one pin over (381 ps) at the same slack and hold (-116.7 ps and +0.1 ps). The routed database
+above was made before that change.
+
+We tried the tile's repair of the routed database (``flow/tcl/extract.tcl`` and ``flow/tcl/eco.tcl``) on
+``routed.odb`` in ``build/cta_eco``, with settings of the tile's form: a clock pin slew target of 50 ps, a port
+skew target of 25 ps, wires split at 60 um, a slew margin of 20% and three passes of single hold buffers. It moved
+74 late port registers to earlier taps and gave 11 leaves with slow clock pins a buffer each. ``repair_design``
+then added 5,238 buffers on 2,828 nets, and hold repair 2,218 more. Setup read -158.3 ps, and 13,146 of the 22,450
+nets were to be routed again, about as long as the first detailed route. We stopped it there and kept no settings
+file, since no stage of the top runs it yet. A repair after routing with a longer wire limit, once the clock gate
+enables are fixed, is the next step.
+
+Sign-off
+========
+
+``signoff run signoff/cta.toml --out build/cta/signoff -j 4`` on the final database of 19:28 (commit 4601462's
+scripts, except the later changes to ``flow/cta/cts.tcl`` and ``flow/cta/global_route.tcl`` named above) ran every
+group but ``mutants``, ``drc`` and ``record`` before it was stopped at 1,816 s, and a second run of the same database
+was still running when this record was written. The groups that fail:
+
+=============  =================================================================================================
+Group          First miss
+=============  =================================================================================================
+slack          setup -135.6 ps at SS, 72 endpoints (the clock gate enables above); hold -38.7 ps at SS, -30.8 ps
+               at FF, 511 endpoints at FF (``fill_data`` to ``u_fill_route/skid_data``); removal -34.3 ps on
+               ``rst_n`` in shift
+electrical     slew 0.511 ns at SS on 136 pins (limit 0.32 ns)
+clocks         clock pin slew 147.2 ps at TT on 29 pins (limit 60 ps), ``u_fill_route/tile_fill_valid[2]``
+=============  =================================================================================================
+
+Every other group that ran passed: lock, size, design, structure, equiv, rtl, grid, placement, parasitics,
+corners, crossings, macros, bench, power, lvs, exceptions, constrained, sdc, coverage, routing, gatesim (20 of 20)
+and ir (0.36% on VDD and 0.43% on VSS against the top's 1.6%, an estimate, since the tile's current is what its
+Liberty states). Each miss stands in signoff/pending.

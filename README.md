@@ -6,65 +6,84 @@ Tody-CTA is one effectual-term INT8 convolution array of an edge inference accel
 register port on the 250 MHz fabric clock, a 256-bit fill port into the tiles' 64 SRAM macros (256x64) and a 256-bit
 drain port. The design is closed in ASAP7 at 1.0 GHz.
 
-![Placed tile](runs/cta_tile_placed.png)
+![Routed tile](runs/cta_tile_routed.png)
 
 ## Targets and results
 
-Figures are from the runs named, at the commit given. Timing is placed timing at SS (0.63 V, 100 C) with scan flops,
-clock gates, 5% OCV and the specification's uncertainties, with ideal clocks, since neither level has a clock tree
-yet. Figures on SRAM paths rest on its typical-only view, and the top's rest on the placed tile's abstract, so both
-are estimates.
+Figures are from the runs named, at the commit given. Timing after routing is `signoff run` on the extracted
+layout at SS (0.63 V, 100 C) for setup and at every corner for hold, with 5% OCV and the specification's
+uncertainties. Figures on SRAM paths rest on its typical-only view, and the top's rest on the routed tile's
+abstract, so both are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock `clk` at SS | 1.0 GHz, setup WNS within 50 ps at placement | tile +7.4 ps, top +28.4 ps, TNS 0 | `make place`, `make cta-place`, 1766ce6 |
-| Fabric clock `hclk` | 250 MHz | AHB paths 1,446 ps of slack, crossings 550 ps of their 1.0 ns bound | `make cta-place`, 1766ce6 |
-| Hold at SS and FF | 8 ps uncertainty | not judged: no clock tree yet | |
-| Throughput | at least 204.8 products a cycle | 224.58 | top bench `workload`, fe6a83e |
-| Cycles per step | at most 5 | 5.000 | top bench `workload`, fe6a83e |
-| Tile latency | at most 8 cycles | 6 | tile bench `latency`, d665352 |
-| SLVT share | at most 25% of cells | tile 0%, top 1 of 17,334 cells | `make check-targets-cta_tile`, `make cta-place`, 1766ce6 |
-| Tile utilization | 54% | 53.98% at floorplan, 54.42% placed | `make check-floorplan`, 1766ce6 |
+| Core clock `clk` at SS | 1.0 GHz | tile setup -46.9 ps (12 endpoints); top -135.6 ps (72 endpoints, clock gate enables of the fill path) | tile and top `signoff run`, 2fd912d, 4601462 |
+| Fabric clock `hclk` | 250 MHz | the setup misses are on `clk`, and the crossings from `hclk` keep 520 ps of their 1.0 ns bound | top `signoff run`, 4601462 |
+| Hold at SS and FF | 8 ps uncertainty | tile -15.9 ps at FF (23 endpoints); top -38.7 ps at SS, -30.8 ps at FF (511 endpoints) | tile and top `signoff run`, 2fd912d, 4601462 |
+| Throughput | at least 204.8 products a cycle | 224.58 | top bench `workload`, b3d6843 |
+| Cycles per step | at most 5 | 5.000 | top bench `workload`, b3d6843 |
+| Tile latency | at most 8 cycles | 6 | tile bench `latency`, 2fd912d |
+| SLVT share | at most 25% of cells | tile 0.43% | `make check-targets-final-cta_tile`, c3eecae |
+| Tile utilization | 54% | 53.98% at floorplan, 56.74% routed | `make check-targets-final-cta_tile`, c3eecae |
 | Tile outline | roughly square | 151.6 x 154.4 um | `make floorplan`, 1766ce6 |
 | Top outline | about twice as wide as tall | 656.3 x 358.9 um (1.83) | `make cta-floorplan`, 1766ce6 |
 | Channels between tiles | at most 12 um | 9.99 to 10.03 um | `make cta-check-floorplan`, 1766ce6 |
-| Static drop, top share | at most 1.6% | 0.77% (early analysis, estimate) | `make cta-early-drop`, 1766ce6 |
-| Static drop, tile share | at most 0.4% | not measured | |
-| Cells, tile | plan 25,000, sign-off bar 75,000 | 46,948 (44,853 logic) after synthesis | `make synth`, 1766ce6 |
-| Cells, top own | plan 13,000, sign-off bar 39,000 | 11,434 after synthesis, 14,130 placed | `make cta-synth`, 1766ce6 |
-| Routing layers | tile M1 to M5, top to M7, M8 and M9 power | held by the floorplan checks; not routed yet | `make check-floorplan`, `make cta-check-floorplan` |
-| Withdrawn 256x128 shape | none in any netlist | none in the synthesized and placed netlists | `make check-withdrawn`, `make cta-check-withdrawn` |
-| Mutants | 26 of 30, 14 of 20 in control | tile 30 and 20, top 30 and 17 | `make function-cta_tile`, `make function-cta` |
+| Port-register clock, tile | insertion at most 400 ps, skew at most 100 ps | 400.0 ps, skew 121.0 ps at SS | `make check-targets-final-cta_tile`, c3eecae |
+| Static drop, top share | at most 1.6% | 0.36% VDD, 0.43% VSS (estimate) | top `signoff run`, 4601462 |
+| Static drop, tile share | at most 0.4% | 0.78% VDD, 1.03% VSS | tile `signoff run`, 2fd912d |
+| Cells, tile | plan 47,000, sign-off bar 75,000 | 46,940 after synthesis | tile `signoff run`, 2fd912d |
+| Cells, top own | plan 13,000, sign-off bar 39,000 | 11,434 after synthesis; within the bar in sign-off's size check | `make cta-synth`, top `signoff run`, 4601462 |
+| Routing layers | tile M1 to M5, top to M7, M8 and M9 power | held by sign-off's routing check at both levels | `signoff run` |
+| Withdrawn 256x128 shape | none in any netlist | none in the tile's synthesized, placed and final netlists, nor the top's synthesized and placed | `make check-targets-final-cta_tile`, `make cta-check-withdrawn` |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | `make function-cta_tile`, `make function-cta`, 1450947 |
+| Mutants | 26 of 30, 14 of 20 in control | tile 30 and 20, top 30 and 18 | `make function-cta_tile`, `make function-cta`, 1450947 |
 
 ## Status
 
-The design is not signed off. Both levels are placed at full size on their designed floorplans, and the RTL is
-not frozen.
+The design is not signed off. Both levels reach GDS on their first routed pass. The tile has a complete `signoff
+run`, and the top one of every group but mutants, DRC and the record. The RTL is frozen (below).
 
 Closed:
 - Specification, interface, design review (DR-01 to DR-18) and a bit-exact reference model.
-- Full RTL of both levels. Both testbenches pass under `signoff` with mutants, and the tile's coverage is 100% of
-  lines and branches.
-- Kit setup without the withdrawn 256x128 views, constraints for `func` and `shift` at both levels, and our own
-  flow from synthesis through power grid, scan and placement, with a database after each stage.
-- `signoff run --early` gives SIGNOFF PARTIAL at both levels, with every check it makes passing.
-- Own checks: a four-state reset run at both levels (no control output unknown), a scan shift through the tile's
-  eight chains, the SLVT share and withdrawn shapes, and the flow's check for constraints that match nothing,
-  unconstrained endpoints, illegal macros and unconnected supplies. Each is shown failing on a bad input.
-- Early static drop of the top grid within the top's share.
+- Full RTL of both levels. Both testbenches pass under `signoff` with mutants and 100% coverage at both levels, and
+  every run passes at gate level from random starts on the tile's synthesized and final netlists and on the top's
+  synthesized one.
+- Our own flow from synthesis to GDS at both levels: floorplan, power grid, scan, placement, clock tree, routing,
+  the tile's ECO stage, fill, extraction, GDS, and the tile's routed abstract (one session a view).
+- The tile's sign-off run passes 24 groups, including equivalence, structure, routing, DRC, LVS and power, and
+  ends OPEN on the items in `signoff/pending` (record in `runs/signoff.csv`).
+- Own checks: four-state reset run, scan shift through the tile's eight chains (placed and final) and the top's
+  nine (placed), targets on the placed and final tile, flat timing and the flow's constraint check. Each is shown
+  failing on a bad input.
 
-Open, each listed in `signoff/pending` or in the run records:
-- Clock trees, hold repair, routing, GDS and a complete `signoff run` at either level.
-- A scan shift through the top's nine chains has not been run (estimated at 30 to 60 minutes in Icarus). The
-  tile's eight chains shift back in `make scan-shift-cta_tile`.
-- A global route of the top shows -58 ps in the fill path's skid buffer, whose head select fans out to 542 gate
-  inputs and four column copies across the strip in one cycle. It needs an RTL register stage.
+Open, each listed in `signoff/pending` with its figure:
+- Tile: setup -46.9 ps and hold -15.9 ps, long-wire slew (0.674 ns against 0.32), port-register skew (76.9 ps
+  against 50 on each side), clock-pin slew (81.3 ps against 60) and static drop (1.03% against 0.4%). The tile's
+  ECO stage now has a second round for these, which has not yet been routed.
+- Top: setup -135.6 ps on the fill path's clock gate enables, which need a register between the port side and the
+  gates (an RTL change, `runs/cta_route.rst`), hold -38.7 ps on fill inputs, removal -34.3 ps on `rst_n` in shift,
+  slew 0.511 ns on long wires and clock-pin slew 147.2 ps. The top's sign-off run covered every group but mutants,
+  DRC and the record, which a second run was completing when this landed.
+- `make eco` as committed stops in its first detailed route on DRT-1231 (`runs/cta_tile_route.rst`), so `make
+  signoff` stops there too until the ECO stage reroutes such nets.
+- Flat timing and the top's final targets and scan shift have not been run on the top's final netlist.
+- `make signoff` is written and has not been run from a clean checkout.
 - The tile's `cmd_valid` reaches its queue through the write decode, 412.6 ps of the 420 ps the tile keeps for
   itself, so the port is not registered near its pin as planned.
-- The tile views carry no derate on their setup and hold checks. The flow applies 10% in `flow/cta/flow.sdc`, and
-  sign-off does not yet see it.
-- Two top mutants in the tile's stall logic survive the top bench (both pass at the tile bench), and the RTL
-  assertions in `tile_ctrl` fire before reset when simulated from random initial values.
+- Two top mutants in the tile's stall logic survive the top bench (both die at the tile bench).
+
+## RTL freeze
+
+The RTL is frozen at commit b3d6843, whose fill path drives the column copies from a head register (reason: a
+trial global route of the top gave -58.2 ps on the old skid select, `runs/cta_placement.rst`). Every later RTL
+change needs a reason from a report, a review or a failing test, and is listed here.
+
+- Needed at the top: a register between the fill path's ready logic and the enables of its clock gates, whose
+  copies along the strip miss setup by up to 135.6 ps (reason: the top's sign-off run, `runs/cta_route.rst`).
+- Waiting for the tile's next rebuild: the assertions in `tile_ctrl` start at the first reset edge (reason: the
+  top's gate-level runs from random starts, `runs/coverage.rst`). Any edit of `tile_ctrl.sv` changes the synthesized
+  tile and so the routed one, and until then the top bench keeps the design's assertions off up to its release of
+  `rst_n`.
 
 ## Tools
 
@@ -80,10 +99,17 @@ The project needs the installed tools below, and `.ci/run` installs the rest fro
 
     make ci
 
-This runs `signoff run --only lock,design,bench,mutants` at both levels, both levels' flows through placement
+This runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, both levels' flows through placement
 with their floorplan, flow, withdrawn-shape, target and scan-shift checks (each also shown failing on a bad input
 from `tests/cases/`), the four-state reset run, and `signoff run --early` on both placed levels and on the top's
-synthesized netlist. `.ci/run` calls it with `make -j3`, and a run from a clean clone took about 20 minutes.
+synthesized netlist. `.ci/run` calls it with `make -j3`, and a run from a clean clone at c3eecae took 20.5 minutes.
+
+    make signoff
+
+This rebuilds both levels from a clean checkout to GDS, the tile's routed abstract included, runs `signoff run`
+for `cta_tile` and then `cta`, and our own checks on the final layouts (scan shift at both levels, the four-state
+run, flat timing across the hierarchy, targets). It takes hours, runs outside CI, and prints a summary of its parts
+from `build/signoff/parts/`.
 
 ## Layout of the repository
 
