@@ -538,9 +538,12 @@ Clocking
 Level      Clock  Insertion delay, at most  Skew, at most   First tree (SS)
 =========  =====  ========================  ==============  ==============================================
 cta_tile   clk    400 ps                    100 ps          279 to 400 ps, skew 121 ps, 686 port registers
+cta        clk    650 ps                    100 ps          559 to 645 ps, skew 86 ps, 807 port registers
+cta        hclk   150 ps                    100 ps          123 to 146 ps, skew 23 ps, 141 port registers
 =========  =====  ========================  ==============  ==============================================
 
-The tile's skew target keeps its port registers within the 50 ps of their mean that sign-off allows on each side.
+Each skew target keeps the port registers within the 50 ps of their mean that sign-off allows on each side. The
+top's insertion delay includes the delay that balances its registers against the tiles' own.
 
 Power grid
 ==========

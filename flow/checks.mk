@@ -59,8 +59,8 @@ check-targets-cta_tile: place
 # Limits by clock, in ps, as a Tcl dictionary (clk 100 hclk 400); with none given, those items fail
 TARGETS_SKEW_MAX_PS_cta_tile ?= clk 100
 TARGETS_INSERTION_MAX_PS_cta_tile ?= clk 400
-TARGETS_SKEW_MAX_PS_cta ?=
-TARGETS_INSERTION_MAX_PS_cta ?=
+TARGETS_SKEW_MAX_PS_cta ?= clk 100 hclk 100
+TARGETS_INSERTION_MAX_PS_cta ?= clk 650 hclk 150
 TARGETS_FINAL_DB_cta_tile = $(TILE_BACKEND)/final.odb
 TARGETS_FINAL_DB_cta = $(CTA)/final.odb
 

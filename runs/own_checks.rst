@@ -293,3 +293,18 @@ failed as intended::
 
 On the placed top the channels read 9.990 to 10.026 um and 141 ``hclk`` port registers were found beside 807 on
 ``clk``. Its clock figures mean nothing before the tree.
+
+Targets of the top's final database
+-----------------------------------
+
+With the top's limits from its first tree in the specification (section Clocks), ``make check-targets-final-cta``
+on ``build/cta/final.odb`` (4601462) passed every item::
+
+    check_targets: FIGURE slvt_share_pct 1.07 (215 of 20109 cells, 1.02% of their area)
+    check_targets: FIGURE channel_max_um 10.026
+    check_targets: FIGURE port_registers hclk slow: 141 registers, insertion 122.8 to 146.2 ps, mean 141.1 ps, skew 23.4 ps
+    check_targets: FIGURE port_registers clk slow: 807 registers, insertion 559.1 to 645.4 ps, mean 605.1 ps, skew 86.3 ps
+    check_targets: FIGURE port_registers clk fast: 807 registers, insertion 357.7 to 415.4 ps, mean 378.8 ps, skew 57.7 ps
+    check_targets: PASS
+
+No withdrawn shape stands in the top's final netlist or in the one the check writes from the database.
