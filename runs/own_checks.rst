@@ -308,3 +308,22 @@ on ``build/cta/final.odb`` (4601462) passed every item::
     check_targets: PASS
 
 No withdrawn shape stands in the top's final netlist or in the one the check writes from the database.
+
+Flat timing of the final top
+----------------------------
+
+``make -j4 flat-timing FLAT_TIMING_TARGETS=`` read the final top (``build/cta/final.v`` and SPEF, 4601462) with the
+tile's final netlist and SPEF for each of the eight copies. Every session read its inputs without a warning and
+annotated every loaded driver, and each failed on slack:
+
+==========  ===============  ===============  ==========================================================
+Session     Setup WNS, ps    Hold WNS, ps     Worst path across a tile pin
+==========  ===============  ===============  ==========================================================
+func SS     -135.6           -81.9            setup -105.0 ps, ``u_layer_seq/cmd_wgt_addr[7]`` into ``u_tile_3``
+func FF     +120.4           -46.0            hold -17.4 ps, ``u_tile_5`` ``drain_data[252]`` into ``u_drain_collect``
+shift SS    +529.9           -51.8            hold +80.9 ps at worst
+shift FF    +739.2           -27.8            
+==========  ===============  ===============  ==========================================================
+
+The command path into the tiles misses because the tiles' registers are clocked 107.6 ps ahead of the top's
+launching register, which sign-off at the top cannot see, since it times the tile by its Liberty view.

@@ -23,12 +23,13 @@ abstract, so both are estimates.
 | Throughput | at least 204.8 products a cycle | 224.58 | top bench `workload`, b3d6843 |
 | Cycles per step | at most 5 | 5.000 | top bench `workload`, b3d6843 |
 | Tile latency | at most 8 cycles | 6 | tile bench `latency`, 2fd912d |
-| SLVT share | at most 25% of cells | tile 0.43% | `make check-targets-final-cta_tile`, c3eecae |
+| SLVT share | at most 25% of cells | tile 0.43%, top 1.07% | `make check-targets-final-cta_tile`, `make check-targets-final-cta`, 789615e |
 | Tile utilization | 54% | 53.98% at floorplan, 56.74% routed | `make check-targets-final-cta_tile`, c3eecae |
 | Tile outline | roughly square | 151.6 x 154.4 um | `make floorplan`, 1766ce6 |
 | Top outline | about twice as wide as tall | 656.3 x 358.9 um (1.83) | `make cta-floorplan`, 1766ce6 |
-| Channels between tiles | at most 12 um | 9.99 to 10.03 um | `make cta-check-floorplan`, 1766ce6 |
+| Channels between tiles | at most 12 um | 9.99 to 10.03 um, also in the final top | `make cta-check-floorplan`, `make check-targets-final-cta` |
 | Port-register clock, tile | insertion at most 400 ps, skew at most 100 ps | 400.0 ps, skew 121.0 ps at SS | `make check-targets-final-cta_tile`, c3eecae |
+| Port-register clock, top | `clk` 650 ps and 100 ps, `hclk` 150 ps and 100 ps | `clk` 645.4 ps, skew 86.3 ps; `hclk` 146.2 ps, skew 23.4 ps at SS | `make check-targets-final-cta`, 789615e |
 | Static drop, top share | at most 1.6% | 0.36% VDD, 0.43% VSS (estimate) | top `signoff run`, 4601462 |
 | Static drop, tile share | at most 0.4% | 0.78% VDD, 1.03% VSS | tile `signoff run`, 2fd912d |
 | Cells, tile | plan 47,000, sign-off bar 75,000 | 46,940 after synthesis | tile `signoff run`, 2fd912d |
@@ -53,7 +54,8 @@ Closed:
 - The tile's sign-off run passes 24 groups, including equivalence, structure, routing, DRC, LVS and power, and
   ends OPEN on the items in `signoff/pending` (record in `runs/signoff.csv`).
 - Own checks: four-state reset run, scan shift through the tile's eight chains (placed and final) and the top's
-  nine (placed), targets on the placed and final tile, flat timing and the flow's constraint check. Each is shown
+  nine (placed), targets on the placed and final tile and the final top, flat timing of the final top with its tiles, and the
+  flow's constraint check. Each is shown
   failing on a bad input.
 
 Open, each listed in `signoff/pending` with its figure:
@@ -66,7 +68,10 @@ Open, each listed in `signoff/pending` with its figure:
   DRC and the record, which a second run was completing when this landed.
 - `make eco` as committed stops in its first detailed route on DRT-1231 (`runs/cta_tile_route.rst`), so `make
   signoff` stops there too until the ECO stage reroutes such nets.
-- Flat timing and the top's final targets and scan shift have not been run on the top's final netlist.
+- Flat timing of the final top with its eight tile copies fails: setup -135.6 ps at SS (the fill path's gate
+  enables) and -105.0 ps from the top's command registers into a tile, whose registers sit 107.6 ps earlier on the
+  clock than the top's; hold -81.9 ps at SS and -46.0 ps at FF in func, -17.4 ps across a tile's drain port.
+- The top's scan shift has not been run on its final netlist.
 - `make signoff` is written and has not been run from a clean checkout.
 - The tile's `cmd_valid` reaches its queue through the write decode, 412.6 ps of the 420 ps the tile keeps for
   itself, so the port is not registered near its pin as planned.
