@@ -260,4 +260,5 @@ clocks         clock pin slew 147.2 ps at TT on 29 pins (limit 60 ps), ``u_fill_
 Every other group that ran passed: lock, size, design, structure, equiv, rtl, grid, placement, parasitics,
 corners, crossings, macros, bench, power, lvs, exceptions, constrained, sdc, coverage, routing, gatesim (20 of 20)
 and ir (0.36% on VDD and 0.43% on VSS against the top's 1.6%, an estimate, since the tile's current is what its
-Liberty states). Each miss stands in signoff/pending.
+Liberty states). Each miss stands in signoff/pending. The second run gave the same result for every group it
+had reached when this was written, and passed ``mutants`` as well (2 of 2 items); its ``drc`` was still running.
