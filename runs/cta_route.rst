@@ -199,6 +199,43 @@ markers were on M2 and M3 (end-of-line keep-outs, shorts and spacing), where the
 hold buffers sit. Fill placed 737,120 filler cells. The GDS merge found every cell but the empty
 ``fakeram_256x64`` inside the tile, as intended.
 
+Sign-off
+========
+
+We ran ``signoff run signoff/cta.toml --out build/cta/signoff -j 8 --record`` on ``final.odb``, ``final.gds`` and
+``synth.v`` of the run above. It took 57 minutes, most of it in drc, and wrote its 15 figures to
+``runs/signoff.csv``. An earlier start with ``-j 4`` had given the same verdicts for every check it finished before
+we stopped it in drc.
+
+::
+
+    SIGNOFF FAIL cta (not signed off): 25 passed; failed: slack, clocks, electrical, levels
+
+===============================  ===================================================================================
+Check                            Result
+===============================  ===================================================================================
+slack, setup/func/SS             -135.6 ps, 72 of 9,339 endpoints, all clock gate enables of ``u_fill_route``
+slack, hold/func                 -38.7 ps at SS (137 endpoints), -32.7 ps at TT, -30.8 ps at FF (511 endpoints)
+slack, removal/shift             -34.3 ps at SS, ``rst_n`` to ``u_reset_sync/clear_stage[0]``, 2 endpoints
+clocks, slew at TT               147.2 ps at ``u_fill_route/tile_fill_valid[2]/CLK``, 29 of 3,418 pins over 60 ps;
+                                 port skew passed, 44.8 ps at SS (at most 50 ps)
+electrical, slew                 136 pins over 320 ps at SS, 50 at TT, 40 at FF (worst 511 ps)
+levels                           the tile's own run is in ``build/cta_tile_backend/signoff``, not ``build/signoff``
+drc                              passed on 476 of the 2,376 windows, 383,233 markers in 18 stock rules
+ir                               0.36% on VDD and 0.43% on VSS (at most 1.6%), static, at the bump points
+Every other group                passed: lock, size, design, structure, equiv, rtl, crossings, placement, grid,
+                                 parasitics, corners, macros, lvs, routing, exceptions, constrained, sdc, gatesim,
+                                 bench, coverage, mutants, power (``power_mw`` 5.52), goals (``products_per_cycle``
+                                 224.58, ``step_cycles_max`` 5)
+===============================  ===================================================================================
+
+The hold misses are at fill inputs and the removal miss at ``rst_n``, both port paths whose registers the tree
+clocks later than the register that the budget counts from. Repair in the flow times only the ``func`` mode, in
+which ``rst_n`` has no hold check. The slew misses, at clock pins and on data nets, come from extracted wires that
+the repairs at global route did not see. A repair on the extracted database would take the hold, removal and slew
+misses. The setup misses need the RTL change above. The tile's run that judged this GDS, with the same hash, is
+``OPEN``, so ``levels`` stays open even where it finds that run, as ``make signoff`` arranges.
+
 Run times
 =========
 
@@ -239,26 +276,13 @@ nets were to be routed again, about as long as the first detailed route. We stop
 file, since no stage of the top runs it yet. A repair after routing with a longer wire limit, once the clock gate
 enables are fixed, is the next step.
 
-Sign-off
-========
+Not run
+=======
 
-``signoff run signoff/cta.toml --out build/cta/signoff -j 4`` on the final database of 19:28 (commit 4601462's
-scripts, except the later changes to ``flow/cta/cts.tcl`` and ``flow/cta/global_route.tcl`` named above) ran every
-group but ``mutants``, ``drc`` and ``record`` before it was stopped at 1,816 s, and a second run of the same database
-was still running when this record was written. The groups that fail:
-
-=============  =================================================================================================
-Group          First miss
-=============  =================================================================================================
-slack          setup -135.6 ps at SS, 72 endpoints (the clock gate enables above); hold -38.7 ps at SS, -30.8 ps
-               at FF, 511 endpoints at FF (``fill_data`` to ``u_fill_route/skid_data``); removal -34.3 ps on
-               ``rst_n`` in shift
-electrical     slew 0.511 ns at SS on 136 pins (limit 0.32 ns)
-clocks         clock pin slew 147.2 ps at TT on 29 pins (limit 60 ps), ``u_fill_route/tile_fill_valid[2]``
-=============  =================================================================================================
-
-Every other group that ran passed: lock, size, design, structure, equiv, rtl, grid, placement, parasitics,
-corners, crossings, macros, bench, power, lvs, exceptions, constrained, sdc, coverage, routing, gatesim (20 of 20)
-and ir (0.36% on VDD and 0.43% on VSS against the top's 1.6%, an estimate, since the tile's current is what its
-Liberty states). Each miss stands in signoff/pending. The second run gave the same result for every group it
-had reached when this was written, and passed ``mutants`` as well (2 of 2 items); its ``drc`` was still running.
+- No repair on the extracted database in the flow, and no second detailed route. The trial above stopped before
+  routing.
+- No stage of the flow times the ``shift`` mode. Only sign-off did.
+- The flat timing of both levels, the scan shift of the final netlist and the targets script on the final top are
+  separate checks, and we did not run them here.
+- The clock balance was not tuned after routing. The figures at the extracted stage come from ``final.tcl``'s
+  report, with both corners loaded in one session, and sign-off's port skew check reads one corner at a time.

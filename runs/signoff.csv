@@ -1,4 +1,19 @@
 name,figure,value
+cta,bench_products_per_cycle,224.58
+cta,bench_step_cycles_max,5
+cta,cell_area_um2,2865.51
+cta,core_area_um2,233299
+cta,die_area_um2,235537
+cta,excepted_endpoints,314
+cta,exceptions,7
+cta,hold_slack_ns,-0.038703
+cta,max_delays_ns,1
+cta,period_ns,1
+cta,power_mw,5.51729
+cta,setup_slack_ns,-0.135643
+cta,synth_cells,11534
+cta,timed_endpoints,19261
+cta,wire_length_um,605652
 cta_tile,bench_tile_latency_cycles,6
 cta_tile,cell_area_um2,7093.32
 cta_tile,core_area_um2,22592

@@ -41,8 +41,8 @@ abstract, so both are estimates.
 
 ## Status
 
-The design is not signed off. Both levels reach GDS on their first routed pass. The tile has a complete `signoff
-run`, and the top runs of every group but DRC and the record. The RTL is frozen (below).
+The design is not signed off. Both levels reach GDS on their first routed pass. Each has a complete `signoff run`:
+the tile's ends OPEN, the top's FAIL (slack, clocks, electrical, levels). The RTL is frozen (below).
 
 Closed:
 - Specification, interface, design review (DR-01 to DR-18) and a bit-exact reference model.
@@ -64,8 +64,8 @@ Open, each listed in `signoff/pending` with its figure:
   ECO stage now has a second round for these, which has not yet been routed.
 - Top: setup -135.6 ps on the fill path's clock gate enables, which need a register between the port side and the
   gates (an RTL change, `runs/cta_route.rst`), hold -38.7 ps on fill inputs, removal -34.3 ps on `rst_n` in shift,
-  slew 0.511 ns on long wires and clock-pin slew 147.2 ps. The top's sign-off runs covered every group but DRC and
-  the record, which a second run was completing when this landed.
+  slew 0.511 ns on long wires and clock-pin slew 147.2 ps. The top's complete run passes 25 groups, DRC included,
+  and is recorded in `runs/signoff.csv`.
 - `make eco` as committed stops in its first detailed route on DRT-1231 (`runs/cta_tile_route.rst`), so `make
   signoff` stops there too until the ECO stage reroutes such nets.
 - Flat timing of the final top with its eight tile copies fails: setup -135.6 ps at SS (the fill path's gate
