@@ -23,18 +23,17 @@ module fill_route (
   logic                        ready;
   logic                        push;
   logic                        pop;
+  logic [1:0]                  entry_valid;
+  logic [1:0]                  entry_valid_next;
+  logic [1:0]                  entry_load;
+  logic [1:0]                  entry_clk;
+  logic [1:0][11:0]            entry_addr;
+  logic [1:0][255:0]           entry_data;
+  logic                        write_pointer;
+  logic                        read_pointer;
   logic                        head_valid;
-  logic                        head_free;
-  logic                        head_load;
-  logic                        head_clk;
   logic [11:0]                 head_addr;
   logic [255:0]                head_data;
-  logic                        skid_valid;
-  logic                        skid_valid_next;
-  logic                        skid_load;
-  logic                        skid_clk;
-  logic [11:0]                 skid_addr;
-  logic [255:0]                skid_data;
   logic                        broadcast_taken;
   logic                        broadcast_free;
   logic [COLUMNS-1:0]          column_clk;
@@ -49,61 +48,51 @@ module fill_route (
   assign push = fill_valid & ready & ports_enabled;
   assign fill_ready = ready & ports_enabled;
 
+  // The port takes a word in a cycle only if a buffer entry is free after the cycle before
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ready <= 1'b0;
     end else begin
-      ready <= tiles_released & ~skid_valid_next;
+      ready <= tiles_released & ~(&entry_valid_next);
     end
   end
 
-  // HEAD AND SKID REGISTERS
-  // The oldest word always stands in the head register, which drives the column copies with no logic between,
-  // because those wires cross the strip. The multiplexer sits on the port side instead, where its select is a
-  // register that settles long before the port's data arrives.
+  // SKID BUFFER
+  // Two entries in arrival order. A word is written into the entry under the write pointer, and the entry under the
+  // read pointer is the oldest word (the head). The entries' clock-gate enables depend on the port and on registers
+  // only, never on the tiles' ready outputs, which reach the port logic late after crossing the strip.
+  assign head_valid = entry_valid[read_pointer];
+  assign head_addr = entry_addr[read_pointer];
+  assign head_data = entry_data[read_pointer];
   assign pop = head_valid & broadcast_free;
-  assign head_free = ~head_valid | pop;
-  assign head_load = head_free & (skid_valid | push);
-  assign skid_load = push & ~head_free;
-  assign skid_valid_next = skid_load | (skid_valid & ~head_free);
+
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    assign entry_load[e] = push & (write_pointer == 1'(e));
+    assign entry_valid_next[e] = entry_load[e] | (entry_valid[e] & ~(pop & (read_pointer == 1'(e))));
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load[e] | ~reset_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      entry_addr[e] <= fill_addr;
+      entry_data[e] <= fill_data;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      head_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      entry_valid <= 2'b00;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
     end else begin
-      head_valid <= head_load | ~head_free;
-      skid_valid <= skid_valid_next;
+      entry_valid <= entry_valid_next;
+      write_pointer <= write_pointer ^ push;
+      read_pointer <= read_pointer ^ pop;
     end
-  end
-
-  clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_load | ~reset_n),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    if (skid_valid) begin
-      head_addr <= skid_addr;
-      head_data <= skid_data;
-    end else begin
-      head_addr <= fill_addr;
-      head_data <= fill_data;
-    end
-  end
-
-  clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_load | ~reset_n),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_addr <= fill_addr;
-    skid_data <= fill_data;
   end
 
   // BROADCAST STAGE
