@@ -3,7 +3,11 @@
 # parts after the builds never rebuild a stage: a build that failed is not run again by every check behind it.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_PARTS := $(SIGNOFF_OUT)/parts
-SIGNOFF_JOBS ?= 8
+# The tile's run goes alongside the top's build, and the top's after it
+SIGNOFF_TILE_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 8
+# make signoff SIGNOFF_RECORD=--record writes both runs' figures to runs/signoff.csv
+SIGNOFF_RECORD ?=
 SIGNOFF_TILE_VIEWS := $(TILE_BACKEND)/abstract
 SIGNOFF_TILE_BUILD ?= final gds abstract-final
 SIGNOFF_TOP_BUILD ?= cta-final cta-gds
@@ -44,10 +48,11 @@ signoff: $(addprefix signoff-part-,$(SIGNOFF_PART_NAMES))
 
 # The top is built and judged on the routed tile's views
 signoff-run-cta_tile:
-	signoff run signoff/cta_tile.toml --out $(SIGNOFF_OUT)/cta_tile -j $(SIGNOFF_JOBS)
+	signoff run signoff/cta_tile.toml --out $(SIGNOFF_OUT)/cta_tile -j $(SIGNOFF_TILE_JOBS) $(SIGNOFF_RECORD)
 
 signoff-run-cta:
-	signoff run signoff/cta.toml -D tile_views=$(SIGNOFF_TILE_VIEWS) --out $(SIGNOFF_OUT)/cta -j $(SIGNOFF_JOBS)
+	signoff run signoff/cta.toml -D tile_views=$(SIGNOFF_TILE_VIEWS) --out $(SIGNOFF_OUT)/cta -j $(SIGNOFF_TOP_JOBS) \
+	    $(SIGNOFF_RECORD)
 
 # A result left from an earlier run must not stand in the summary
 signoff-start:

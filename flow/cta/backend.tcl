@@ -33,8 +33,15 @@ set repair_hold_margin 10.0
 # After the tree's repair, global routing leaves a few hundred endpoints inside that margin, many on paths that also
 # miss setup. Repair there takes them to zero only, since to the margin it took over 20 minutes for eight buffers.
 set route_hold_margin 0.0
+# um of the longest wire that repair leaves unbuffered after hold repair
+set route_max_wire_length 150
 # Scan paths between neighbouring flops take most of the hold buffers, more than the default 20% of the cells
 set max_hold_buffer_percent 50
+# Hold buffers of the last resort after repair at global route: ps that one adds at the fast corner, and the most
+# that one endpoint takes
+set hold_buffer BUFx2_ASAP7_75t_L
+set hold_buffer_delay 12.0
+set max_hold_chain 5
 
 # ROUTING
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.1 M7 0.1}

@@ -53,22 +53,25 @@ cta-place: cta-scan
 # The routed tile's views take the placed tile's place with CTA_TILE_VIEWS and CTA_TILE_TARGETS, and every stage
 # from synthesis then runs again
 CTA_BACKEND_TCL = $(CTA_FLOW_TCL) $(CTA_LEVEL)/backend.tcl $(CTA_LEVEL)/clocks.tcl constraints/cta.sdc $(CTA_LEVEL)/flow.sdc
+# Repair and detailed routing repeat exactly only at a fixed thread count
+CTA_BACKEND_THREADS = 10
+CTA_BACKEND_ORFS = $(CTA_ORFS) NUM_CORES=$(CTA_BACKEND_THREADS)
 
 cta-cts: cta-place
 	$(call stage,cta-cts,$(CTA)/placed.odb $(CTA_LEVEL)/cts.tcl $(CTA_BACKEND_TCL),$(CTA)/cts.odb,\
-	$(CTA_STAGE_ENV) $(CTA_ORFS) run RUN_SCRIPT=$(CTA_LEVEL)/cts.tcl RUN_LOG_NAME_STEM=6_cts)
+	$(CTA_STAGE_ENV) $(CTA_BACKEND_ORFS) run RUN_SCRIPT=$(CTA_LEVEL)/cts.tcl RUN_LOG_NAME_STEM=6_cts)
 
 cta-global-route: cta-cts
 	$(call stage,cta-global-route,$(CTA)/cts.odb $(CTA_LEVEL)/global_route.tcl $(CTA_BACKEND_TCL),$(CTA)/global_route.odb,\
-	$(CTA_STAGE_ENV) $(CTA_ORFS) run RUN_SCRIPT=$(CTA_LEVEL)/global_route.tcl RUN_LOG_NAME_STEM=7_1_global_route)
+	$(CTA_STAGE_ENV) $(CTA_BACKEND_ORFS) run RUN_SCRIPT=$(CTA_LEVEL)/global_route.tcl RUN_LOG_NAME_STEM=7_1_global_route)
 
 cta-route: cta-global-route
 	$(call stage,cta-route,$(CTA)/global_route.odb $(CTA_LEVEL)/route.tcl $(CTA_BACKEND_TCL),$(CTA)/routed.odb,\
-	$(CTA_STAGE_ENV) $(CTA_ORFS) run RUN_SCRIPT=$(CTA_LEVEL)/route.tcl RUN_LOG_NAME_STEM=7_2_route)
+	$(CTA_STAGE_ENV) $(CTA_BACKEND_ORFS) run RUN_SCRIPT=$(CTA_LEVEL)/route.tcl RUN_LOG_NAME_STEM=7_2_route)
 
 cta-final: cta-route
 	$(call stage,cta-final,$(CTA)/routed.odb $(CTA_LEVEL)/final.tcl $(CTA_BACKEND_TCL),$(CTA)/final.odb,\
-	$(CTA_STAGE_ENV) $(CTA_ORFS) run RUN_SCRIPT=$(CTA_LEVEL)/final.tcl RUN_LOG_NAME_STEM=8_final)
+	$(CTA_STAGE_ENV) $(CTA_BACKEND_ORFS) run RUN_SCRIPT=$(CTA_LEVEL)/final.tcl RUN_LOG_NAME_STEM=8_final)
 
 # A variable of the flow's platform setup, as the flow's make expands it
 cta_flow_variable = $(shell $(CTA_ORFS) print-$(1) | sed -n 's/^$(1): //p')

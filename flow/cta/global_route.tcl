@@ -23,13 +23,49 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_design.rpt
 
+# The tiles' lead on the global route's wires. No correction is made here: for the first top's tree, global routing
+# read the tiles' registers 14 ps ahead of the top's at SS and 18 ps behind at FF, while its final extraction put
+# them 19 to 49 ps ahead at SS and between 12 ps ahead and 16 ps behind at FF.
+estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+    puts [format "global_route: tiles lead the top's registers by %.1f ps at %s" [tile_lead $corner] $corner]
+}
+
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin $repair_setup_margin \
     -max_buffer_percent $max_hold_buffer_percent
 
-# Hold buffers at the far end of long nets break the slew limit
-repair_design
+# Hold repair leaves endpoints that it finds no room for (RSZ-0064), such as the fill port's inputs into registers
+# behind the fill path's clock gates (-38.7 ps at SS in the first top's sign-off run). Each takes a chain of buffers
+# beside it, one for every hold_buffer_delay of the miss, while its setup slack allows. The list is read first and
+# the chains inserted after, since a slack query between insertions would estimate the new nets without routes.
+set hold_chains {}
+set pins [lmap path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+    get_property $path endpoint
+}]
+foreach pin $pins {
+    set count [expr {min($max_hold_chain, int(ceil((-[get_property $pin slack_min] + 1.0) / $hold_buffer_delay)))}]
+    if {[get_property $pin slack_max] > $repair_setup_margin + $count * 2 * $hold_buffer_delay} {
+        lappend hold_chains $pin $count
+    }
+}
+# The placer's grid, which insert_buffer needs, is set up by a first legalisation
+detailed_placement
+set inserted 0
+foreach {pin count} $hold_chains {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] -> x y
+    for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell $hold_buffer -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name hold_chain -net_name net_hold_chain
+        incr inserted
+    }
+}
+puts "global_route: [expr {[llength $hold_chains] / 2}] of [llength $pins] hold endpoints took $inserted buffers"
+
+# Hold buffers at the far end of long nets break the slew limit, and extraction finds long wires slower than the
+# global route's estimate (0.511 ns against the limit of 0.32 in the first top's sign-off run): long wires are split
+repair_design -max_wire_length $route_max_wire_length
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_timing.rpt

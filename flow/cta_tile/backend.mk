@@ -26,9 +26,8 @@ route: cts
 	$(call stage,route,$(TILE_BACKEND)/cts.odb flow/tcl/route.tcl $(TILE_BACKEND_TCL),$(TILE_BACKEND)/routed.odb,\
 	$(TILE_BACKEND_ENV) $(TILE_BACKEND_ORFS) run RUN_SCRIPT=flow/tcl/route.tcl RUN_LOG_NAME_STEM=7_route)
 
-# Two rounds of repair on the extracted routed tile. Each routes globally again and keeps the wires of unchanged
-# nets for detailed routing, and the second sees the wires of the first. Extraction has a session of its own, since
-# it drops the router's patches from the database that it reads.
+# One round of repair on the extracted routed tile, which then routes every signal net again from new guides.
+# Extraction has a session of its own, since it drops the router's patches from the database that it reads.
 # tile_eco_round SOURCE, TARGET
 tile_eco_round = $(TILE_BACKEND_ENV) EXTRACT_SOURCE=$(1) $(TILE_BACKEND_ORFS) run RUN_SCRIPT=flow/tcl/extract.tcl \
 	    RUN_LOG_NAME_STEM=7_extract_$(1) && \
@@ -38,7 +37,7 @@ tile_eco_round = $(TILE_BACKEND_ENV) EXTRACT_SOURCE=$(1) $(TILE_BACKEND_ORFS) ru
 eco: route
 	$(call stage,eco,$(TILE_BACKEND)/routed.odb flow/tcl/extract.tcl flow/tcl/eco.tcl $(TILE_LEVEL)/eco.tcl \
 	$(TILE_BACKEND_TCL),$(TILE_BACKEND)/eco.odb,\
-	$(call tile_eco_round,routed,eco_1) && $(call tile_eco_round,eco_1,eco))
+	$(call tile_eco_round,routed,eco))
 
 final: eco
 	$(call stage,final,$(TILE_BACKEND)/eco.odb flow/tcl/final.tcl $(TILE_BACKEND_TCL),$(TILE_BACKEND)/final.odb,\

@@ -1,4 +1,8 @@
 # CLOCK
+# Clock edits on the routed tile (port registers moved to earlier taps, far clock pins buffered) moved u_drain's
+# first_pending 77 ps later on the clock, and hold repair then padded its path to the weight store: setup went from
+# -43.9 to -301.8 ps. They stay off until they are judged with the tap's wire.
+set eco_clock_edits 0
 # Sign-off holds register clock pins to 60 ps at the typical corner, where a wire-bound slew reads about as at SS
 set clock_slew_target 50.0
 # Port registers must stay within 50 ps of the mean clock arrival at every corner, and the slow one spreads most
@@ -6,10 +10,14 @@ set port_skew_target 25.0
 
 # REPAIR
 # Repair buffers a net by its own wire estimate, which sees neither the detours nor the M2 and M3 resistance of the
-# routed wire. Long wires are split regardless, and the slew target stays 20% under the limit.
-set eco_max_wire_length 60
+# routed wire, so the slew target stays 20% under the limit. Long wires are not split: at 60 um that added 945
+# buffers, and with every net routed again for them setup lost 250 ps. 0 leaves the wire length to repair_design.
+set eco_max_wire_length 0
 set eco_slew_margin 20
 
 # Hold buffers of the last resort, and their rounds
 set hold_buffer BUFx2_ASAP7_75t_L
 set hold_passes 3
+
+# Detailed routes of the ECO: each after the first runs with the nets of DRT-1231's pins unrouted
+set eco_route_attempts 4

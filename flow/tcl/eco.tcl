@@ -99,6 +99,23 @@ proc changed_nets {before after} {
     return [dict keys $nets]
 }
 
+# Legalizes new and changed cells only, so that the other wires stay as routed
+proc legalize_changed {block before} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # Registers that a port reaches, or that reach a port, through logic alone
 proc port_registers {block skip} {
     set found {}
@@ -143,7 +160,7 @@ set before [snapshot $block]
 set slow_pins {}
 foreach pin [sta::all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
-    if {![[[$iterm getInst] getMaster] isBlock] && [get_property $pin slew_max] > $clock_slew_target} {
+    if {$eco_clock_edits && ![[[$iterm getInst] getMaster] isBlock] && [get_property $pin slew_max] > $clock_slew_target} {
         lappend slow_pins $iterm
     }
 }
@@ -164,7 +181,7 @@ dict for {clock pins} [::clock_arrival::latencies] {
         set iterm [sta::sta_to_db_pin $pin]
         if {![dict exists $port_names [[$iterm getInst] getName]]} continue
         set arrival [expr {[dict get $corners $slow] * 1e12}]
-        if {$arrival - $mean > $port_skew_target} {
+        if {$eco_clock_edits && $arrival - $mean > $port_skew_target} {
             dict lappend late $clock [$iterm getNet] $iterm
         }
     }
@@ -278,20 +295,29 @@ foreach corner $::env(CORNERS) {
 puts "eco: [dict size $changed] nets changed by the clock edits keep their estimates"
 
 # REPAIR
-repair_design -slew_margin $eco_slew_margin -max_wire_length $eco_max_wire_length
+if {$eco_max_wire_length > 0} {
+    repair_design -slew_margin $eco_slew_margin -max_wire_length $eco_max_wire_length
+} else {
+    repair_design -slew_margin $eco_slew_margin
+}
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $repair_setup_margin
 
 # Hold repair leaves the endpoints that it finds no room for (RSZ-0064): each takes a buffer of its own ahead of it
 for {set pass 0} {$pass < $hold_passes} {incr pass} {
+    # Endpoints first: a slack query can update timing under the path objects
+    set pins [lmap path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+        get_property $path endpoint
+    }]
     set ends {}
-    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-        set pin [get_property $path endpoint]
+    foreach pin $pins {
         if {[get_property $pin slack_max] > $repair_setup_margin} {
             lappend ends $pin
         }
     }
     if {![llength $ends]} break
+    # insert_buffer needs the placer's grid, which a legalisation sets up
+    legalize_changed $block $before
     foreach pin $ends {
         set iterm [sta::sta_to_db_pin $pin]
         insert_buffer -buffer_cell $hold_buffer -load_pins $pin -location [centre [list $iterm]] \
@@ -301,20 +327,7 @@ for {set pass 0} {$pass < $hold_passes} {incr pass} {
 }
 
 # LEGALIZATION
-# Only new and changed cells move, so that the other wires stay as routed
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+legalize_changed $block $before
 global_connect
 check_placement -verbose
 
@@ -333,6 +346,38 @@ puts "eco: [expr {[dict size $after] - [dict size $before]}] cells added, $rerou
 # Global routing runs whole, for guides that include the new nets. An incremental run alongside the repairs stops
 # them with GRT-0703 once their nets are estimated from placement.
 global_route -congestion_report_file $build/congestion_eco.rpt
-detailed_route -output_drc $build/eco_drc.rpt -output_maze $build/eco_maze.log -drc_report_iter_step 5 -verbose 1
+
+# The router can stop on a pin of an unchanged net without an access point (DRT-1231). That net loses its wires
+# too, and the route starts again.
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route -output_drc $build/eco_drc.rpt -output_maze $build/eco_maze.log -drc_report_iter_step 5 -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {![llength $pins] || $attempt >= $eco_route_attempts} {
+        error "eco: detailed route failed in attempt $attempt: $message"
+    }
+    foreach {-> pin} $pins {
+        # The router prints the database's name, whose brackets may or may not carry escapes there
+        set slash [string last / $pin]
+        set inst_name [string range $pin 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco: no instance for $pin"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "eco: [$net getName] loses its wires for $pin, attempt [expr {$attempt + 1}]"
+    }
+}
+check_antennas -report_file $build/eco_antennas.log
 free_port_names
 write_db $build/$::env(ECO_TARGET).odb
