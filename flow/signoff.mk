@@ -29,7 +29,7 @@ define signoff_part
 	@echo "signoff: $(1) from $$(date +%H:%M), log in $(SIGNOFF_PARTS)/$(1).log"
 	@start=$$(date +%s); result=PASS; \
 	$(MAKE) --no-print-directory $(2) > $(SIGNOFF_PARTS)/$(1).log 2>&1 || result=FAIL; \
-	verdict=$$(grep -ho '^SIGNOFF [A-Z]*' $(SIGNOFF_PARTS)/$(1).log | tail -1); \
+	verdict=$$({ grep -ho '^SIGNOFF [A-Z]*' $(SIGNOFF_PARTS)/$(1).log || true; } | tail -1); \
 	if [[ -n "$$verdict" && "$$verdict" != "SIGNOFF PASS" ]]; then result=FAIL; fi; \
 	printf '%-26s %s %7d s  %s\n' $(1) $$result $$(( $$(date +%s) - start )) "$$verdict" \
 	    > $(SIGNOFF_PARTS)/$(1).result; \
