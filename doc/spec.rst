@@ -255,13 +255,17 @@ The port-level protocols are in the Tody-CTA interface, sections Fill and Drain 
 - Fill. ``fill_route`` registers the port in a skid buffer, decodes the tile from ``fill_addr[11:9]`` and sends the
   word through one register stage to all tiles, with ``fill_valid`` to the addressed tile only. A word waits until its
   tile takes it, and the words behind it wait too. The tile rule above bounds that wait. The skid buffer is two
-  entries in arrival order with a write and a read pointer: the clock-gate enable of an entry depends only on the
-  port's ``fill_valid`` and on registers, never on the tiles' ready outputs, which arrive late after crossing the
-  strip. The read pointer, a register, selects the oldest entry for the column copies.
+  entries in arrival order with a write and a read pointer. While ``fill_ready`` is high the entry under the write
+  pointer is free and takes the port's data in every cycle, and only an accepted word marks it valid, so the
+  clock-gate enables of the entries are registers alone: neither ``fill_valid`` nor the tiles' ready outputs, which
+  arrive late at gates spread along the strip, reach them. The read pointer, a register, selects the oldest entry
+  for the column copies.
 - Drain. ``drain_collect`` takes the beats in the fixed order of the interface. It selects first between the two
   tiles of a column pair (one above the strip and one below, at the same x) and then across the columns, toward the
   output skid buffer, so that no 8 x 256-bit bundle runs the length of the strip. It must deliver one beat per cycle
-  while ``drain_ready`` is high and the next tile's results are held, so that a block drains in 16 cycles.
+  while ``drain_ready`` is high and the next tile's results are held, so that a block drains in 16 cycles. The
+  skid register takes every beat taken from the tiles and is marked valid only when the output register is not
+  free, so its clock-gate enable does not wait for ``drain_ready``; the output register's does.
 
 Drain rate for short blocks
 ---------------------------

@@ -134,9 +134,12 @@ module drain_collect (
     end
   end
 
+  // The skid register takes every word taken from the tiles, and only skid_load marks it valid: a word that goes
+  // straight to the output register leaves a copy here that nothing reads. Its gate's enable then does not wait for
+  // the port's drain_ready.
   clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_load | ~reset_n),
+    .enable      (take | ~reset_n),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );

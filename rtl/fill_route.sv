@@ -59,8 +59,10 @@ module fill_route (
 
   // SKID BUFFER
   // Two entries in arrival order. A word is written into the entry under the write pointer, and the entry under the
-  // read pointer is the oldest word (the head). The entries' clock-gate enables depend on the port and on registers
-  // only, never on the tiles' ready outputs, which reach the port logic late after crossing the strip.
+  // read pointer is the oldest word (the head). While ready is high the entry under the write pointer is free, so it
+  // takes the port's data in every such cycle, and only a push marks it valid. The entries' clock-gate enables are
+  // then registers alone: neither the port's fill_valid nor the tiles' ready outputs, which both arrive late at
+  // gates spread along the strip, reach them.
   assign head_valid = entry_valid[read_pointer];
   assign head_addr = entry_addr[read_pointer];
   assign head_data = entry_data[read_pointer];
@@ -72,7 +74,7 @@ module fill_route (
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (entry_load[e] | ~reset_n),
+      .enable      ((ready & (write_pointer == 1'(e))) | ~reset_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[e])
     );

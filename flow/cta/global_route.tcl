@@ -13,6 +13,11 @@ dict for {layer adjustment} $layer_adjustments {
 pin_access
 global_route -congestion_report_file $build/congestion.rpt -verbose
 estimate_parasitics -global_routing
+# The port budgets count from the register whose clock arrival lies nearest the mean, chosen when the constraints
+# are read. Read before any wire was estimated, they took u_drain_collect/next_beat, 116 ps after the mean once the
+# wires were in, and every input path lost that much (438 endpoints, -390.7 ps). They are read again on the
+# global route's wires.
+read_constraints
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

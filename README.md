@@ -83,8 +83,15 @@ The RTL is frozen at commit b3d6843, whose fill path drives the column copies fr
 trial global route of the top gave -58.2 ps on the old skid select, `runs/cta_placement.rst`). Every later RTL
 change needs a reason from a report, a review or a failing test, and is listed here.
 
-- Needed at the top: a register between the fill path's ready logic and the enables of its clock gates, whose
-  copies along the strip miss setup by up to 135.6 ps (reason: the top's sign-off run, `runs/cta_route.rst`).
+- 56d71cc and the commit after it, at the top: the fill path's skid buffer is two entries with write and read
+  pointers, and the entry under the write pointer takes the port's data in every cycle that `fill_ready` is high,
+  so that the enables of its clock gates are registers alone; the drain path's skid register takes every beat
+  taken from the tiles, so that its gate's enable does not wait for `drain_ready` (reason: the top's sign-off run
+  at 4601462 missed setup by 135.6 ps on the gate enables of the fill path's head and skid registers, which the
+  tiles' ready outputs reached across the strip, `runs/cta_route.rst`; with the first version of the change, the
+  port's `fill_valid` reached the entries' gates across the strip at -190.5 ps after the top's tree, and
+  `drain_ready` the drain skid gates). The top bench (14 of 14, `products_per_cycle` 224.58, `step_cycles_max`
+  5), 100% coverage and mutants (30 of 30, 18 of 20) pass unchanged (`make function-cta`).
 - Waiting for the tile's next rebuild: the assertions in `tile_ctrl` start at the first reset edge (reason: the
   top's gate-level runs from random starts, `runs/coverage.rst`). Any edit of `tile_ctrl.sv` changes the synthesized
   tile and so the routed one, and until then the top bench keeps the design's assertions off up to its release of
