@@ -17,10 +17,10 @@ SIGNOFF_BUILT = -o place -o final -o gds -o cta-place -o cta-final -o cta-gds CT
 # Flat timing reads the netlists and parasitics that signoff extracted from each level's layout
 SIGNOFF_FLAT = FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/cta/layout/final.v \
 	FLAT_TILE_NETLIST=$(SIGNOFF_OUT)/cta_tile/layout/final.v \
-	FLAT_TOP_SPEF_slow=$(SIGNOFF_OUT)/cta/parasitics/slow.spef \
-	FLAT_TOP_SPEF_fast=$(SIGNOFF_OUT)/cta/parasitics/fast.spef \
-	FLAT_TILE_SPEF_slow=$(SIGNOFF_OUT)/cta_tile/parasitics/slow.spef \
-	FLAT_TILE_SPEF_fast=$(SIGNOFF_OUT)/cta_tile/parasitics/fast.spef
+	FLAT_TOP_SPEF_slow=$(SIGNOFF_OUT)/cta/parasitics/SS.spef \
+	FLAT_TOP_SPEF_fast=$(SIGNOFF_OUT)/cta/parasitics/FF.spef \
+	FLAT_TILE_SPEF_slow=$(SIGNOFF_OUT)/cta_tile/parasitics/SS.spef \
+	FLAT_TILE_SPEF_fast=$(SIGNOFF_OUT)/cta_tile/parasitics/FF.spef
 
 # A part passes when its make does and, for a signoff run, when the verdict is SIGNOFF PASS
 # signoff_part NAME, MAKE ARGUMENTS
