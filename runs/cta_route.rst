@@ -276,13 +276,92 @@ nets were to be routed again, about as long as the first detailed route. We stop
 file, since no stage of the top runs it yet. A repair after routing with a longer wire limit, once the clock gate
 enables are fixed, is the next step.
 
+Second build by make signoff (6685985)
+======================================
+
+``make -j6 signoff SIGNOFF_RECORD=--record`` rebuilt the top from synthesis on the tile's views from the ECO of
+867fc3d (every tile stage was kept by its stamp), with the RTL of 6685985: the fill path's two-entry skid buffer,
+whose entries' gate enables are registers alone, and the drain skid register loaded on every take. The top's
+backend stages now run at 10 threads, and the build took 95 minutes (detailed route 59 minutes, 0 DRC).
+
+Two changes of the global route stage came from reading its first run on this RTL, which we stopped in repair:
+
+- The port budgets count from the register whose clock arrival lies nearest the mean, chosen when the
+  constraints are read. Read before any wire was estimated, they took ``u_drain_collect/next_beat``, which arrived
+  116 ps after the mean once the wires were in, and 438 endpoints missed setup by up to 390.7 ps. The stage now
+  reads the constraints again on the global route's wires.
+- After hold repair, endpoints that it leaves take chains of hold buffers, and ``repair_design`` splits wires over
+  150 um. Hold repair left no endpoint (664 buffers), so the chains were not used; the wire limit added 1,250
+  buffers on 1,226 nets.
+
+======================================  ===========  ===========  ===========
+Stage                                   WNS, ps      TNS, ps      Hold, ps
+======================================  ===========  ===========  ===========
+Clock tree (131 gate clones)            -117.2                    +8.0
+Global route, constraints read again    -233.8       -8,462.6     -83.1
+Global route, repaired                  -93.3        -827.7       -29.4
+Final, extracted (flow)                 -164.3       -3,720.4     -20.7
+Sign-off, SS setup / worst hold         -164.3       -3,600       -20.7
+======================================  ===========  ===========  ===========
+
+The tiles' pins now arrive within 9 ps of each other (249.0 to 257.4 ps at SS), where the first build's west half
+ran 30 ps slower; with the view's insertion (300.1 ps at SS) their registers sit 34 to 42 ps ahead of the top's
+at SS and within 6 ps at FF.
+
+The fill path's entries no longer appear among the misses, and neither do the port's ``fill_valid`` and the tiles'
+ready OR into them. The worst paths now end at the column copies' gate clones, whose enables take the pair's
+``tile_fill_valid`` and ready through wires across the column (-164.3 ps), and at the drain output register's
+gates from ``drain_ready`` (-93.3 ps at global route). Hold improved from -38.7 to -20.7 ps; the shift-mode
+removal on ``rst_n`` is unchanged; slew, clock-pin slew, capacitance and port skew are worse. Each is in
+``signoff/pending`` with its figure.
+
+The top's run inside ``make signoff`` (``build/signoff/cta``, ``-j 8``, 49 minutes, DRC 476 windows in most of
+it) gave::
+
+    OPEN  slack        29 of 39 items passed, 383 s
+            fail setup/func/SS: -0.16427 ns (at least 0), u_fill_route/tile_fill_valid[7]$_SDFFE_PN0P_/QN to
+            u_fill_route/g_column[3].u_column_gate/u_cell_clone5/ENA; 83 of 9343 endpoints miss, by 3.6 ns in all
+            fail hold/func/SS: -0.020677 ns (at least 0), u_tile_6/drain_data[28] to
+            u_drain_collect/g_pair[2].held_data[28]$_DFF_P_/D; 269 of 9337 endpoints miss
+            fail removal/shift/SS: -0.033906 ns (at least 0), rst_n to u_reset_sync/clear_stage[0]$_DFF_PN0_/RESETN
+    FAIL  electrical   1 of 13 items passed, 377 s
+            fail capacitance/func/SS: 4 pins over; worst u_fill_route/_3566_/Y 27.13 fF (at most 23.04)
+            fail slew/func/SS: 47 pins over; worst wire15708/A 0.5074 ns (at most 0.32)
+    FAIL  clocks       13 of 16 items passed, 477 s
+            fail port_skew/func/SS/clk: 0.061018 ns (at most 0.05), u_fill_route/entry_data[156]$_DFF_P_/CLK at
+            0.6523, mean 0.5913; 90 of 810 port registers over
+            fail slew/func/TT: 245.54 ps (at most 60), u_drain_collect/pair_valid[3]$_SDFF_PN0_/CLK; 47 of 3420 pins over
+    PASS  drc          3 of 3 items passed, 2955 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    SIGNOFF FAIL cta (not signed off): 25 passed; failed: clocks, electrical; open: slack, levels
+
+Capacitance and port skew were new misses, not yet in ``signoff/pending``, hence FAIL rather than OPEN. Power is
+441.3 mW for the array (434.4 mW of it the tiles at 54.3 mW each), the drop estimate 0.62% against 1.6%, and the
+tree's skew 260.4 ps across all registers. RERUN_RESULT
+
+Own checks in the same ``make signoff``: ``scan-shift-cta`` PASS on the final netlists (all nine chains, 32
+minutes), ``targets-cta`` FAIL (port-register insertion 694.0 ps and skew 104.2 ps at SS for ``clk``; SLVT 1.01%,
+channels 10.03 um and the withdrawn-shape check pass), ``xcheck`` PASS. Flat timing: FAIL in the part (its parasitics' names were wrong, fixed in ffb8a8e), then run alone on the same extracted
+netlists and parasitics (four sessions, 7.5 minutes)::
+
+    flat_timing: func slow: FAIL setup: worst slack -164.3 ps, total negative -8859.8 ps
+    flat_timing: func slow: FAIL hold: worst slack -67.7 ps, total negative -3162.4 ps
+    flat_timing: func slow: setup u_tile_3: slack -54.8 ps, skew 128.0 ps, from u_layer_seq/cmd_wgt_addr[1]$_SDFF_PN0_/QN
+        to u_tile_3/u_ctrl/queue_wgt_address[2][1]$_DFFE_PP_/D
+    flat_timing: func fast: PASS setup: worst slack 124.9 ps, total negative 0.0 ps
+    flat_timing: func fast: FAIL hold: worst slack -29.4 ps, total negative -2715.4 ps
+    flat_timing: shift slow: FAIL hold: worst slack -56.2 ps, total negative -112.3 ps
+    flat_timing: shift fast: FAIL hold: worst slack -29.7 ps, total negative -59.2 ps
+
+Across the tiles' boundary the worst setup fell from -105.0 to -54.8 ps, since the tiles' registers now sit
+about 40 ps rather than 108 ps ahead of the top's at SS; the boundary's worst hold is -8.4 ps (a tile's
+``drain_data`` into its pair register), and the top's own fill and drain registers set the other figures.
+
 Not run
 =======
 
-- No repair on the extracted database in the flow, and no second detailed route. The trial above stopped before
-  routing.
-- No stage of the flow times the ``shift`` mode. Only sign-off did.
-- The flat timing of both levels, the scan shift of the final netlist and the targets script on the final top are
-  separate checks, and we did not run them here.
-- The clock balance was not tuned after routing. The figures at the extracted stage come from ``final.tcl``'s
-  report, with both corners loaded in one session, and sign-off's port skew check reads one corner at a time.
+- No repair on the extracted top database in the flow, and no second detailed route of the top.
+- No stage of the flow times the ``shift`` mode; only sign-off does, which is where the ``rst_n`` removal miss
+  shows.
+- The clock balance was not tuned after routing: at SS the tiles' registers sit 34 to 42 ps ahead of the top's.
+- A top run with ``make signoff`` from an empty build folder.

@@ -161,23 +161,57 @@ The same run with ``--record``, once those rows were in signoff/pending, wrote 1
     SIGNOFF OPEN cta_tile (not signed off): 24 passed; open: ir, slack, clocks, electrical; not applicable: frozen,
     antenna, rebuilt, levels, faults, record
 
+ECO of 867fc3d
+==============
+
+The committed two-round ECO could not finish (below), so the stage was rewritten and run on the same routed
+database (``routed.odb`` of pass 2, whose stamp the rewrite keeps): ``make eco final gds abstract-final
+TILE_PLACED_TARGET=``, 10 threads, 28.5 minutes in all.
+
+A first version kept the clock edits and the 60 um wire splitting, and routed every signal net again from new
+guides to avoid DRT-1231. Its detailed route was clean in 31.8 minutes, but the flow's final read setup -301.8 ps,
+hold -78.0 ps and TNS -16.6 ns: ``u_drain/first_pending`` had moved to a new tap 77 ps later, hold repair had put
+six buffers on its path to the weight store, and rerouted nets such as an ``OR2x2`` with 13 loads came out long
+(325 ps slew). That version was not kept.
+
+The committed version leaves the clock alone (``eco_clock_edits 0``) and repair_design to its own wire estimate
+(``eco_max_wire_length 0``), repairs setup and hold on the extracted parasitics, and routes again only the nets
+that a changed cell touches. A detailed route that stops on DRT-1231 is run again with that pin's net unrouted as
+well, up to four times; this run did not need it, so that retry has not yet been exercised.
+
+=================================  ===========  ===========  ===========
+Step                               WNS, ps      TNS, ps      Hold, ps
+=================================  ===========  ===========  ===========
+Routed, extracted (before)         -43.9        -130.9       -20.6
+Repair on extracted parasitics     +12.2        0            +10.0
+Final, extracted (flow)            -13.6        -36.4        -4.2
+Sign-off, SS setup / worst hold    -13.6        -36.4        +4.6
+=================================  ===========  ===========  ===========
+
+Repair added 148 cells (42 slew buffers in 65 nets, 12 hold buffers, 12 resized cells, one clone), and 1,387
+nets were routed again: 9,027 violations after the first pass, 1,000 after the second, none at the end, in 20.6
+minutes. The sign-off run (``signoff run signoff/cta_tile.toml --out build/signoff/cta_tile -j 4 --record``, on
+16a6ca7 with the pending rows updated) gave::
+
+    OPEN  slack        35 of 36 items passed, 375 s
+            fail setup/func/SS: -0.013553 ns (at least 0), u_ctrl/bank_column[3].column_cycle[0]$_SDFFE_PP0P_/QN
+          to u_wgt_store/bank_column[3].u_bank/u_macro/ce_in; 4 of 10320 endpoints miss, by 0.0364 ns in all
+    fail port_skew/func/SS/clk: 0.083247 ns (at most 0.05), u_drain/first_pending$_SDFFE_PP0P_/CLK at 0.3821,
+          mean 0.2989; 7 of 695 port registers over
+    fail slew/func/TT: 164.88 ps (at most 60), fill_word[64]$_DFF_P_/CLK; 7 of 4857 pins over
+    fail slew/func/SS: 98 pins over; worst window_column[1].filter_row[3].u_pe/_3232_/B1 0.6676 ns (at most 0.32)
+    fail drop/VDD: 0.79686 % (at most 0.4), 5.58 mV at delaybuf_10_clk (78.3, 109.35)
+    SIGNOFF OPEN cta_tile (not signed off): 24 passed; open: ir, slack, clocks, electrical
+
+The run ahead of the pending update was the same but for a FAIL on the hold row, which nothing failed any more.
+Hold is met at every corner. Without the clock edits, port skew (83.2 ps) and clock-pin slew (164.9 ps) are back near
+the tree's own figures, and the long-wire slew stands as before.
+
 Not run
 =======
 
-- ECO round 2 through detailed routing, and therefore its final database, views and sign-off. The stamp of
-  ``eco.odb`` belongs to round 1's script, so ``make eco`` reruns both rounds from ``routed.odb``.
-- A run of the committed ECO stage (``make eco`` in a separate build folder, from a copy of the same routed
-  database, 10 threads) stopped after 64 minutes in its first round's detailed route, at the second optimization
-  iteration with 2,219 violations left::
-
-      [ERROR DRT-1231] Pin fill_word\[142\]$_DFF_P_/SE does not have access point
-      Error: eco.tcl, 336 DRT-1231
-
-  The pin's net was not among those the round changed. Until the stage destroys the wires of such nets as well and
-  routes again, ``make eco``, and so ``make signoff``, stops there.
-- The committed ECO stage is the two-round script. The version of ``flow/tcl/eco.tcl`` that made the recorded
-  round-1 database, whose taps were judged on extracted parasitics, was not kept, so the figures of the ECO round 1
-  column can't be rebuilt exactly from the repository. The routed database before the ECO can.
-- The routed abstract from round 2. The views in ``build/cta_tile_backend/abstract`` come from round 1's final
-  database and its SPEF. The FF view has the fast clock-to-output (``drain_valid`` 322 ps against 521 ps at SS).
-- Flat timing of the top with this tile, and a second clock-tree and route pass.
+- Clock edits on the routed tile judged with the tap's own wire, and wire splitting that does not need every net
+  routed again.
+- The DRT-1231 retry of the ECO's detailed route, which this run did not need.
+- The earlier ECO runs (the recorded round 1 of 2fd912d, the two-round script, the stop on DRT-1231 after 64
+  minutes) are described above; their databases are replaced by this run's.

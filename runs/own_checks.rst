@@ -327,3 +327,27 @@ shift FF    +739.2           -27.8
 
 The command path into the tiles misses because the tiles' registers are clocked 107.6 ps ahead of the top's
 launching register, which sign-off at the top cannot see, since it times the tile by its Liberty view.
+
+Third round: the own checks inside make signoff (6685985)
+=========================================================
+
+``make -j6 signoff SIGNOFF_RECORD=--record`` ran every own check on the finals of the tile's ECO of 867fc3d and
+the top rebuilt at 6685985. Results from ``build/signoff/parts/``:
+
+=========================  ======  =======================================================================
+Part                       Result  Figure
+=========================  ======  =======================================================================
+``xcheck``                 PASS    no control output unknown after reset at either level (9 s)
+``scan-shift-cta_tile``    PASS    eight chains of the final tile shift 64 bits each (26 s)
+``scan-shift-cta``         PASS    nine chains of the final top with its tiles' final netlist (32 minutes)
+``targets-cta_tile``       FAIL    port registers at SS: insertion 406.8 ps, skew 128.5 ps (FF passes)
+``targets-cta``            FAIL    port registers of ``clk`` at SS: insertion 694.0 ps, skew 104.2 ps
+``flat-timing``            FAIL    could not read ``parasitics/slow.spef`` (the part's wrong name)
+=========================  ======  =======================================================================
+
+The flat-timing part failed as a check that can't run must, on a file name that signoff does not write; ffb8a8e
+names ``SS.spef`` and ``FF.spef``, and the same four sessions then ran on the same files (``make flat-timing``
+with the part's variables, 7.5 minutes): func SS setup -164.3 ps and hold -67.7 ps, func FF hold -29.4 ps, shift
+SS hold -56.2 ps and shift FF hold -29.7 ps, every session with clean inputs and annotation. The details are in
+``runs/cta_route.rst``. SLVT share (0.38% and 1.01%), channels (10.03 um at most), utilization and the
+withdrawn-shape check on every netlist pass.

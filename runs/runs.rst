@@ -146,3 +146,21 @@ the standard-cell area with scan and taps over the core area.
      - 0
      - 737,120 fillers
      - top route
+   * - ``cta_tile``
+     - ECO of 867fc3d (no clock edits, changed nets rerouted), final, signoff OPEN
+     - -13.6
+     - -36.4
+     - +4.6
+     - 0
+     - 0
+     - 7,094 um2 cells, 57% core
+     - tile route
+   * - ``cta``
+     - make signoff at 6685985 (skid buffer RTL, tile ECO views), final, signoff FAIL
+     - -164.3
+     - -3,600
+     - -20.7
+     - 0
+     - 0
+     - 82% core with tiles
+     - top route

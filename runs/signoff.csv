@@ -1,29 +1,29 @@
 name,figure,value
 cta,bench_products_per_cycle,224.58
 cta,bench_step_cycles_max,5
-cta,cell_area_um2,2865.51
+cta,cell_area_um2,3122.32
 cta,core_area_um2,233299
 cta,die_area_um2,235537
 cta,excepted_endpoints,314
 cta,exceptions,7
-cta,hold_slack_ns,-0.038703
+cta,hold_slack_ns,-0.033906
 cta,max_delays_ns,1
 cta,period_ns,1
-cta,power_mw,5.51729
-cta,setup_slack_ns,-0.135643
-cta,synth_cells,11534
-cta,timed_endpoints,19261
-cta,wire_length_um,605652
+cta,power_mw,441.292
+cta,setup_slack_ns,-0.164274
+cta,synth_cells,11287
+cta,timed_endpoints,19269
+cta,wire_length_um,615417
 cta_tile,bench_tile_latency_cycles,6
-cta_tile,cell_area_um2,7093.32
+cta_tile,cell_area_um2,7093.72
 cta_tile,core_area_um2,22592
 cta_tile,die_area_um2,23409.7
 cta_tile,excepted_endpoints,0
 cta_tile,exceptions,1
-cta_tile,hold_slack_ns,-0.015938
+cta_tile,hold_slack_ns,0.004601
 cta_tile,period_ns,1
-cta_tile,power_mw,54.3373
-cta_tile,setup_slack_ns,-0.04685
+cta_tile,power_mw,54.301
+cta_tile,setup_slack_ns,-0.013553
 cta_tile,synth_cells,46940
 cta_tile,timed_endpoints,21178
-cta_tile,wire_length_um,346705
+cta_tile,wire_length_um,346524

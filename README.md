@@ -4,7 +4,7 @@ Tody-CTA is one effectual-term INT8 convolution array of an edge inference accel
 (`cta_tile`), hardened once and placed eight times, recode their activations into non-adjacent-form terms and run
 128 products a step through sixteen shift-and-add PEs each, 1,024 across the array. The top (`cta`) holds the layer sequencer, an AHB-Lite
 register port on the 250 MHz fabric clock, a 256-bit fill port into the tiles' 64 SRAM macros (256x64) and a 256-bit
-drain port. The design is closed in ASAP7 at 1.0 GHz.
+drain port. The design targets ASAP7 at 1.0 GHz and is not yet signed off (see Status).
 
 ![Routed tile](runs/cta_tile_routed.png)
 
@@ -17,65 +17,66 @@ abstract, so both are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock `clk` at SS | 1.0 GHz | tile setup -46.9 ps (12 endpoints); top -135.6 ps (72 endpoints, clock gate enables of the fill path) | tile and top `signoff run`, 2fd912d, 4601462 |
-| Fabric clock `hclk` | 250 MHz | the setup misses are on `clk`, and the crossings from `hclk` keep 520 ps of their 1.0 ns bound | top `signoff run`, 4601462 |
-| Hold at SS and FF | 8 ps uncertainty | tile -15.9 ps at FF (23 endpoints); top -38.7 ps at SS, -30.8 ps at FF (511 endpoints) | tile and top `signoff run`, 2fd912d, 4601462 |
-| Throughput | at least 204.8 products a cycle | 224.58 | top bench `workload`, b3d6843 |
-| Cycles per step | at most 5 | 5.000 | top bench `workload`, b3d6843 |
+| Core clock `clk` at SS | 1.0 GHz | tile setup -13.6 ps (4 endpoints, an SRAM enable); top -164.3 ps (83 endpoints, gate enables of the fill path's column copies and the drain output register) | tile `signoff run` on the ECO of 867fc3d, top `make signoff` at 6685985 |
+| Fabric clock `hclk` | 250 MHz | the setup misses are on `clk`, and the crossings from `hclk` keep 469 ps of their 1.0 ns bound | top `make signoff`, 6685985 |
+| Hold at SS and FF | 8 ps uncertainty | tile met (+4.6 ps); top -20.7 ps at SS, -18.4 ps at FF (tile drain outputs into the pair registers) | tile `signoff run` on the ECO of 867fc3d, top `make signoff` at 6685985 |
+| Throughput | at least 204.8 products a cycle | 224.58 | top bench `workload`, b3d6843 and 6685985 |
+| Cycles per step | at most 5 | 5.000 | top bench `workload`, b3d6843 and 6685985 |
 | Tile latency | at most 8 cycles | 6 | tile bench `latency`, 2fd912d |
-| SLVT share | at most 25% of cells | tile 0.43%, top 1.07% | `make check-targets-final-cta_tile`, `make check-targets-final-cta`, 789615e |
-| Tile utilization | 54% | 53.98% at floorplan, 56.74% routed | `make check-targets-final-cta_tile`, c3eecae |
+| SLVT share | at most 25% of cells | tile 0.38%, top 1.01% | `make signoff` (targets-cta_tile, targets-cta), 6685985 |
+| Tile utilization | 54% | 53.98% at floorplan, 56.74% routed | `make signoff` (targets-cta_tile), 867fc3d |
 | Tile outline | roughly square | 151.6 x 154.4 um | `make floorplan`, 1766ce6 |
 | Top outline | about twice as wide as tall | 656.3 x 358.9 um (1.83) | `make cta-floorplan`, 1766ce6 |
-| Channels between tiles | at most 12 um | 9.99 to 10.03 um, also in the final top | `make cta-check-floorplan`, `make check-targets-final-cta` |
-| Port-register clock, tile | insertion at most 400 ps, skew at most 100 ps | 400.0 ps, skew 121.0 ps at SS | `make check-targets-final-cta_tile`, c3eecae |
-| Port-register clock, top | `clk` 650 ps and 100 ps, `hclk` 150 ps and 100 ps | `clk` 645.4 ps, skew 86.3 ps; `hclk` 146.2 ps, skew 23.4 ps at SS | `make check-targets-final-cta`, 789615e |
-| Static drop, top share | at most 1.6% | 0.36% VDD, 0.43% VSS (estimate) | top `signoff run`, 4601462 |
-| Static drop, tile share | at most 0.4% | 0.78% VDD, 1.03% VSS | tile `signoff run`, 2fd912d |
+| Channels between tiles | at most 12 um | 9.99 to 10.03 um, also in the final top | `make cta-check-floorplan`, `make signoff` (targets-cta), 6685985 |
+| Port-register clock, tile | insertion at most 400 ps, skew at most 100 ps | 406.8 ps, skew 128.5 ps at SS; FF 262.4 ps and 98.8 ps | `make signoff` (targets-cta_tile), 867fc3d |
+| Port-register clock, top | `clk` 650 ps and 100 ps, `hclk` 150 ps and 100 ps | `clk` 694.0 ps, skew 104.2 ps; `hclk` 143.4 ps, skew 24.6 ps at SS | `make signoff` (targets-cta), 6685985 |
+| Static drop, top share | at most 1.6% | 0.62% at worst (estimate) | top `make signoff`, 6685985 |
+| Static drop, tile share | at most 0.4% | 0.80% VDD, 1.03% VSS | tile `signoff run`, 867fc3d |
 | Cells, tile | plan 47,000, sign-off bar 75,000 | 46,940 after synthesis | tile `signoff run`, 2fd912d |
-| Cells, top own | plan 13,000, sign-off bar 39,000 | 11,434 after synthesis; within the bar in sign-off's size check | `make cta-synth`, top `signoff run`, 4601462 |
+| Cells, top own | plan 13,000, sign-off bar 39,000 | 11,287 after synthesis, 20,950 placed; within the bar in sign-off's size check | top `make signoff`, 6685985 |
 | Routing layers | tile M1 to M5, top to M7, M8 and M9 power | held by sign-off's routing check at both levels | `signoff run` |
-| Withdrawn 256x128 shape | none in any netlist | none in the tile's synthesized, placed and final netlists, nor the top's synthesized and placed | `make check-targets-final-cta_tile`, `make cta-check-withdrawn` |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | `make function-cta_tile`, `make function-cta`, 1450947 |
-| Mutants | 26 of 30, 14 of 20 in control | tile 30 and 20, top 30 and 18 | `make function-cta_tile`, `make function-cta`, 1450947 |
+| Withdrawn 256x128 shape | none in any netlist | none in either level's synthesized, placed and final netlists | `make signoff` (targets-cta_tile, targets-cta), `make cta-check-withdrawn` |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | `make function-cta_tile` (1450947), `make function-cta` (6685985) |
+| Mutants | 26 of 30, 14 of 20 in control | tile 30 and 20, top 30 and 18 | `make function-cta_tile` (1450947), `make function-cta` (6685985) |
 
 ## Status
 
-The design is not signed off. Both levels reach GDS on their first routed pass. Each has a complete `signoff run`:
-the tile's ends OPEN, the top's FAIL (slack, clocks, electrical, levels). The RTL is frozen (below).
+The design is not signed off. `make signoff` builds both levels to GDS and runs `signoff` at both and our own
+checks on the final layouts; its run at 6685985 (from the working build folder, where every tile stage was kept
+by its stamp and the top rebuilt from synthesis) ended with the tile OPEN and the top FAIL (slack, clocks,
+electrical, levels). The RTL is frozen (below), with the changes after the freeze listed there.
 
 Closed:
 - Specification, interface, design review (DR-01 to DR-18) and a bit-exact reference model.
 - Full RTL of both levels. Both testbenches pass under `signoff` with mutants and 100% coverage at both levels, and
-  every run passes at gate level from random starts on the tile's synthesized and final netlists and on the top's
-  synthesized one.
+  every run passes at gate level from random starts (sign-off's gatesim, 20 of 20 at each level).
 - Our own flow from synthesis to GDS at both levels: floorplan, power grid, scan, placement, clock tree, routing,
-  the tile's ECO stage, fill, extraction, GDS, and the tile's routed abstract (one session a view).
+  the tile's ECO stage on its extracted routed database, fill, extraction, GDS, and the tile's routed abstract
+  (one session a view), all by make.
 - The tile's sign-off run passes 24 groups, including equivalence, structure, routing, DRC, LVS and power, and
-  ends OPEN on the items in `signoff/pending` (record in `runs/signoff.csv`).
-- Own checks: four-state reset run, scan shift through the tile's eight chains (placed and final) and the top's
-  nine (placed), targets on the placed and final tile and the final top, flat timing of the final top with its tiles, and the
-  flow's constraint check. Each is shown
-  failing on a bad input.
+  ends OPEN on the items in `signoff/pending`; hold is met at every corner (record in `runs/signoff.csv`).
+- The top's run passes 25 groups, including DRC, LVS, equivalence, crossings, gate-level simulation and drop.
+- Own checks: four-state reset run, scan shift through the tile's eight chains and the top's nine (placed and
+  final netlists), targets on the placed and final tile and the final top, flat timing of the final top with its
+  tiles, and the flow's constraint check. Each is shown failing on a bad input.
 
 Open, each listed in `signoff/pending` with its figure:
-- Tile: setup -46.9 ps and hold -15.9 ps, long-wire slew (0.674 ns against 0.32), port-register skew (76.9 ps
-  against 50 on each side), clock-pin slew (81.3 ps against 60) and static drop (1.03% against 0.4%). The tile's
-  ECO stage now has a second round for these, which has not yet been routed.
-- Top: setup -135.6 ps on the fill path's clock gate enables, which need a register between the port side and the
-  gates (an RTL change, `runs/cta_route.rst`), hold -38.7 ps on fill inputs, removal -34.3 ps on `rst_n` in shift,
-  slew 0.511 ns on long wires and clock-pin slew 147.2 ps. The top's complete run passes 25 groups, DRC included,
-  and is recorded in `runs/signoff.csv`.
-- `make eco` as committed stops in its first detailed route on DRT-1231 (`runs/cta_tile_route.rst`), so `make
-  signoff` stops there too until the ECO stage reroutes such nets.
-- Flat timing of the final top with its eight tile copies fails: setup -135.6 ps at SS (the fill path's gate
-  enables) and -105.0 ps from the top's command registers into a tile, whose registers sit 107.6 ps earlier on the
-  clock than the top's; hold -81.9 ps at SS and -46.0 ps at FF in func, -17.4 ps across a tile's drain port.
-- The top's scan shift has not been run on its final netlist.
-- `make signoff` is written and has not been run from a clean checkout.
+- Tile: setup -13.6 ps (4 endpoints, an SRAM enable), long-wire slew (0.668 ns against 0.32), port-register skew
+  (83.2 ps against 50), clock-pin slew (164.9 ps against 60) and static drop (1.03% against 0.4%). The ECO stage
+  runs without its clock edits and wire splitting, which cost 250 ps of setup in a trial (`runs/cta_tile_route.rst`).
+- Top: setup -164.3 ps on the enables of the column copies' gate clones (the pair's valid and ready across a
+  column) and the drain output register's gates (`drain_ready`), hold -20.7 ps (tile drain outputs into the pair
+  registers), removal -33.9 ps on `rst_n` in shift, slew 0.507 ns, capacitance 27.1 fF, clock-pin slew 245.5 ps,
+  port-register skew 61.0 ps, and the levels check while the tile's run is OPEN (`runs/cta_route.rst`).
+- Targets: port-register insertion and skew at SS, tile 406.8 ps and 128.5 ps, top 694.0 ps and 104.2 ps.
+- Flat timing of the final top with its eight tile copies fails on slack: func SS setup -164.3 ps (the top's own column gate enables) and -54.8 ps from the top's command registers into a tile; hold -67.7 ps at SS and -29.4 ps at FF in func, -56.2 ps and -29.7 ps in shift (`make flat-timing` on the extracted files of `make signoff` at 6685985, `runs/cta_route.rst`).
+- `make signoff` has not run from an empty build folder; its run here rebuilt the top and kept the tile's stages.
+  The ECO's retry on DRT-1231 has not yet been needed, so it has not run.
 - The tile's `cmd_valid` reaches its queue through the write decode, 412.6 ps of the 420 ps the tile keeps for
   itself, so the port is not registered near its pin as planned.
 - Two top mutants in the tile's stall logic survive the top bench (both die at the tile bench).
+- Noticed and not yet acted on: the tile's ECO reads its constraints before the extracted parasitics, so its port
+  budgets count from a register chosen without wires, as the top's global route did before 6685985.
 
 ## RTL freeze
 
@@ -116,12 +117,14 @@ with their floorplan, flow, withdrawn-shape, target and scan-shift checks (each 
 from `tests/cases/`), the four-state reset run, and `signoff run --early` on both placed levels and on the top's
 synthesized netlist. `.ci/run` calls it with `make -j3`, and a run from a clean clone at c3eecae took 20.5 minutes.
 
-    make signoff
+    make -j6 signoff SIGNOFF_RECORD=--record
 
-This rebuilds both levels from a clean checkout to GDS, the tile's routed abstract included, runs `signoff run`
-for `cta_tile` and then `cta`, and our own checks on the final layouts (scan shift at both levels, the four-state
-run, flat timing across the hierarchy, targets). It takes hours, runs outside CI, and prints a summary of its parts
-from `build/signoff/parts/`.
+This builds both levels to GDS, the tile's routed abstract included, runs `signoff run` for `cta_tile` and then
+`cta` (into `build/signoff/`, with `--record` writing `runs/signoff.csv`), and our own checks on the final layouts
+(scan shift at both levels, the four-state run, flat timing across the hierarchy, targets). Each part has a log in
+`build/signoff/parts/`, and a summary of the parts ends the run. Stages whose inputs are unchanged are kept: at
+6685985 the tile's stages were kept and the top was rebuilt from synthesis (95 minutes); from an empty build folder
+the tile adds about two and a half hours (`runs/cta_tile_route.rst`). It runs outside CI.
 
 ## Layout of the repository
 
