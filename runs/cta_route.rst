@@ -337,7 +337,14 @@ it) gave::
 
 Capacitance and port skew were new misses, not yet in ``signoff/pending``, hence FAIL rather than OPEN. Power is
 441.3 mW for the array (434.4 mW of it the tiles at 54.3 mW each), the drop estimate 0.62% against 1.6%, and the
-tree's skew 260.4 ps across all registers. RERUN_RESULT
+tree's skew 260.4 ps across all registers. With both misses added to ``signoff/pending`` (6b5000c), the same
+run again (``signoff run signoff/cta.toml -D tile_views=build/cta_tile_backend/abstract --out
+build/signoff/cta_rerun -j 10 --record``, 45 minutes) gave the same figures and::
+
+    SIGNOFF OPEN cta (not signed off): 25 passed; open: slack, clocks, electrical, levels; not applicable: frozen,
+    antenna, rebuilt, faults, record
+
+and wrote its 15 figures to ``runs/signoff.csv``.
 
 Own checks in the same ``make signoff``: ``scan-shift-cta`` PASS on the final netlists (all nine chains, 32
 minutes), ``targets-cta`` FAIL (port-register insertion 694.0 ps and skew 104.2 ps at SS for ``clk``; SLVT 1.01%,

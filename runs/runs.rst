@@ -156,7 +156,7 @@ the standard-cell area with scan and taps over the core area.
      - 7,094 um2 cells, 57% core
      - tile route
    * - ``cta``
-     - make signoff at 6685985 (skid buffer RTL, tile ECO views), final, signoff FAIL
+     - make signoff at 6685985 (skid buffer RTL, tile ECO views), final, signoff OPEN once listed
      - -164.3
      - -3,600
      - -20.7

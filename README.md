@@ -43,8 +43,9 @@ abstract, so both are estimates.
 
 The design is not signed off. `make signoff` builds both levels to GDS and runs `signoff` at both and our own
 checks on the final layouts; its run at 6685985 (from the working build folder, where every tile stage was kept
-by its stamp and the top rebuilt from synthesis) ended with the tile OPEN and the top FAIL (slack, clocks,
-electrical, levels). The RTL is frozen (below), with the changes after the freeze listed there.
+by its stamp and the top rebuilt from synthesis) ended with the tile OPEN and the top FAIL on two misses not yet
+listed. With those in `signoff/pending`, the top's run again ends OPEN (slack, clocks, electrical, levels;
+`runs/cta_route.rst`). The RTL is frozen (below), with the changes after the freeze listed there.
 
 Closed:
 - Specification, interface, design review (DR-01 to DR-18) and a bit-exact reference model.
