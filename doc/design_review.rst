@@ -4,7 +4,7 @@ Tody-CTA design review
 
 The architecture was reviewed before design work, from the requirements and the architecture alone, by working
 concrete cases through it. Each row gives a failing case, its severity, the fix or the reason for none, and the test
-or run that covers it. DR-15 to DR-17 are further failing cases against the same architecture. The specification and
+or run that covers it. DR-15 to DR-19 are further failing cases against the same architecture. The specification and
 the Tody-CTA interface carry every fix.
 
 The covering runs are those of the tile bench (``latency``, ``dr01``, ``b2b``, ``worst``, ``fill``, ``drain``,
@@ -96,7 +96,7 @@ here passes under sign-off on the current RTL. The top bench also has a ``long``
        measured ASAP7 grid, with the macros alone at 1.6%.
      - medium
      - Bumps are modelled as 16 um pads with several feed points on the M9 straps. The drop is split as 0.4% for
-       the tile and 1.6% for the top, and the top grid gets an early drop analysis.
+       the tile and 1.6% for the top (0.8% and 1.2% since DR-19), and the top grid gets an early drop analysis.
      - Early drop analysis, recorded in runs/. Sign-off ir check at both levels
    * - DR-12
      - ``fill_ready`` and ``drain_valid`` stayed high for about three cycles after ``rst_n`` fell, so fill words
@@ -146,3 +146,11 @@ here passes under sign-off on the current RTL. The top bench also has a ``long``
      - No change to the design. The Tody-CTA interface forbids ``hresetn`` within 4 ``hclk`` cycles of a START
        write and states that the configuration is otherwise undefined.
      - None. The rule is for software
+   * - DR-19
+     - The drop budget of 0.4% for the tile and 1.6% for the top did not follow the layouts: the routed tile read
+       1.03% on VSS and the routed top 0.62%, so the tile failed while the top left 1% of the sum unused.
+     - medium
+     - At RTL freeze the 2% per rail is shared as 0.8% for the tile and 1.2% for the top, and both outlines became
+       limits on die area (tile 23,450 um2, top 236,000 um2). The specification's drop budget and outline sections
+       carry both.
+     - Sign-off's ir check at each level, and its die area figure against each level's goal

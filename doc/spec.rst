@@ -469,6 +469,9 @@ Tile outline                           151.6 x 154.4 um    core 149.4 x 151.2 um
 Top outline                            656.3 x 358.9 um    tiles, channels, strip and edge margins
 =====================================  ==================  =================================================
 
+At RTL freeze the outlines became limits of the specification: the tile's die area is at most 23,450 um2 (the
+151.6 x 154.4 um outline at 54%, 23,410 um2) and the top's at most 236,000 um2 (656.3 x 358.9 um, 235,550 um2).
+
 The plan's estimate of 3,900 um2 of cells gave a tile of about 135 um and a top of 590 x 320 um. The measured cell
 area is 1.7 times that estimate. Top width is 4 tiles, 3 channels of 10 um and the edge margins. Top height is 2
 tiles, the 30 um strip and the edge margins. The top is 1.83 times as wide as it is tall.
@@ -476,9 +479,13 @@ tiles, the 30 um strip and the edge margins. The top is 1.83 times as wide as it
 Drop budget
 -----------
 
-The static drop is at most 2% of the supply per rail over both levels, because their drops add. We give 0.4% to the
-tile and 1.6% to the top, 2.8 mV and 11.2 mV at the typical corner's 0.7 V. Each active 256x64 macro counts 2 mW.
+The static drop is at most 2% of the supply per rail over both levels, because their drops add. We give 0.8% to the
+tile and 1.2% to the top, 5.6 mV and 8.4 mV at the typical corner's 0.7 V. Each active 256x64 macro counts 2 mW.
 Every bank is read in every running cycle, so a tile's macros draw 16 mW and the array's 128 mW.
+
+The first split was 0.4% for the tile and 1.6% for the top. At RTL freeze the routed top read 0.62% and the routed
+tile 1.03% on VSS, so 0.4% of the top's unused share moved to the tile. The sum is unchanged, and the tile still
+needs its own fix to meet 0.8%.
 
 Floorplan
 =========
@@ -561,7 +568,7 @@ Power grid
 - Bumps. The top is fed at bump sites on a 40 um grid, VDD and VSS alternating. Each bump is modelled as a 16 um pad
   on the M9 straps with several feed points under it, not as one point or a whole strap.
 - Strap pitches are set by the drop analysis. The top grid's early drop analysis (record in runs/) reads 0.77% on
-  the worse rail against the top's 1.6%, with the tile's current spread over its M5 straps. It rests on estimated
+  the worse rail against the top's share of then 1.6%, with the tile's current spread over its M5 straps. It rests on estimated
   logic power and the placed tile's abstract.
 
 Design for test

@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 26000
 
 [limits]
-ir_drop_pct = 1.6
+ir_drop_pct = 1.2
 
 [routing]
 top_layer = "M7"
@@ -72,3 +72,7 @@ min = 204.8
 [[goal]]
 figure = "bench_step_cycles_max"
 max = 5
+
+[[goal]]
+figure = "die_area_um2"
+max = 236000

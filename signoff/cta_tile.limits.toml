@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 50000
 
 [limits]
-ir_drop_pct = 0.4
+ir_drop_pct = 0.8
 
 [routing]
 top_layer = "M5"
@@ -27,3 +27,7 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_tile_latency_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 23450
