@@ -26,7 +26,7 @@ abstract, so both are estimates.
 | SLVT share | at most 25% of cells | tile 0.38%, top 1.01% | `make signoff` (targets-cta_tile, targets-cta), 6685985 |
 | Tile utilization | 54% | 53.98% at floorplan, 56.74% routed | `make signoff` (targets-cta_tile), 867fc3d |
 | Tile outline | roughly square, die area at most 23,450 um2 | 151.6 x 154.4 um, 23,410 um2 | `make floorplan`, 1766ce6; die area from the tile's `signoff run`, 867fc3d |
-| Top outline | about twice as wide as tall, die area at most 236,000 um2 | 656.3 x 358.9 um (1.83), 235,546 um2 | `make cta-floorplan`, 1766ce6 |
+| Top outline | about twice as wide as tall, die area at most 236,000 um2 | 656.3 x 358.9 um (1.83), 235,537 um2 | `make cta-floorplan`, 1766ce6; die area from the top's `make signoff`, 6685985 |
 | Channels between tiles | at most 12 um | 9.99 to 10.03 um, also in the final top | `make cta-check-floorplan`, `make signoff` (targets-cta), 6685985 |
 | Port-register clock, tile | insertion at most 400 ps, skew at most 100 ps | 406.8 ps, skew 128.5 ps at SS; FF 262.4 ps and 98.8 ps | `make signoff` (targets-cta_tile), 867fc3d |
 | Port-register clock, top | `clk` 650 ps and 100 ps, `hclk` 150 ps and 100 ps | `clk` 694.0 ps, skew 104.2 ps; `hclk` 143.4 ps, skew 24.6 ps at SS | `make signoff` (targets-cta), 6685985 |
