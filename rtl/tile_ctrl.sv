@@ -240,16 +240,28 @@ module tile_ctrl
     end
   end
 
+  // The checks start after the first clock edge with reset high. At the array the tile's reset arrives three clocks
+  // after power-up, and until then the queue count and cmd_valid hold power-up values.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (!reset && cmd_valid) begin
+    if (checks_armed && !reset && cmd_valid) begin
       assert (queue_count < (QUEUE_POINTER_BITS + 1)'(QUEUE_DEPTH))
         else $error("command without credit: queue full");
     end
-    if (!reset && |idle_start[TILE_LATENCY-2:0]) begin
+    if (checks_armed && !reset && |idle_start[TILE_LATENCY-2:0]) begin
       assert (!accumulate_update)
         else $error("accumulator update before the tile latency");
     end
-    if (!reset && idle_start[TILE_LATENCY-1]) begin
+    if (checks_armed && !reset && idle_start[TILE_LATENCY-1]) begin
       assert (accumulate_update)
         else $error("no accumulator update at the tile latency");
     end

@@ -113,6 +113,14 @@ keeps them on throughout. With that, the gate-level check passes every run on th
 
 The eleventh item is the final netlist, which the copy of the configuration leaves out.
 
+The qualification is now in ``tile_ctrl.sv``: a flag that is 0 at time 0 and set by the first edge with ``reset``
+high arms the three assertions, and the tile was rebuilt from synthesis with it. The array bench no longer turns any
+assertion off. On a trial copy, the bench without the ``$assertoff`` window failed all 20 gate-level items with the
+old ``tile_ctrl.sv`` ("queue full" and "no accumulator update at the tile latency" at power-up) and passed all 20
+with the new one, and a copy with a broken pipeline still failed on "no accumulator update at the tile latency"
+after reset. ``make function-cta`` on the committed RTL and bench passes (14 of 14 bench items, 418 of 418 lines,
+168 of 168 branches, mutants 30 of 30 and 19 of 20).
+
 Fill latency at the array
 =========================
 
@@ -139,3 +147,88 @@ Target                      Checks                                      2 thread
 
 With four threads the two targets take 15 min 34 s in a row. The array's mutants took 768 s of its 12 min 51 s, and
 its coverage check 173 s beside a bench check of 165 s.
+
+Stall mutants in the tile
+=========================
+
+The array's mutant run in ``make signoff`` on commit 6685985 left two survivors in ``tile_ctrl``. Both sit in the
+hold of the issue pipeline while a block's last accumulate waits for the drain registers (``stall``, which is
+``sum_valid && sum_last && results_held``).
+
+======  ====  ==============================================  ===================================
+Mutant  Tile  Change                                          With the new case
+======  ====  ==============================================  ===================================
+92      0     ``term_first`` loads while ``stall`` is high    caught by ``fillcontend``
+94      1     ``pair_valid`` is set while ``stall`` is high   survives, no port can observe it
+======  ====  ==============================================  ===================================
+
+Mutant 92
+---------
+
+During a stall the sum stage holds a block's last cycle, the term stage holds the entry two cycles behind it, and the
+issue stage holds the entry after that. The mutant gives the term entry the first flag of the issue entry. A result
+changes only where the two flags differ, which happens when a tile is held with a single-step block of two cycles
+behind it, or with a one-cycle single-step block followed by a longer block. The PE then clears its accumulator in the
+middle of a block, or adds a new block to the old sum. No run of the array bench held tile 0 in that position, and
+only ``slowtile`` held tile 1 there. Its short blocks had steps of one or five cycles, and its ReLU data almost never
+gives a step under three cycles.
+
+The ``fillcontend`` run now ends with a case built for it. A layer of 32 single-step blocks reads words whose steps
+take one or two cycles (a new data kind of at most two terms, with one lane of two), while ``drain_ready`` is high
+half of the time. Every tile then stalls at each block's last accumulate with the next blocks issued behind it. While
+the layer runs, 128 fill words go to both stores of all eight tiles, so fills take store ports from the same steps.
+A second layer reads back the words filled under the stalls. Every beat of both layers is checked against the bench's
+reference model.
+
+On a run-time copy of ``tile_ctrl.sv`` with mutant 92's change in tile 0 alone, the run fails in the held layer::
+
+    BENCH FAIL fillcontend: cycle 2602, 2601.500 ns: block 2 tag 0 lane 0: -19720, expected -22446
+
+With the change in any one of the eight tiles it fails in the same block at that tile's tag, and it fails with seeds
+1 to 6 as well. Without the change all those runs pass.
+
+Mutant 94
+---------
+
+Mutant 94 changes no port of the tile or of the array under any command sequence that the Tody-CTA interface allows,
+so we answer it with this argument:
+
+- While ``stall`` is high, no enable of the pair, sum, accumulator or drain copy registers is set, and ``pair_valid``
+  is next read at the edge that ends the stall.
+- The mutant acts only when the pair stage holds a bubble. A bubble has ``pair_last`` low, because ``term_last``
+  needs ``issue_advance``, which needs a running step, and a running step would have made the entry valid.
+- At the edge that ends the stall, the sum stage takes the stale pair registers with ``sum_last`` low, and one cycle
+  later the accumulators take one extra update. No drain copy comes from it.
+- The next valid entry is the first cycle of the next block's first step, because the interface requires
+  ``cmd_first`` on the step after ``cmd_last``. Its ``sum_first`` is set, and that update replaces the accumulator,
+  so the extra update is gone before the next copy into the drain registers.
+- The extra ``sum_valid`` widens ``active`` by one cycle, in which ``results_held`` is already high from the block's
+  copy. The tile's ``busy`` and its latency check are unchanged, and the array leaves ``busy`` unconnected.
+
+The mutant does act in the bench. A run-time copy of ``tile_ctrl.sv`` that counts stall edges with a bubble in the
+pair stage found them in tile 1 in the ``short`` (44), ``slowtile`` (70) and ``backpressure`` (20) runs and in the
+new case (25). Every run of the array bench passes with the change in all eight tiles at once, and every run of the
+tile bench passes with it too. Sign-off's proof of the mutant stopped at its time limit without a decision, so it
+stays a survivor.
+
+Rerun
+-----
+
+We reran the checks of ``make function-cta`` with four threads, on a copy of the configuration under ``build/`` that
+reads the RTL of commit 97475fb and this bench. The draw was the same as in ``make signoff``.
+
+=========================  ============================  ============================
+Figure                     ``make signoff``, 6685985     This bench, 97475fb
+=========================  ============================  ============================
+Mutants, all               30 of 30                      30 of 30
+Mutants, control           18 of 20                      19 of 20
+Lines                      401 of 401                    401 of 401
+Branches                   157 of 157                    157 of 157
+Products a cycle           224.58                        224.58
+Step cycles, largest       5.000                         5.000
+RTL simulation, all runs   2.39 s                        2.74 s
+=========================  ============================  ============================
+
+The run took 12 min 41 s, of which 758 s were mutants. A separate gate-level check with the same copy passed all 20
+items, every run from three random starts and from all ones, on ``build/cta/synth.v`` and on the final netlist of
+``build/cta/final.odb`` as they stood after ``make signoff``.

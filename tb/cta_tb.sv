@@ -31,6 +31,7 @@ module cta_tb;
   localparam int KIND_FAST     = 2;  // zero or a power of two
   localparam int KIND_ONE_FIVE = 3;  // one five-term lane, the others at most four terms
   localparam int KIND_ZERO     = 4;
+  localparam int KIND_TWO      = 5;  // at most two terms, one lane with two
 
   localparam int TILES = 8;
   localparam int HOLD_CYCLES = 1000;
@@ -276,6 +277,12 @@ module cta_tb;
       endcase
     endfunction
 
+    function logic [7:0] two_term_value();
+      logic [7:0] value = 8'(random_next());
+      while (naf_terms(value) != 2) value = 8'(random_next());
+      return value;
+    endfunction
+
     function logic [7:0] activation(int kind);
       logic [7:0] value;
       case (kind)
@@ -286,6 +293,10 @@ module cta_tb;
           value = 8'(random_next());
           while (naf_terms(value) > 4) value = 8'(random_next());
         end
+        KIND_TWO: begin
+          value = 8'(random_next());
+          while (naf_terms(value) > 2) value = 8'(random_next());
+        end
         default: value = random_next() % 2 == 0 ? 8'd0 : 8'(1 + random_next() % 255);
       endcase
       return value;
@@ -295,6 +306,7 @@ module cta_tb;
       logic [255:0] word;
       for (int i = 0; i < 32; i++) word[8 * i +: 8] = activation(kind);
       if (kind == KIND_ONE_FIVE) word[8 * (random_next() % 32) +: 8] = five_term_value();
+      if (kind == KIND_TWO) word[8 * (random_next() % 32) +: 8] = two_term_value();
       return word;
     endfunction
 
@@ -744,11 +756,8 @@ module cta_tb;
   endfunction
 
   // POWER-UP
-  // Both resets start asserted; rst_n falls after time zero so that its synchronizer sees an edge. The design's
-  // assertions stay off until rst_n is released, because the tiles' reset comes through synchronizer flops that
-  // hold their power-up values for the first few edges.
+  // Both resets start asserted; rst_n falls after time zero so that its synchronizer sees an edge.
   task automatic power_up();
-    $assertoff;
     #0.2;
     rst_n = 1'b0;
     hresetn = 1'b0;
@@ -757,7 +766,6 @@ module cta_tb;
     @(posedge clk);
     #(clk_period * 0.4);
     rst_n = 1'b1;
-    $asserton;
     wait_core_ready();
     ahb_expect(STATUS, '0);
   endtask
@@ -901,6 +909,8 @@ module cta_tb;
   task automatic test_fillcontend();
     layer_t busy = '{blocks: 12, steps: 32, act_base: 0, act_stride: 1, wgt_base: 0, wgt_stride: 0};
     layer_t check = '{blocks: 4, steps: 20, act_base: 100, act_stride: 0, wgt_base: 100, wgt_stride: 0};
+    layer_t held = '{blocks: 32, steps: 1, act_base: 140, act_stride: 1, wgt_base: 140, wgt_stride: 1};
+    layer_t readback = '{blocks: 2, steps: 4, act_base: 200, act_stride: 4, wgt_base: 204, wgt_stride: 252};
     int words = 40;
     int unsigned first_fill;
     int unsigned last_fill;
@@ -934,6 +944,34 @@ module cta_tb;
     wait_layer_done(3000);
 
     run_layer(check, 2000);
+
+    // Single-step blocks of one and two cycles, drained at half rate, hold each tile at its last accumulate with the
+    // next blocks already issued behind it. Fills to every tile meanwhile take store ports from those steps.
+    for (int word = 140; word < 172; word++)
+      fill_activations(0, TILES - 1, word, 1, word % 3 == 0 ? KIND_FAST : KIND_TWO);
+    fill_weights(0, TILES - 1, 140, 32);
+    wait_fill_idle();
+
+    drain_ready_percent = 50;
+    start_layer(held);
+    wait_beats(1, 200);
+    fill_wait_max = 0;
+    fill_words = 0;
+    first_fill = cycle;
+    for (int word = 200; word < 208; word++)
+      for (int tile = 0; tile < TILES; tile++) begin
+        fill_word(tile, 0, word, model.activation_word(word % 2 == 0 ? KIND_TWO : KIND_RELU));
+        fill_word(tile, 1, word, model.weight_word());
+      end
+    wait_fill_idle();
+    $display("fillcontend: %0d words in %0d cycles against the held drain, longest wait %0d cycles", fill_words,
+             fill_last_cycle - first_fill, fill_wait_max);
+    if (!layer_running()) fail("the fills ended after the held layer; no contention was tested");
+    wait_layer_done(4000);
+
+    // the words filled under the stalls
+    drain_ready_percent = 100;
+    run_layer(readback, 2000);
   endtask
 
   // TEST: DRAIN BACKPRESSURE
@@ -1146,7 +1184,6 @@ module cta_tb;
     fill_weights(0, TILES - 1, 0, 24);
 
     // reset values with the core still in reset, the first 16 clk cycles in shift mode
-    $assertoff;
     #0.2;
     rst_n = 1'b0;
     hresetn = 1'b0;
@@ -1169,7 +1206,6 @@ module cta_tb;
     ahb_expect(STATUS, STATUS_CORE_RESET);
     #(clk_period * 0.3);
     rst_n = 1'b1;
-    $asserton;
     wait_core_ready();
     ahb_expect(STATUS, '0);
     wait_fill_idle();
