@@ -64,7 +64,7 @@ scan: pdn
 	$(TILE_STAGE_ENV) $(TILE_ORFS) run RUN_SCRIPT=flow/tcl/scan.tcl RUN_LOG_NAME_STEM=4_scan)
 
 place: scan
-	$(call stage,place,$(TILE)/scan.odb flow/tcl/place.tcl constraints/cta_tile.sdc $(TILE_FLOW_TCL),$(TILE)/placed.odb,\
+	$(call stage,place,$(TILE)/scan.odb flow/tcl/place.tcl $(TILE_LEVEL)/fences.tcl constraints/cta_tile.sdc $(TILE_FLOW_TCL),$(TILE)/placed.odb,\
 	$(TILE_STAGE_ENV) $(TILE_ORFS) run RUN_SCRIPT=flow/tcl/place.tcl RUN_LOG_NAME_STEM=5_place)
 
 # TILE ABSTRACT

@@ -351,3 +351,14 @@ with the part's variables, 7.5 minutes): func SS setup -164.3 ps and hold -67.7 
 SS hold -56.2 ps and shift FF hold -29.7 ps, every session with clean inputs and annotation. The details are in
 ``runs/cta_route.rst``. SLVT share (0.38% and 1.01%), channels (10.03 um at most), utilization and the
 withdrawn-shape check on every netlist pass.
+
+Feed points of the tile
+=======================
+
+``make sources`` writes the tile's ``[power]`` sources with ``flow/cta_tile/sources.tcl`` from the top's and the
+tile's power grids, and ``make sources-case`` gives the script the top's floorplan, which has no supply nets yet.
+The script stopped there with exit code 1 and wrote no file (``sources: FAIL build/cta/floorplan.odb has no net
+VDD``). By hand, a missing database (``cannot read``), the tile's grid in place of the top's (``has no instance of
+cta_tile``), a scratch copy of the top's grid without its VSS M6 straps (``has no M6 straps on VSS``) and one
+without the VDD M6 straps over the upper row of tiles (``no M6 strap of VDD crosses an M5 strap of the tile in
+u_tile_0``) stopped it the same way. Both targets ran with ``-o`` for the stages they depend on.

@@ -14,10 +14,10 @@ TILE_BACKEND_TCL = $(TILE_FLOW_TCL) $(TILE_LEVEL)/backend.tcl constraints/cta_ti
 # A variable of the flow's platform setup, as the flow's make expands it
 tile_flow_variable = $(shell $(TILE_BACKEND_ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
-.PHONY: cts route eco final gds picture
+.PHONY: cts route eco final gds picture sources sources-case
 
 cts: $(TILE_PLACED_TARGET)
-	$(call stage,cts,$(TILE_PLACED_DIR)/placed.odb $(TILE_PLACED_DIR)/synth.v flow/tcl/cts.tcl $(TILE_BACKEND_TCL),\
+	$(call stage,cts,$(TILE_PLACED_DIR)/placed.odb $(TILE_PLACED_DIR)/synth.v flow/tcl/cts.tcl flow/tcl/clock_tree.tcl $(TILE_BACKEND_TCL),\
 	$(TILE_BACKEND)/cts.odb,\
 	cp $(TILE_PLACED_DIR)/placed.odb $(TILE_PLACED_DIR)/synth.v $(TILE_BACKEND)/ && \
 	$(TILE_BACKEND_ENV) $(TILE_BACKEND_ORFS) run RUN_SCRIPT=flow/tcl/cts.tcl RUN_LOG_NAME_STEM=6_cts)
@@ -60,3 +60,23 @@ picture: final
 	PICTURE_ODB=$(TILE_BACKEND)/final.odb PICTURE_PNG=$(TILE_BACKEND)/final.png QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -no_init -no_splash scripts/layout_picture.tcl > $(TILE_BACKEND)/picture.log 2>&1
 	convert $(TILE_BACKEND)/final.png -resize 480x -colors 32 runs/cta_tile_routed.png
+
+# FEED POINTS
+# The [power] sources of signoff/cta_tile.toml, written where the top's M6 straps cross the tile's M5 straps
+TILE_SOURCES ?= $(TILE)/power_sources.toml
+TILE_SOURCES_RUN = openroad -exit -no_init -no_splash -threads 1 $(TILE_LEVEL)/sources.tcl
+
+sources: pdn cta-pdn
+	$(call stage,sources,$(TILE)/pdn.odb $(CTA)/pdn.odb $(TILE_LEVEL)/sources.tcl,$(TILE_SOURCES),\
+	TOP_DB=$(CTA)/pdn.odb TILE_DB=$(TILE)/pdn.odb SOURCES=$(TILE_SOURCES) $(TILE_SOURCES_RUN) \
+	    | tee $(basename $(TILE_SOURCES)).log)
+	@first=$$(head -1 $(TILE_SOURCES)); \
+	awk -v first="$$first" '$$0 == first {on = 1} on && /^$$/ {exit} on' signoff/cta_tile.toml \
+	    | diff -q - $(TILE_SOURCES) > /dev/null || echo "sources: signoff/cta_tile.toml differs from $(TILE_SOURCES)"
+
+# The top's floorplan has no supply nets yet, so the generator must stop on it
+sources-case: cta-floorplan pdn
+	! TOP_DB=$(CTA)/floorplan.odb TILE_DB=$(TILE)/pdn.odb SOURCES=$(basename $(TILE_SOURCES))_case.toml \
+	    $(TILE_SOURCES_RUN) | tee $(basename $(TILE_SOURCES))_case.log
+	grep -q "sources: FAIL .* has no net VDD" $(basename $(TILE_SOURCES))_case.log
+	test ! -e $(basename $(TILE_SOURCES))_case.toml

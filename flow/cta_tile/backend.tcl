@@ -1,7 +1,19 @@
 # CLOCK TREE
+# Groups of at most 48 registers for each gate or ungated root, none across a bank, and within 25 um from 16
+# registers on. Leaves of 16 within 12 um, branches of 12 gates within 40 um, one column buffer for each macro
+# column. A gate's size is its leaf count.
+set clock_port clk
 set clock_buffer BUFx12_ASAP7_75t_L
-set clock_cluster_size 20
-set clock_cluster_diameter 40
+set clock_group_size 48
+set clock_group_span 25.0
+set clock_part_min 8
+set clock_cluster_size 16
+set clock_cluster_diameter 12.0
+set clock_gate_cells {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set trunk_fanout 12
+set trunk_buffer BUFx24_ASAP7_75t_L
+set trunk_span 40.0
+set trunk_root_offset 3.0
 # The platform's clock wire estimate is 51 ohm/um, while the tree runs on M4 and M5 at about 19
 set clock_wire_layer M5
 set min_clock_layer M4

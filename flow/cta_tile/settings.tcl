@@ -32,6 +32,16 @@ set scan_never_last {}
 
 # PLACEMENT
 set place_density 0.62
+# PE fences: one per PE under its window's activation bank, a band for each filter row, a strip kept for the port
+# registers along the south edge and gaps for the buffers shared between PEs
+set pe_regexp {^window_column\\?\[(\d)\\?\]\.filter_row\\?\[(\d)\\?\]\.u_pe/}
+set pe_rows 4
+set pe_port_strip 6.0
+set pe_fence_gap 1.0
+# Column control fences: each column's step registers, beside the top of its activation bank's pins
+set control_regexp {^u_ctrl/bank_column\\?\[(\d)\\?\]\.}
+set control_fence_width 4.32
+set control_fence_height 2.16
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 set setup_margin 0.0
 

@@ -49,13 +49,6 @@ if {$view eq "lef"} {
         error "abstract: the $view view needs its corner alone, not $::env(CORNERS)"
     }
 
-    # CONSTRAINTS
-    # scan_en stays free, so that the view has the shift arcs too
-    set ::env(TILE_ABSTRACT) 1
-    set ::scan_enable_free 1
-    set ::clock_tree_built [expr {$source ne "placed"}]
-    read_sdc $::env(SDC_FILE)
-
     # PARASITICS
     if {[info exists ::env(ABSTRACT_SPEF)]} {
         read_spef $::env(ABSTRACT_SPEF)
@@ -64,6 +57,14 @@ if {$view eq "lef"} {
     } else {
         error "abstract: $source.odb needs its extracted parasitics in ABSTRACT_SPEF"
     }
+
+    # CONSTRAINTS
+    # Read on the wires, since the port budgets count from the register nearest the mean clock arrival at read time
+    # scan_en stays free, so that the view has the shift arcs too
+    set ::env(TILE_ABSTRACT) 1
+    set ::scan_enable_free 1
+    set ::clock_tree_built [expr {$source ne "placed"}]
+    read_sdc $::env(SDC_FILE)
 
     # TIMING MODEL
     set lib $views/$::env(DESIGN_NAME)_$view.lib

@@ -19,28 +19,14 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[llength $macro_sinks] / 2}] macro clock pins taken off the tree"
 
-# CLOCK TREE
-repair_clock_inverters
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable \
-    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-    -repair_clock_nets
-
+source flow/tcl/clock_tree.tcl
 set_propagated_clock [all_clocks]
 
 # MACRO BRANCH
-# The macros of a clock get a branch of their own, fed from the chain ahead of the register tree at the tap whose
-# arrival brings them nearest the registers' mean. A leaf of the register tree would carry a macro's 25 fF pin down
-# a long wire, over 100 ps late, and slow its registers too. The branch's root sits below the macros and each
-# column's buffer between its pins, since wires across a macro detour around it, which the estimate can't see.
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
+# The macros of a clock get a branch of their own, fed from the trunk net whose arrival brings them nearest the
+# registers' mean. A leaf of the register tree would carry a macro's 25 fF pin down a long wire, over 100 ps late,
+# and slow its registers too. The branch's root sits below the macros and each column's buffer between its pins,
+# since wires across a macro detour around it, which the estimate can't see.
 proc input_of {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
@@ -48,10 +34,6 @@ proc input_of {inst} {
         }
     }
     return ""
-}
-
-proc pin_of {iterm} {
-    return [lindex [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] 0]
 }
 
 # {clock ps}: the rising clock's arrival at an instance pin
@@ -90,21 +72,12 @@ foreach {iterm name} $macro_sinks {
 }
 set branch 0
 dict for {name iterms} $macro_roots {
-    # Taps: each net of the buffer chain ahead of the register tree, with the pin where the chain goes on
-    set tap [$block findNet $name]
+    # Taps: each trunk net, with a pin on it
     set chain {}
-    set register_root [$block findNet ${name}_regs]
-    if {$register_root ne "NULL"} {
-        set consumer [input_of [[driver_of $register_root] getInst]]
-        while {1} {
-            set tap [$consumer getNet]
-            lappend chain $tap $consumer
-            set driver [driver_of $tap]
-            if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
-            set consumer [input_of [$driver getInst]]
-        }
-        set tap [lindex $chain 0]
+    foreach net $trunk_nets {
+        lappend chain $net [lindex [loads_of $net] 0]
     }
+    set tap [lindex $chain 0]
 
     # A buffer for each column of macros, fed by one below them
     set columns {}
@@ -164,13 +137,21 @@ dict for {name iterms} $macro_roots {
     incr branch
 }
 
+join_fences
 detailed_placement
+
+# The tree keeps its places through the repairs' legalization, which would move its cells away from their loads
+set tree [tree_cells [[$block findBTerm $clock_port] getNet]]
+foreach inst $tree {
+    $inst setPlacementStatus FIRM
+}
+puts "cts: [llength $tree] cells of the tree fixed in place"
 
 # PORT BUDGETS
 # The constraints count port delays from the registers' mean clock arrival, which exists only now
 set ::clock_tree_built 1
-read_constraints
 estimate_parasitics -placement
+read_constraints
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -179,6 +160,7 @@ report_worst_slack -min -digits 1
 repair_design
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $repair_setup_margin
+join_fences
 detailed_placement
 optimize_mirroring
 global_connect

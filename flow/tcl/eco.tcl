@@ -3,11 +3,12 @@ source $level/backend.tcl
 source $level/eco.tcl
 set source $::env(ECO_SOURCE)
 load_database $source
-set ::clock_tree_built 1
-read_constraints
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $build/$source.spef
 }
+# Read on the extracted wires, since the port budgets count from the register nearest the mean clock arrival
+set ::clock_tree_built 1
+read_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 dict for {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -101,6 +102,7 @@ proc changed_nets {before after} {
 
 # Legalizes new and changed cells only, so that the other wires stay as routed
 proc legalize_changed {block before} {
+    join_fences
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]

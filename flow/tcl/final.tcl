@@ -1,8 +1,6 @@
 source flow/tcl/load.tcl
 source $level/backend.tcl
 load_database eco
-set ::clock_tree_built 1
-read_constraints
 set block [ord::get_db_block]
 
 # FILL
@@ -32,6 +30,11 @@ write_spef $build/final.spef
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $build/final.spef
 }
+
+# CONSTRAINTS
+# Read on the extracted wires, since the port budgets count from the register nearest the mean clock arrival
+set ::clock_tree_built 1
+read_constraints
 
 # REPORTS
 report_clock_skew -digits 1

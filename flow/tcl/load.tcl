@@ -50,3 +50,47 @@ proc free_port_names {} {
     }
     puts "free_port_names: $renamed nets renamed"
 }
+
+# A cell that repair or the tree adds joins no fence, so the legalizer would move it out of the PE it serves. Each
+# cell outside a fence whose loads all lie in one fence joins that fence, chains of buffers included.
+proc join_fences {} {
+    set block [ord::get_db_block]
+    if {![llength [$block getGroups]]} {
+        return
+    }
+    set joined 0
+    set pass_joined 1
+    while {$pass_joined} {
+        set pass_joined 0
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+            set group NULL
+            set loads 0
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                set net [$iterm getNet]
+                if {[llength [$net getBTerms]]} {
+                    set group NULL
+                    break
+                }
+                foreach load [$net getITerms] {
+                    if {[$load getInst] eq $inst} continue
+                    set load_group [[$load getInst] getGroup]
+                    if {$load_group eq "NULL" || ($group ne "NULL" && $load_group ne $group)} {
+                        set group NULL
+                        break
+                    }
+                    set group $load_group
+                    incr loads
+                }
+                if {$group eq "NULL"} break
+            }
+            if {$group ne "NULL" && $loads} {
+                $group addInst $inst
+                incr joined
+                incr pass_joined
+            }
+        }
+    }
+    puts "join_fences: $joined cells joined the fence of their loads"
+}

@@ -4,6 +4,11 @@ read_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
 
+# FENCES
+if {[file exists $level/fences.tcl]} {
+    source $level/fences.tcl
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 write_db $build/place_global.odb
@@ -18,6 +23,7 @@ write_db $build/place_repair.odb
 # DETAILED PLACEMENT
 # Global placement leaves some cells over a macro, which may stand far from the nearest row
 set displacement [expr {[info exists max_displacement] ? [list -max_displacement $max_displacement] : {}}]
+join_fences
 detailed_placement {*}$displacement
 
 # REPAIR AFTER LEGALIZATION
@@ -25,7 +31,8 @@ if {[info exists legalized_repair] && $legalized_repair} {
     estimate_parasitics -placement
     repair_design
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-    detailed_placement {*}$displacement
+    join_fences
+detailed_placement {*}$displacement
 }
 optimize_mirroring
 

@@ -12,12 +12,16 @@ dict for {layer adjustment} $layer_adjustments {
 pin_access
 global_route -congestion_report_file $build/congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# Read again on the routed wires, since the port budgets count from the register nearest the mean clock arrival
+read_constraints
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # REPAIR
 repair_design
 global_route -start_incremental
+join_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_design.rpt
 
@@ -25,6 +29,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
+join_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_timing.rpt
 
