@@ -4,7 +4,7 @@ Tody-CTA design review
 
 The architecture was reviewed before design work, from the requirements and the architecture alone, by working
 concrete cases through it. Each row gives a failing case, its severity, the fix or the reason for none, and the test
-or run that covers it. DR-15 to DR-20 are further failing cases against the same architecture. The specification and
+or run that covers it. DR-15 to DR-19 are further failing cases against the same architecture. The specification and
 the Tody-CTA interface carry every fix.
 
 The covering runs are those of the tile bench (``latency``, ``dr01``, ``b2b``, ``worst``, ``fill``, ``drain``,
@@ -154,19 +154,3 @@ here passes under sign-off on the current RTL. The top bench also has a ``long``
        limits on die area (tile 23,450 um2, top 236,000 um2). The specification's drop budget and outline sections
        carry both.
      - Sign-off's ir check at each level, and its die area figure against each level's goal
-   * - DR-20
-     - The top's clock-gate enables took port and cross-strip logic, while the tree clocks each gate clone ahead of
-       its registers. The sign-off run at 6685985 missed setup by 164.3 ps at the column copies' gate clones, whose
-       enables took the pair's ``tile_fill_valid`` and ready across the column, and by 95.0 ps at the drain output
-       register's gate clones from ``drain_ready``.
-     - medium
-     - Every gate enable of the fill and drain paths comes from registers beside its gate, computed a cycle
-       earlier where needed, from a pair's own tiles' ``drain_valid`` and from the reset. A column copy's gate
-       opens on a registered flag for a head word of its column, and the output register's while a beat waits. The
-       late handshakes only choose between load and hold at the registers' inputs. The pairs' room is registered
-       too. No rate or latency at the ports changes.
-     - Top bench, all ten runs under sign-off's bench check (``products_per_cycle`` 224.58, ``step_cycles_max`` 5).
-       RTL review: the bit-level cones of the fill and drain gate enables (Yosys), with no port and no other
-       column in them, and a side-by-side simulation with the previous RTL under random traffic, backpressure and
-       core resets, with no difference at any port while its valid is high. Setup at the new registers' inputs
-       waits for the next layout run

@@ -259,23 +259,13 @@ The port-level protocols are in the Tody-CTA interface, sections Fill and Drain 
   pointer is free and takes the port's data in every cycle, and only an accepted word marks it valid, so the
   clock-gate enables of the entries are registers alone: neither ``fill_valid`` nor the tiles' ready outputs, which
   arrive late at gates spread along the strip, reach them. The read pointer, a register, selects the oldest entry
-  for the column copies. Each column pair has its own copy of the word. Its gate opens on a flag registered beside
-  it a cycle ahead, which is set while the oldest entry holds a word for that column. The pair's ``fill_valid`` and
-  ready then choose between load and hold at the copy's inputs, so the copy loads at every word sent to its column
-  and holds while one of its two tiles has not taken its word.
+  for the column copies.
 - Drain. ``drain_collect`` takes the beats in the fixed order of the interface. It selects first between the two
   tiles of a column pair (one above the strip and one below, at the same x) and then across the columns, toward the
   output skid buffer, so that no 8 x 256-bit bundle runs the length of the strip. It must deliver one beat per cycle
   while ``drain_ready`` is high and the next tile's results are held, so that a block drains in 16 cycles. The
   skid register takes every beat taken from the tiles and is marked valid only when the output register is not
-  free, so its clock-gate enable does not wait for ``drain_ready``. The output register's gate opens while a beat
-  waits in the skid register or in the pair next in order (a flag registered a cycle ahead), and ``drain_ready``
-  only chooses between load and hold at its inputs. Each pair's room for a beat is registered a cycle ahead as well,
-  so a pair's gate and the ready to its tiles take only its own registers and its own tiles' ``drain_valid``.
-
-The column copies and the output register have no reset. At the first edge of a core reset they keep a word or beat
-that still waits, and they load again from the next edge. Neither shows at a port, because the tiles'
-``fill_valid`` and the port's ``drain_valid`` are low by then.
+  free, so its clock-gate enable does not wait for ``drain_ready``; the output register's does.
 
 Drain rate for short blocks
 ---------------------------

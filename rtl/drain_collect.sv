@@ -22,17 +22,14 @@ module drain_collect (
 
   logic [COLUMNS-1:0]          pair_south;    // 0 takes tile c, 1 takes tile c + 4
   logic [COLUMNS-1:0]          pair_valid;
-  logic [COLUMNS-1:0]          pair_valid_next;
   logic [COLUMNS-1:0][255:0]   pair_data;
-  logic [COLUMNS-1:0]          pair_room;     // the pair can take a beat, registered a cycle ahead
+  logic [COLUMNS-1:0]          pair_room;
   logic [COLUMNS-1:0]          pair_load;
   logic [COLUMNS-1:0]          pair_pop;
   logic [COLUMNS-1:0]          pair_clk;
   logic [2:0]                  next_tile;
-  logic [2:0]                  next_tile_next;
   logic                        next_beat;
   logic [1:0]                  next_column;
-  logic                        front_valid;   // pair_valid[next_column], registered a cycle ahead
   logic                        take;
   logic [255:0]                take_data;
   logic                        out_valid;
@@ -40,7 +37,6 @@ module drain_collect (
   logic                        out_load;
   logic                        out_clk;
   logic                        skid_valid;
-  logic                        skid_valid_next;
   logic                        skid_load;
   logic [3:0]                  skid_tag;
   logic [255:0]                skid_data;
@@ -59,11 +55,10 @@ module drain_collect (
     assign offered_beat = pair_south[c] ? tile_drain_beat[c + COLUMNS] : tile_drain_beat[c];
     assign offered_data = pair_south[c] ? tile_drain_data[c + COLUMNS] : tile_drain_data[c];
 
-    // The pair's own valid stands in for the selected one, which keeps the ready to its tiles a short path. Room is
-    // a register beside the pair, so that the gate's enable and the ready take no order logic from across the strip.
+    // The pair's own valid stands in for the selected one, which keeps the ready to its tiles a short path.
     assign pair_pop[c] = pair_valid[c] & (next_column == c) & ~skid_valid;
+    assign pair_room[c] = ~pair_valid[c] | pair_pop[c];
     assign pair_load[c] = offered_valid & pair_room[c];
-    assign pair_valid_next[c] = pair_load[c] | (pair_valid[c] & ~pair_pop[c]);
     assign tile_drain_ready[c] = ~pair_south[c] & pair_room[c];
     assign tile_drain_ready[c + COLUMNS] = pair_south[c] & pair_room[c];
 
@@ -71,11 +66,9 @@ module drain_collect (
       if (!reset_n) begin
         pair_valid[c] <= 1'b0;
         pair_south[c] <= 1'b0;
-        pair_room[c] <= 1'b1;
       end else begin
-        pair_valid[c] <= pair_valid_next[c];
+        pair_valid[c] <= pair_load[c] | (pair_valid[c] & ~pair_pop[c]);
         pair_south[c] <= pair_south[c] ^ (pair_load[c] & offered_beat);
-        pair_room[c] <= ~pair_valid_next[c] | ((next_tile_next[1:0] == c) & ~skid_valid_next);
       end
     end
 
@@ -95,19 +88,16 @@ module drain_collect (
 
   // ORDER
   assign next_column = next_tile[1:0];
-  assign take = front_valid & ~skid_valid;
+  assign take = pair_valid[next_column] & ~skid_valid;
   assign take_data = pair_data[next_column];
-  assign next_tile_next = take ? next_tile + {2'd0, next_beat} : next_tile;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       next_tile <= 3'd0;
       next_beat <= 1'b0;
-      front_valid <= 1'b0;
-    end else begin
-      next_tile <= next_tile_next;
-      next_beat <= next_beat ^ take;
-      front_valid <= pair_valid_next[next_tile_next[1:0]];
+    end else if (take) begin
+      next_tile <= next_tile + {2'd0, next_beat};
+      next_beat <= ~next_beat;
     end
   end
 
@@ -116,7 +106,6 @@ module drain_collect (
   assign out_free = ~out_valid | transfer;
   assign out_load = out_free & (skid_valid | take);
   assign skid_load = take & ~out_free;
-  assign skid_valid_next = skid_load | (skid_valid & ~out_free);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -124,29 +113,24 @@ module drain_collect (
       skid_valid <= 1'b0;
     end else begin
       out_valid <= out_load | ~out_free;
-      skid_valid <= skid_valid_next;
+      skid_valid <= skid_load | (skid_valid & ~out_free);
     end
   end
 
-  // The gate opens whenever a beat waits, and drain_ready only chooses between load and hold at the register's
-  // inputs. The port comes from the west end of the south edge, too late for the gate clones along the strip, which
-  // are clocked ahead of their registers.
   clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (skid_valid | front_valid | ~reset_n),
+    .enable      (out_load | ~reset_n),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    if (out_free) begin
-      if (skid_valid) begin
-        drain_tag <= skid_tag;
-        drain_data <= skid_data;
-      end else begin
-        drain_tag <= {next_tile, next_beat};
-        drain_data <= take_data;
-      end
+    if (skid_valid) begin
+      drain_tag <= skid_tag;
+      drain_data <= skid_data;
+    end else begin
+      drain_tag <= {next_tile, next_beat};
+      drain_data <= take_data;
     end
   end
 

@@ -25,15 +25,12 @@ module fill_route (
   logic                        pop;
   logic [1:0]                  entry_valid;
   logic [1:0]                  entry_valid_next;
-  logic [1:0]                  entry_filled;
-  logic [1:0][1:0]             entry_column_next;
   logic [1:0]                  entry_load;
   logic [1:0]                  entry_clk;
   logic [1:0][11:0]            entry_addr;
   logic [1:0][255:0]           entry_data;
   logic                        write_pointer;
   logic                        read_pointer;
-  logic                        read_pointer_next;
   logic                        head_valid;
   logic [11:0]                 head_addr;
   logic [255:0]                head_data;
@@ -70,16 +67,10 @@ module fill_route (
   assign head_addr = entry_addr[read_pointer];
   assign head_data = entry_data[read_pointer];
   assign pop = head_valid & broadcast_free;
-  assign read_pointer_next = read_pointer ^ pop;
 
   for (genvar e = 0; e < 2; e++) begin : g_entry
     assign entry_load[e] = push & (write_pointer == 1'(e));
     assign entry_valid_next[e] = entry_load[e] | (entry_valid[e] & ~(pop & (read_pointer == 1'(e))));
-
-    // An entry's next state for the column flags. A pop clears only the entry it leaves, so the late pop only selects
-    // between the two entries.
-    assign entry_filled[e] = entry_load[e] | entry_valid[e];
-    assign entry_column_next[e] = (ready & (write_pointer == 1'(e))) ? fill_addr[10:9] : entry_addr[e][10:9];
 
     clock_gate u_entry_gate (
       .clk         (clk),
@@ -102,7 +93,7 @@ module fill_route (
     end else begin
       entry_valid <= entry_valid_next;
       write_pointer <= write_pointer ^ push;
-      read_pointer <= read_pointer_next;
+      read_pointer <= read_pointer ^ pop;
     end
   end
 
@@ -118,47 +109,32 @@ module fill_route (
     end
   end
 
-  // One copy of the word per column pair keeps the wires to the tiles short. A copy loads the head at every pop to
-  // its column and holds while one of its two tiles has an untaken word. Its gate opens on a flag registered a cycle
-  // ahead beside the copy, set while the head is for this column. The pair's handshake arrives too late for the gate
-  // clones, which are clocked ahead of their registers, so it only chooses between load and hold at the inputs.
+  // One copy of the word per column pair keeps the wires to the tiles short. A copy loads the head whenever the
+  // head is for its column and neither of its two tiles holds an untaken word. That covers every pop to the column,
+  // and the enable depends only on the two tiles next to the copy.
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
     logic [1:0]   pair_valid;
     logic [1:0]   pair_ready;
-    logic         pair_free;
-    logic [1:0]   entry_here;
-    logic         head_here;
+    logic         column_load;
     logic         store;
     logic [7:0]   addr;
     logic [255:0] data;
 
     assign pair_valid = {tile_fill_valid[c + COLUMNS], tile_fill_valid[c]};
     assign pair_ready = {tile_fill_ready[c + COLUMNS], tile_fill_ready[c]};
-    assign pair_free = ~(|pair_valid) | (|(pair_valid & pair_ready));
-    assign entry_here[0] = entry_filled[0] & (entry_column_next[0] == c);
-    assign entry_here[1] = entry_filled[1] & (entry_column_next[1] == c);
-
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        head_here <= 1'b0;
-      end else begin
-        head_here <= entry_here[read_pointer_next];
-      end
-    end
+    assign column_load = head_valid & (head_addr[10:9] == c) & (~(|pair_valid) | (|(pair_valid & pair_ready)));
 
     clock_gate u_column_gate (
       .clk         (clk),
-      .enable      (head_here | ~reset_n),
+      .enable      (column_load | ~reset_n),
       .test_enable (scan_en),
       .gated_clk   (column_clk[c])
     );
 
     always_ff @(posedge column_clk[c]) begin
-      if (pair_free) begin
-        store <= head_addr[8];
-        addr <= head_addr[7:0];
-        data <= head_data;
-      end
+      store <= head_addr[8];
+      addr <= head_addr[7:0];
+      data <= head_data;
     end
 
     assign column_fill_store[c] = store;

@@ -372,3 +372,27 @@ Not run
   shows.
 - The clock balance was not tuned after routing: at SS the tiles' registers sit 34 to 42 ps ahead of the top's.
 - A top run with ``make signoff`` from an empty build folder.
+
+Gate enables from local registers (not kept)
+============================================
+
+5c8d8c7 took every fill and drain gate enable at the top off the ports and off logic from across the strip: a
+column copy's gate opened on a flag registered a cycle ahead while the head was for its column, and the pair's
+``tile_fill_valid`` and ready chose between load and hold at the copy's 256 data inputs; the drain output register's
+gate opened while a beat waited, and ``drain_ready`` chose between load and hold at its inputs. The top bench passed
+(14 of 14, 224.58 products a cycle, 5 cycles a step), with 100% coverage and mutants 30 of 30 and 19 of 20, and a
+review against the specification found no difference at any port.
+
+The top was then built again on the same tile views (``make cta-route``, 6 threads) up to global route. The late
+signals had not gone away; they now reached 256 hold selects in each column instead of one gate::
+
+    worst slack max -192.9      (after the tree; drain_ready to drain_data hold selects -118.2 at the tree stage)
+    worst slack max -270.1      (global route, after repair; 680 endpoints, TNS -82.6 ns)
+    Startpoint: u_fill_route/tile_fill_valid[3]$_SDFFE_PN0P_
+    Endpoint: u_fill_route/g_column[3].data[143]$_DFFE_PP_
+
+The old RTL read -93.3 ps at the same stage. The change was taken back before detailed routing. The decision
+between load and hold at a column copy still waits for its pair's ready from across the column, whether it drives a
+gate or a data select, so the fix has to register that decision in the column (a second entry in each copy, so that
+the copy loads from registers alone) or move the copies' registers beside the pair's pins. That is the next attempt
+at this miss; the top bench's new stall case and the assertions from time 0 stay.

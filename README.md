@@ -94,20 +94,6 @@ change needs a reason from a report, a review or a failing test, and is listed h
   port's `fill_valid` reached the entries' gates across the strip at -190.5 ps after the top's tree, and
   `drain_ready` the drain skid gates). The top bench (14 of 14, `products_per_cycle` 224.58, `step_cycles_max`
   5), 100% coverage and mutants (30 of 30, 18 of 20) pass unchanged (`make function-cta`).
-- At the top, after the sign-off run at 6685985: the gate enables of the fill path's column copies and of the drain
-  path come from at most two registers besides the reset, and a drain pair's also from its own tiles' valid outputs,
-  with no handshake or order logic from across the strip. A column copy's gate opens on a flag, registered a cycle
-  ahead, that is set while the head is for its column, and the pair's valid and ready choose between load and hold at
-  the copy's inputs. The drain output register's gate opens while a beat waits in the skid register or in the pair
-  next in order (a flag registered a cycle ahead), and `drain_ready` chooses between load and hold at its inputs. The
-  drain pairs' room is registered a cycle ahead too, so their gates and the tiles' `drain_ready` take no order logic
-  from across the strip. Beats and latencies at the ports are unchanged, and the gates open more often only while a
-  word or beat waits (reason: the top's sign-off run at 6685985 missed setup by 164.3 ps on the enables of the column
-  copies' gate clones, which the pair's `tile_fill_valid` and ready reached across the column, and by 95.0 ps on the
-  drain output register's gates from `drain_ready`, `runs/cta_route.rst`). The top bench (14 of 14,
-  `products_per_cycle` 224.58, `step_cycles_max` 5), coverage (100% of 418 lines and 168 branches) and mutants (30
-  of 30, 19 of 20 with the bench's new stall case) pass (`make function-cta`). A review against the specification is
-  DR-20 in `doc/design_review.rst`.
 - In `tile_ctrl`, with the tile rebuilt after the change: the assertions start after the first clock edge with
   reset high (reason: the top's gate-level runs from random starts, `runs/coverage.rst`). The assertions are not
   synthesized, and the top bench now keeps every assertion on from time 0.
