@@ -118,8 +118,8 @@ high arms the three assertions, and the tile was rebuilt from synthesis with it.
 assertion off. On a trial copy, the bench without the ``$assertoff`` window failed all 20 gate-level items with the
 old ``tile_ctrl.sv`` ("queue full" and "no accumulator update at the tile latency" at power-up) and passed all 20
 with the new one, and a copy with a broken pipeline still failed on "no accumulator update at the tile latency"
-after reset. ``make function-cta`` on the committed RTL and bench passes (14 of 14 bench items, 418 of 418 lines,
-168 of 168 branches, mutants 30 of 30 and 19 of 20).
+after reset. ``make function-cta`` on the committed RTL and bench (after 6f42afe) passes: 14 of 14 bench items, 405 of 405 lines,
+159 of 159 branches, mutants 30 of 30 and 19 of 20 (mutant 94 survives, above).
 
 Fill latency at the array
 =========================

@@ -36,8 +36,8 @@ abstract, so both are estimates.
 | Cells, top own | plan 13,000, sign-off bar 39,000 | 11,287 after synthesis, 20,950 placed; within the bar in sign-off's size check | top `make signoff`, 6685985 |
 | Routing layers | tile M1 to M5, top to M7, M8 and M9 power | held by sign-off's routing check at both levels | `signoff run` |
 | Withdrawn 256x128 shape | none in any netlist | none in either level's synthesized, placed and final netlists | `make signoff` (targets-cta_tile, targets-cta), `make cta-check-withdrawn` |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | `make function-cta_tile` (1450947), `make function-cta` (6685985) |
-| Mutants | 26 of 30, 14 of 20 in control | tile 30 and 20, top 30 and 18 | `make function-cta_tile` (1450947), `make function-cta` (6685985) |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | `make function-cta_tile` and `make function-cta` on the RTL and benches of 6f42afe |
+| Mutants | 26 of 30, 14 of 20 in control | tile 30 and 20, top 30 and 19 (the survivor shows at no port, `runs/coverage.rst`) | `make function-cta_tile` and `make function-cta` on the RTL and benches of 6f42afe |
 
 ## Status
 
@@ -75,7 +75,7 @@ Open, each listed in `signoff/pending` with its figure:
   The ECO's retry on DRT-1231 has not yet been needed, so it has not run.
 - The tile's `cmd_valid` reaches its queue through the write decode, 412.6 ps of the 420 ps the tile keeps for
   itself, so the port is not registered near its pin as planned.
-- Two top mutants in the tile's stall logic survive the top bench (both die at the tile bench).
+- One top mutant in the tile's stall logic (`pair_valid` held at 1 during a stall) survives both benches; it adds an accumulator update that the next block's first update always overwrites, so no port of the tile or the top shows it (`runs/coverage.rst`).
 - Noticed and not yet acted on: the tile's ECO reads its constraints before the extracted parasitics, so its port
   budgets count from a register chosen without wires, as the top's global route did before 6685985.
 
