@@ -164,3 +164,30 @@ the standard-cell area with scan and taps over the core area.
      - 0
      - 82% core with tiles
      - top route
+   * - ``cta_tile``
+     - sign-off, run 1 of the own clock tree and fences
+     - -32.8
+     - -107.9
+     - +0.9
+     - 0
+     - 0
+     - 7,037 um2, 56.5% routed
+     - tile clock tree and placement
+   * - ``cta_tile``
+     - sign-off, run 2 (macro root in a channel, wires over 100 um split at global route)
+     - +8.8
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 7,112 um2, 56.8% routed
+     - tile clock tree and placement
+   * - ``cta``
+     - global route, gate enables from local registers (taken back)
+     - -270.1
+     - -82,584.6
+     - -2.1
+     - 0
+     -
+     - 
+     - top route, gate enables

@@ -30,6 +30,9 @@ set repair_setup_margin 10.0
 set hold_margin 10.0
 
 # ROUTING
+# Routed nets across the fenced PE array came out up to 60% longer than their placement estimate (157 um against
+# 98 um), so repair at global route splits every wire over 100 um
+set route_max_wire_length 100
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
 
 # FILL

@@ -10,9 +10,9 @@ set port_skew_target 25.0
 
 # REPAIR
 # Repair buffers a net by its own wire estimate, which sees neither the detours nor the M2 and M3 resistance of the
-# routed wire, so the slew target stays 20% under the limit. Long wires are not split: at 60 um that added 945
-# buffers, and with every net routed again for them setup lost 250 ps. 0 leaves the wire length to repair_design.
-set eco_max_wire_length 0
+# routed wire, so the slew target stays 20% under the limit. Wires over 120 um are split as well: only the nets that
+# repair changes are routed again (at 60 um, with every net routed again, setup lost 250 ps).
+set eco_max_wire_length 120
 set eco_slew_margin 20
 
 # Hold buffers of the last resort, and their rounds

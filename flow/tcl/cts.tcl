@@ -101,8 +101,28 @@ dict for {name iterms} $macro_roots {
     foreach iterm $iterms {
         set bottom [expr {min($bottom, [[[$iterm getInst] getBBox] yMin] / 1000.0)}]
     }
+
+    # The root stands in the middle of the channel nearest the columns' mean, since the rows beside a bank's halo
+    # are fed from one side only: clock buffers there set the drop's worst point twice
+    set root_x [expr {$sum_x / [llength $centres]}]
+    set channel_x $root_x
+    set previous_right [expr {[[$block getCoreArea] xMin] / 1000.0}]
+    set spans [lmap iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        list [expr {[$box xMin] / 1000.0}] [expr {[$box xMax] / 1000.0}]
+    }]
+    foreach span [lsort -real -index 0 -unique $spans] {
+        lassign $span left right
+        if {$left > $previous_right} {
+            set middle [expr {($left + $previous_right) / 2}]
+            if {$channel_x == $root_x || abs($middle - $root_x) < abs($channel_x - $root_x)} {
+                set channel_x $middle
+            }
+        }
+        set previous_right $right
+    }
     insert_buffer -buffer_cell $clock_buffer -load_pins [lmap iterm $iterms {pin_of $iterm}] \
-        -location [list [expr {$sum_x / [llength $centres]}] [expr {$bottom - $macro_trunk_offset}]] \
+        -location [list $channel_x [expr {$bottom - $macro_trunk_offset}]] \
         -buffer_name clkbuf_macro_$branch -net_name clknet_macro_$branch
     set root_input [input_of [[driver_of [[lindex $iterms 0] getNet]] getInst]]
     foreach {key members} $columns point $centres {

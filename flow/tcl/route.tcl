@@ -19,7 +19,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # REPAIR
-repair_design
+repair_design -max_wire_length $route_max_wire_length
 global_route -start_incremental
 join_fences
 detailed_placement

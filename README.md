@@ -17,9 +17,9 @@ abstract, so both are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock `clk` at SS | 1.0 GHz | tile setup -13.6 ps (4 endpoints, an SRAM enable); top -164.3 ps (83 endpoints, gate enables of the fill path's column copies and the drain output register) | tile `signoff run` on the ECO of 867fc3d, top `make signoff` at 6685985 |
+| Core clock `clk` at SS | 1.0 GHz | tile met, +8.8 ps; top -164.3 ps (83 endpoints, gate enables of the fill path's column copies and the drain output register) | tile `signoff run` at the commit after 4f67311 (`runs/cta_tile_clock.rst`, run 2), top `make signoff` at 6685985 |
 | Fabric clock `hclk` | 250 MHz | the setup misses are on `clk`, and the crossings from `hclk` keep 469 ps of their 1.0 ns bound | top `make signoff`, 6685985 |
-| Hold at SS and FF | 8 ps uncertainty | tile met (+4.6 ps); top -20.7 ps at SS, -18.4 ps at FF (tile drain outputs into the pair registers) | tile `signoff run` on the ECO of 867fc3d, top `make signoff` at 6685985 |
+| Hold at SS and FF | 8 ps uncertainty | tile met (+5.8 ps); top -20.7 ps at SS, -18.4 ps at FF (tile drain outputs into the pair registers) | tile run 2 (`runs/cta_tile_clock.rst`), top `make signoff` at 6685985 |
 | Throughput | at least 204.8 products a cycle | 224.58 | top bench `workload`, b3d6843 and 6685985 |
 | Cycles per step | at most 5 | 5.000 | top bench `workload`, b3d6843 and 6685985 |
 | Tile latency | at most 8 cycles | 6 | tile bench `latency`, 2fd912d |
@@ -28,10 +28,10 @@ abstract, so both are estimates.
 | Tile outline | roughly square, die area at most 23,450 um2 | 151.6 x 154.4 um, 23,410 um2 | `make floorplan`, 1766ce6; die area from the tile's `signoff run`, 867fc3d |
 | Top outline | about twice as wide as tall, die area at most 236,000 um2 | 656.3 x 358.9 um (1.83), 235,537 um2 | `make cta-floorplan`, 1766ce6; die area from the top's `make signoff`, 6685985 |
 | Channels between tiles | at most 12 um | 9.99 to 10.03 um, also in the final top | `make cta-check-floorplan`, `make signoff` (targets-cta), 6685985 |
-| Port-register clock, tile | insertion at most 400 ps, skew at most 100 ps | 406.8 ps, skew 128.5 ps at SS; FF 262.4 ps and 98.8 ps | `make signoff` (targets-cta_tile), 867fc3d |
+| Port-register clock, tile | insertion at most 400 ps, skew at most 100 ps | 309.7 ps, skew 74.4 ps at SS; FF 205.4 ps and 51.1 ps | `make check-targets-final-cta_tile` on tile run 2 |
 | Port-register clock, top | `clk` 650 ps and 100 ps, `hclk` 150 ps and 100 ps | `clk` 694.0 ps, skew 104.2 ps; `hclk` 143.4 ps, skew 24.6 ps at SS | `make signoff` (targets-cta), 6685985 |
 | Static drop, top share | at most 1.2% | 0.62% at worst (estimate) | top `make signoff`, 6685985 |
-| Static drop, tile share | at most 0.8% | 0.80% VDD, 1.03% VSS | tile `signoff run`, 867fc3d |
+| Static drop, tile share | at most 0.8% | 0.40% VDD, 0.44% VSS, fed at the top's M6 crossings | tile run 2 |
 | Cells, tile | plan 47,000, sign-off bar 75,000 | 46,940 after synthesis | tile `signoff run`, 2fd912d |
 | Cells, top own | plan 13,000, sign-off bar 39,000 | 11,287 after synthesis, 20,950 placed; within the bar in sign-off's size check | top `make signoff`, 6685985 |
 | Routing layers | tile M1 to M5, top to M7, M8 and M9 power | held by sign-off's routing check at both levels | `signoff run` |
@@ -62,22 +62,25 @@ Closed:
   tiles, and the flow's constraint check. Each is shown failing on a bad input.
 
 Open, each listed in `signoff/pending` with its figure:
-- Tile: setup -13.6 ps (4 endpoints, an SRAM enable), long-wire slew (0.668 ns against 0.32), port-register skew
-  (83.2 ps against 50), clock-pin slew (164.9 ps against 60) and static drop (1.03% against 0.8%). The ECO stage
-  runs without its clock edits and wire splitting, which cost 250 ps of setup in a trial (`runs/cta_tile_route.rst`).
+- Tile: long-wire slew alone (0.447 ns at SS on 95 pins against 0.32), on buffers that `join_fences` packed into
+  PE fences; its run 2 passes setup, hold, clocks, drop and 27 groups in all (SIGNOFF OPEN,
+  `runs/cta_tile_clock.rst`). The fix to `join_fences` has run through the flow once but not through sign-off.
+  The top was not rebuilt on this tile, so the top's figures below rest on the earlier tile's views.
 - Top: setup -164.3 ps on the enables of the column copies' gate clones (the pair's valid and ready across a
   column) and the drain output register's gates (`drain_ready`), hold -20.7 ps (tile drain outputs into the pair
   registers), removal -33.9 ps on `rst_n` in shift, slew 0.507 ns, capacitance 27.1 fF, clock-pin slew 245.5 ps,
   port-register skew 61.0 ps, and the levels check while the tile's run is OPEN (`runs/cta_route.rst`).
-- Targets: port-register insertion and skew at SS, tile 406.8 ps and 128.5 ps, top 694.0 ps and 104.2 ps.
+- Targets: port-register insertion and skew at SS of the top, 694.0 ps and 104.2 ps (the tile's pass).
 - Flat timing of the final top with its eight tile copies fails on slack: func SS setup -164.3 ps (the top's own column gate enables) and -54.8 ps from the top's command registers into a tile; hold -67.7 ps at SS and -29.4 ps at FF in func, -56.2 ps and -29.7 ps in shift (`make flat-timing` on the extracted files of `make signoff` at 6685985, `runs/cta_route.rst`).
 - `make signoff` has not run from an empty build folder; its run here rebuilt the top and kept the tile's stages.
-  The ECO's retry on DRT-1231 has not yet been needed, so it has not run.
+  The tile ECO's retry on DRT-1231 ran once, in tile run 2, and finished clean.
 - The tile's `cmd_valid` reaches its queue through the write decode, 412.6 ps of the 420 ps the tile keeps for
   itself, so the port is not registered near its pin as planned.
 - One top mutant in the tile's stall logic (`pair_valid` held at 1 during a stall) survives both benches; it adds an accumulator update that the next block's first update always overwrites, so no port of the tile or the top shows it (`runs/coverage.rst`).
-- Noticed and not yet acted on: the tile's ECO reads its constraints before the extracted parasitics, so its port
-  budgets count from a register chosen without wires, as the top's global route did before 6685985.
+- An attempt to take the top's gate enables off the ports (5c8d8c7) moved the late signals onto 256 hold selects
+  a column and was taken back (-270.1 ps at global route, `runs/cta_route.rst`).
+- The top's ECO stage on its routed database, with shift-mode repair, is written but its first trial had not
+  finished, so it is not part of the flow.
 
 ## RTL freeze
 
