@@ -46,7 +46,7 @@ Gate clusters of 6 in 30 um, no dummy loads                  269 - 342   73     
 Gate clusters of 6 in 30 um, leaves of 20 in 25 um           240 - 365   125         97          602 + 24 delay
 Gate clusters of 4 in 20 um, leaves of 20 in 25 um           242 - 349   107         95          611 + 28 delay
 Stock, fenced placement                                      253 - 370   117         66          603 + 25 delay + 323
-Own tree (below), fenced placement, after the stage's repair 204 - 262   58          58          958, 236 of them gates
+Own tree (below), fenced, after the stage's repair           204 - 262   58          58          958, 236 of them gates
 ===========================================================  ==========  ==========  ==========  ======================
 
 No setting held both the gates' depth and the leaves' size: smaller leaves moved whole groups by 80 ps, since the
@@ -117,22 +117,22 @@ run 1's report called for, all from the tree stage on the same placement:
 Sign-off on the extracted tile, SS for setup and slew, the worst corner for hold (``signoff run
 signoff/cta_tile.toml -j 4``; run 2 with ``--record`` once the rows that no longer failed were removed):
 
-=============================  ====================  ====================  ====================
-Item                           ECO of 867fc3d        Run 1                 Run 2
-=============================  ====================  ====================  ====================
-Setup, SS                      -13.6 ps, 4 endpoints -32.8 ps, 8 endpoints +8.8 ps
-Hold, worst corner             +4.6 ps               +0.9 ps               +5.8 ps
-Max slew, SS                   0.668 ns, 98 pins     0.460 ns, 123 pins    0.447 ns, 95 pins
-Port-register skew, SS         83.2 ps               44.7 ps               44.5 ps
-Clock-pin slew, TT             164.9 ps              23.7 ps               23.7 ps
-Clock skew, all registers      124.9 ps              70.5 ps               71.2 ps
-Mean clock arrival, SS         298.9 ps              237.1 ps              244.4 ps
-Drop VDD / VSS                 0.80% / 1.03% (1)     0.69% / 0.94%         0.40% / 0.44%
-Power (clock)                  54.3 mW (3.70)        54.8 mW (4.11)        54.9 mW (4.11)
-Cells, cell area               52,651, 7,094 um2     51,386, 7,037 um2     51,830, 7,112 um2
-Signal wire                    346,524 um            378,256 um            380,474 um
-Verdict                        OPEN, 24 passed       FAIL (stale rows)     OPEN, 27 passed
-=============================  ====================  ====================  ====================
+=============================  =======================  =======================  =======================
+Item                           ECO of 867fc3d           Run 1                    Run 2
+=============================  =======================  =======================  =======================
+Setup, SS                      -13.6 ps, 4 endpoints    -32.8 ps, 8 endpoints    +8.8 ps
+Hold, worst corner             +4.6 ps                  +0.9 ps                  +5.8 ps
+Max slew, SS                   0.668 ns, 98 pins        0.460 ns, 123 pins       0.447 ns, 95 pins
+Port-register skew, SS         83.2 ps                  44.7 ps                  44.5 ps
+Clock-pin slew, TT             164.9 ps                 23.7 ps                  23.7 ps
+Clock skew, all registers      124.9 ps                 70.5 ps                  71.2 ps
+Mean clock arrival, SS         298.9 ps                 237.1 ps                 244.4 ps
+Drop VDD / VSS                 0.80% / 1.03% (1)        0.69% / 0.94%            0.40% / 0.44%
+Power (clock)                  54.3 mW (3.70)           54.8 mW (4.11)           54.9 mW (4.11)
+Cells, cell area               52,651, 7,094 um2        51,386, 7,037 um2        51,830, 7,112 um2
+Signal wire                    346,524 um               378,256 um               380,474 um
+Verdict                        OPEN, 24 passed          FAIL (stale rows)        OPEN, 27 passed
+=============================  =======================  =======================  =======================
 
 (1) fed over all M5 straps; runs 1 and 2 are fed at the top's M6 crossings only.
 
