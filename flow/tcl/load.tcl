@@ -52,7 +52,19 @@ proc free_port_names {} {
 }
 
 # A cell that repair or the tree adds joins no fence, so the legalizer would move it out of the PE it serves. Each
-# cell outside a fence whose loads all lie in one fence joins that fence, chains of buffers included.
+# such cell placed inside a fence whose loads all lie in that fence joins it, chains of buffers included. A cell
+# placed outside stays out: buffers along a long wire into a PE would otherwise be packed into its fence, up to
+# 130 um from where repair put them, and leave the wire unbuffered.
+proc inside_region {inst region} {
+    lassign [$inst getLocation] x y
+    foreach box [$region getBoundaries] {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc join_fences {} {
     set block [ord::get_db_block]
     if {![llength [$block getGroups]]} {
@@ -85,7 +97,7 @@ proc join_fences {} {
                 }
                 if {$group eq "NULL"} break
             }
-            if {$group ne "NULL" && $loads} {
+            if {$group ne "NULL" && $loads && [inside_region $inst [$group getRegion]]} {
                 $group addInst $inst
                 incr joined
                 incr pass_joined
