@@ -191,3 +191,12 @@ the standard-cell area with scan and taps over the core area.
      -
      - 
      - top route, gate enables
+   * - ``cta_tile``
+     - sign-off, run 3 (6c5388f from an empty build folder, fence joining kept to cells placed inside)
+     - -36.2
+     - -177.4
+     - +0.8
+     - 0
+     - 0
+     - 7,110 um2
+     - tile clock tree and placement

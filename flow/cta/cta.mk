@@ -14,7 +14,7 @@ CTA_SIGNOFF_VARS = -D tile_views=$(CTA_TILE_VIEWS)
 
 .PHONY: cta-synth cta-check-withdrawn cta-floorplan cta-pdn cta-scan cta-place cta-early cta-check-floorplan \
 	cta-check-floorplan-case cta-picture cta-sources cta-early-drop cta-early-drop-picture cta-early-drop-case clean-cta \
-	cta-cts cta-global-route cta-route cta-final cta-gds cta-routed-picture cta-signoff
+	cta-cts cta-global-route cta-route cta-eco cta-final cta-gds cta-routed-picture cta-signoff
 
 # TOP STAGES
 cta-synth: kit $(CTA_TILE_TARGETS)
@@ -68,6 +68,15 @@ cta-global-route: cta-cts
 cta-route: cta-global-route
 	$(call stage,cta-route,$(CTA)/global_route.odb $(CTA_LEVEL)/route.tcl $(CTA_BACKEND_TCL),$(CTA)/routed.odb,\
 	$(CTA_STAGE_ENV) $(CTA_BACKEND_ORFS) run RUN_SCRIPT=$(CTA_LEVEL)/route.tcl RUN_LOG_NAME_STEM=7_2_route)
+
+# Repair on the extracted routed top, which then routes the changed and the long nets again. Extraction has a
+# session of its own, since it drops the router's patches from the database that it reads. cta-final still reads
+# the routed database, since no trial of this stage has finished yet.
+cta-eco: cta-route
+	$(call stage,cta-eco,$(CTA)/routed.odb flow/tcl/extract.tcl $(CTA_LEVEL)/eco.tcl $(CTA_BACKEND_TCL),$(CTA)/eco.odb,\
+	$(CTA_STAGE_ENV) EXTRACT_SOURCE=routed $(CTA_BACKEND_ORFS) run RUN_SCRIPT=flow/tcl/extract.tcl \
+	    RUN_LOG_NAME_STEM=7_3_extract && \
+	$(CTA_STAGE_ENV) $(CTA_BACKEND_ORFS) run RUN_SCRIPT=$(CTA_LEVEL)/eco.tcl RUN_LOG_NAME_STEM=7_4_eco)
 
 cta-final: cta-route
 	$(call stage,cta-final,$(CTA)/routed.odb $(CTA_LEVEL)/final.tcl $(CTA_BACKEND_TCL),$(CTA)/final.odb,\

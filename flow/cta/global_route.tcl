@@ -18,6 +18,11 @@ estimate_parasitics -global_routing
 # wires were in, and every input path lost that much (438 endpoints, -390.7 ps). They are read again on the
 # global route's wires.
 read_constraints
+
+# Shift mode times rst_n as an input of clk, where func has no hold or removal check from it. scan_en is free, so
+# every other shift path is timed in func already.
+unset_path_exceptions -hold -from [get_ports $core_reset_port]
+set_input_delay {*}[at_mean_arrival $core_clock] -min 0 [get_ports $core_reset_port]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -47,6 +47,8 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_never_last {*_sync*first_stage*}
 set scan_exempt {u_reset_sync/clear_stage*}
+# The core reset, which shift mode times as an input of clk
+set core_reset_port rst_n
 
 # PLACEMENT
 set place_density 0.5
@@ -61,3 +63,17 @@ set hold_margin 0.0
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M7
+
+# ECO
+# Repair on the routed top sees each net's extracted slew and capacitance, and buffers to 20% under the limit
+set eco_slew_margin 20
+set eco_hold_margin 3.0
+# Nets whose detailed route is longer than this in um, and runs over long_net_low_length on M2 and M3, are routed
+# again on the upper layers, whose resistance is a third of M2's and M3's
+set long_net_length 150
+set long_net_low_length 50
+set long_net_layers {M6 M7}
+# Masters that differ only in this suffix are Vt flavours of one layout
+set vt_suffix {_(L|R|SL)$}
+# Detailed routes of the ECO: each after the first runs with the nets of DRT-1231's pins unrouted
+set eco_route_attempts 4

@@ -62,10 +62,11 @@ Closed:
   tiles, and the flow's constraint check. Each is shown failing on a bad input.
 
 Open, each listed in `signoff/pending` with its figure:
-- Tile: long-wire slew alone (0.447 ns at SS on 95 pins against 0.32), on buffers that `join_fences` packed into
-  PE fences; its run 2 passes setup, hold, clocks, drop and 27 groups in all (SIGNOFF OPEN,
-  `runs/cta_tile_clock.rst`). The fix to `join_fences` has run through the flow once but not through sign-off.
-  The top was not rebuilt on this tile, so the top's figures below rest on the earlier tile's views.
+- Tile: run 3 (the `join_fences` change, 6c5388f, built from an empty build folder, `runs/signoff.csv`) ends SIGNOFF FAIL
+  with 25 groups passing: setup -36.2 ps on 7 endpoints, port-register skew 56.3 ps and slew 0.384 ns on 25 pins, all
+  three on or near one 90 um `row_weights` net into two PE fences that the ECO rerouted longer (24.2 to 32.4 fF) without
+  timing it again. Run 2 (44bc579) ended OPEN on slew alone. The top was not rebuilt on either tile, so the top's
+  figures below rest on the earlier tile's views.
 - Top: setup -164.3 ps on the enables of the column copies' gate clones (the pair's valid and ready across a
   column) and the drain output register's gates (`drain_ready`), hold -20.7 ps (tile drain outputs into the pair
   registers), removal -33.9 ps on `rst_n` in shift, slew 0.507 ns, capacitance 27.1 fF, clock-pin slew 245.5 ps,
@@ -133,7 +134,7 @@ the tile adds about two and a half hours (`runs/cta_tile_route.rst`). It runs ou
 
 | folder | contents |
 |---|---|
-| `doc/` | the specification, the interface, the design review |
+| `doc/` | the specification, the interface, the design review, the integration notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `model/`, `tests/cases/` | testbenches, the Python reference model, directed cases and bad inputs |
 | `constraints/` | SDC for both levels, modes `func` and `shift` |
