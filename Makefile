@@ -185,3 +185,5 @@ include flow/cta/cta.mk
 
 # OWN CHECKS
 include flow/checks.mk
+include flow/handoff.mk
+include flow/rebanking.mk

@@ -616,24 +616,8 @@ mux and the schedule and every latency stay as they were. We use no 128x64 or ot
 
 The kit copy that the flow uses has no 256x128 views, and every netlist is checked for withdrawn shapes.
 
-Each bank is ``fakeram_256x64``, 16.72 x 42.0 um, in R0 with its pins on the west edge. Offsets are measured east and
-south from the core's north-west corner of the placed tile, whose macro channels came out 20.6 um wide. The read-path slack is that of C1,
-from the macro's clock pin through ``rd_out`` to the operand and step-length registers, at SS.
-
-======  ==============================  ===============  ===================  =====================
-Bank    Holds                           West edge (um)   North edge (um)      Read-path slack
-======  ==============================  ===============  ===================  =====================
-W0      Weight store, filter column 0   20.63            0 (upper row)        +696.9 ps
-W1      Weight store, filter column 1   57.94            0 (upper row)        +700.6 ps
-W2      Weight store, filter column 2   95.31            0 (upper row)        +701.3 ps
-W3      Weight store, filter column 3   132.68           0 (upper row)        +689.1 ps
-A0      Activation store, window 0      20.63            44.02 (lower row)    +170.1 ps
-A1      Activation store, window 1      57.94            44.02 (lower row)    +175.4 ps
-A2      Activation store, window 2      95.31            44.02 (lower row)    +137.4 ps
-A3      Activation store, window 3      132.68           44.02 (lower row)    +152.9 ps
-======  ==============================  ===============  ===================  =====================
-
-The slack column comes from the placed tile at commit 1766ce6 (``make place``), with ideal clocks and placement
-parasitics, read by a worst path from each macro's ``rd_out``. It rests on the SRAM's typical-only view and is an
-estimate until the routed run. The activation banks bind, because their words feed the term counts and the
-step-length maximum over all four columns. The weight banks' words only load the operand registers.
+Each bank is ``fakeram_256x64``, 16.72 x 42.0 um, in R0 with its pins on the west edge. The placement of each bank,
+read from the final tile, and its read and write slack at SS on the extracted layout are tabled in the Tody-CTA
+rebanking note (section Banks and slack), whose table a committed script writes from the final database. Those slacks
+rest on the SRAM's typical-only view and are estimates. The activation banks bind, because their words feed the term
+counts and the step-length maximum over all four columns. The weight banks' words only load the operand registers.

@@ -69,8 +69,9 @@ targets_final = $(TARGETS_ENV) TARGETS_LEVEL=$(1) TARGETS_DB=$(2) TARGETS_FLOORP
 	TARGETS_NETLISTS="$(TARGETS_NETLISTS_$(1))" TARGETS_SDC=constraints/$(1).sdc TARGETS_SPEF=$(TARGETS_SPEF_$(1)) \
 	TARGETS_LIBERTY_SLOW="$(TARGETS_LIBERTY_SLOW_$(1))" TARGETS_LIBERTY_FAST="$(TARGETS_LIBERTY_FAST_$(1))" \
 	TARGETS_SKEW_MAX_PS="$(TARGETS_SKEW_MAX_PS_$(1))" TARGETS_INSERTION_MAX_PS="$(TARGETS_INSERTION_MAX_PS_$(1))" \
-	TARGETS_WITHDRAWN_OPTIONS="$(TARGETS_WITHDRAWN_$(1))" TARGETS_OUT=$(3) $(OWN_OPENROAD) -threads 1 \
-	scripts/check_targets.tcl
+	TARGETS_WITHDRAWN_OPTIONS="$(TARGETS_WITHDRAWN_$(1))" \
+	$(if $(TARGETS_DROP_REPORTS_$(1)),TARGETS_DROP_REPORTS="$(TARGETS_DROP_REPORTS_$(1))") TARGETS_OUT=$(3) \
+	$(OWN_OPENROAD) -threads 1 scripts/check_targets.tcl
 
 TARGETS_FLOORPLAN_cta_tile = $(TILE)/floorplan.odb
 TARGETS_NETLISTS_cta_tile = $(TILE_BACKEND)/final.v
@@ -84,9 +85,11 @@ TARGETS_SPEF_cta = $(CTA)/final.spef
 TARGETS_LIBERTY_SLOW_cta = $(FLAT_LIBERTY_slow) $(CTA_TILE_VIEWS)/cta_tile_SS.lib
 TARGETS_LIBERTY_FAST_cta = $(FLAT_LIBERTY_fast) $(CTA_TILE_VIEWS)/cta_tile_FF.lib
 TARGETS_WITHDRAWN_cta = --lef $(CTA_TILE_VIEWS)/cta_tile.lef
+# Both levels' sign-off reports, tile first, whose static drops add on each rail
+TARGETS_DROP_REPORTS_cta = $(SIGNOFF_OUT)/cta_tile/report.json $(SIGNOFF_OUT)/cta/report.json
 
 .PHONY: check-targets-final-cta_tile check-targets-final-cta check-targets-final-case-cta_tile \
-	check-targets-final-case-cta
+	check-targets-final-case-cta check-targets-drop-case
 
 check-targets-final-cta_tile: final
 check-targets-final-cta: cta-final
@@ -94,6 +97,9 @@ check-targets-final-cta_tile check-targets-final-cta: check-targets-final-%:
 	mkdir -p $(OWN_CHECKS)
 	$(call targets_final,$*,$(TARGETS_FINAL_DB_$*),$(OWN_CHECKS)/targets_final_$*) \
 	    | tee $(OWN_CHECKS)/targets_final_$*.log
+
+# The drop figures come from both sign-off runs, so make signoff judges the top's targets after them
+signoff-part-targets-cta: signoff-part-signoff-cta_tile signoff-part-signoff-cta
 
 # Two cells in three swapped to SLVT, and at the top one tile moved 4 um east, which widens the channel to its west
 # beyond the limit
@@ -120,6 +126,17 @@ check-targets-case: place
 	for item in slvt channels; do \
 	    grep -q "FAIL $$item:" $(OWN_CHECKS)/targets_case.log || { echo "check_targets missed the bad $$item"; exit 1; }; \
 	done
+
+# The tile's sign-off report beside a hand-made top report with 1.71% on VSS, judged as the top on the placed tile
+check-targets-drop-case: place
+	mkdir -p $(OWN_CHECKS)
+	! $(TARGETS_ENV) TARGETS_LEVEL=cta TARGETS_DB=$(TILE)/placed.odb TARGETS_FLOORPLAN_DB=$(TILE)/floorplan.odb \
+	    TARGETS_DROP_REPORTS="$(SIGNOFF_OUT)/cta_tile/report.json tests/cases/drop_high_cta.json" \
+	    TARGETS_OUT=$(OWN_CHECKS)/targets_drop_case $(OWN_OPENROAD) -threads 1 scripts/check_targets.tcl \
+	    | tee $(OWN_CHECKS)/targets_drop_case.log
+	grep -q "PASS drop: VDD: " $(OWN_CHECKS)/targets_drop_case.log
+	grep -q "FAIL drop: VSS: [0-9.]*% over both levels" $(OWN_CHECKS)/targets_drop_case.log \
+	    || { echo "check_targets missed the high drop"; exit 1; }
 
 # FLAT TIMING
 # Both levels' final netlists, with the tile's parasitics read once for each copy. The flow's extraction serves

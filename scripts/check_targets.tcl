@@ -18,6 +18,7 @@ set insertion_max [optional TARGETS_INSERTION_MAX_PS]
 set slvt_share_max 25.0
 set channel_max 12.0
 set utilization_plan 54.0
+set drop_sum_max 2.0
 
 set failures 0
 proc judge {ok item message} {
@@ -256,6 +257,73 @@ if {$sdc ne "" && [file readable $sdc] && [file readable $spef]} {
             "%s %s: %.1f ps across the port registers, at most %s ps" $clock $corner [expr {$high - $low}] \
             [dict get $skew_max $clock]]
     }
+}
+
+# STATIC DROP OF BOTH LEVELS
+# The tile's and the top's drops add on each rail, so their sum is held to the specification's limit. Each level's
+# figure is the item of the ir check in that level's sign-off report.json, tile first.
+set drop_reports [optional TARGETS_DROP_REPORTS]
+set drop_reader {
+import json, sys
+report = json.load(open(sys.argv[1]))
+print(report["name"])
+for item in report["checks"]["ir"]["items"]:
+    print(item["name"] + "\t" + item["text"])
+}
+if {[info exists ::env(TARGETS_DROP_REPORTS)] || ($level eq "cta" && $sdc ne "")} {
+    set drop_levels {cta_tile cta}
+    set drops {}
+    if {[llength $drop_reports] != [llength $drop_levels]} {
+        judge 0 drop "[llength $drop_reports] sign-off reports given, expected the tile's and the top's"
+        set drop_reports {}
+    }
+    foreach expected $drop_levels report $drop_reports {
+        if {$report eq ""} continue
+        if {![file readable $report]} {
+            judge 0 drop "cannot read $report"
+            continue
+        }
+        if {[catch {exec $python -c $drop_reader $report 2>@1} lines]} {
+            regsub {\s*child process exited abnormally$} $lines {} lines
+            judge 0 drop "no ir items in $report: [lindex [split $lines \n] end]"
+            continue
+        }
+        set lines [split $lines \n]
+        set name [lindex $lines 0]
+        if {$name ne $expected} {
+            judge 0 drop "$report is the report of $name, expected $expected"
+            continue
+        }
+        foreach line [lrange $lines 1 end] {
+            if {[regexp {^drop/(\S+)\t([0-9.]+) % \(at most [0-9.]+\), ([0-9.]+) mV} $line -> rail percent millivolts]} {
+                dict set drops $rail $name [list $percent $millivolts]
+            } else {
+                judge 0 drop "unparsed ir item in $report: $line"
+            }
+        }
+    }
+    foreach rail {VDD VSS} {
+        set figures [expr {[dict exists $drops $rail] ? [dict get $drops $rail] : {}}]
+        set missing [lmap name $drop_levels {expr {[dict exists $figures $name] ? [continue] : $name}}]
+        if {[llength $missing]} {
+            judge 0 drop "$rail: no drop of [join $missing { and }] in its sign-off report"
+            continue
+        }
+        set percent 0.0
+        set millivolts 0.0
+        set parts {}
+        dict for {name figure} $figures {
+            lassign $figure level_percent level_millivolts
+            set percent [expr {$percent + $level_percent}]
+            set millivolts [expr {$millivolts + $level_millivolts}]
+            lappend parts [format "%s %.3f%% (%.2f mV)" $name $level_percent $level_millivolts]
+        }
+        puts [format "check_targets: FIGURE drop_sum_pct %s %.3f (%.2f mV)" $rail $percent $millivolts]
+        judge [expr {$percent <= $drop_sum_max}] drop [format "%s: %.3f%% over both levels, %s, at most %.1f%%" \
+            $rail $percent [join $parts {, }] $drop_sum_max]
+    }
+} else {
+    puts "check_targets: drop: not judged, no sign-off reports given for $level"
 }
 
 if {$failures} {

@@ -10,44 +10,12 @@ set out $::env(FLAT_OUT)
 set label "flat_timing: $mode $corner:"
 set start [clock seconds]
 
-set failures 0
-proc judge {ok item message} {
-    global failures label
-    puts "$label [expr {$ok ? "PASS" : "FAIL"}] $item: $message"
-    if {!$ok} {
-        incr failures
-    }
-}
-
-proc stop {message} {
-    global label
-    puts "$label FAIL, $message"
-    exit 1
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 proc picoseconds {seconds} {
     return [format %.1f [expr {$seconds * 1e12}]]
 }
 
-# Messages of the readers go to a log of their own, so that every warning is judged
-proc read_logged {name script} {
-    global out
-    log_begin $out/$name.log
-    set code [catch {uplevel 1 $script} message]
-    log_end
-    if {$code} {
-        stop "$name: $message"
-    }
-    set lines {}
-    set file [open $out/$name.log]
-    foreach line [split [read $file] "\n"] {
-        if {[regexp {^(Warning|Error)} $line]} {
-            lappend lines $line
-        }
-    }
-    close $file
-    return $lines
-}
 
 if {$mode ni {func shift} || $corner ni {slow fast}} {
     stop "no mode $mode or no corner $corner"
@@ -126,30 +94,6 @@ puts "$label read in [expr {[clock seconds] - $start}] s"
 
 # ANNOTATION
 # A driver without a load needs no parasitics: dummy clock loads, unread inputs and tile outputs left open
-proc loaded {name} {
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] == 0} {
-        set port [get_ports -quiet $name]
-        if {[llength $port] == 0} {
-            return 1
-        }
-        set pin [sta::get_port_pin $port]
-    }
-    set net [$pin net]
-    if {$net eq "NULL"} {
-        return 0
-    }
-    set loads 0
-    set pins [$net connected_pin_iterator]
-    while {[$pins has_next]} {
-        set other [$pins next]
-        if {[$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
-            incr loads
-        }
-    }
-    $pins finish
-    return [expr {$loads > 0}]
-}
 
 sta::redirect_file_begin $out/annotation.rpt
 report_parasitic_annotation -report_unannotated

@@ -1,0 +1,2 @@
+0,/^  END /{/^  PIN /,/^  END /d}
+s/^  SIZE [0-9.]* BY /  SIZE 150.0 BY /

@@ -130,11 +130,22 @@ This builds both levels to GDS, the tile's routed abstract included, runs `signo
 6685985 the tile's stages were kept and the top was rebuilt from synthesis (95 minutes); from an empty build folder
 the tile adds about two and a half hours (`runs/cta_tile_route.rst`). It runs outside CI.
 
+    make handoff
+
+This writes the hand-off views of both levels from their final databases into `build/handoff/cta_tile` and
+`build/handoff/cta`: GDS, abstract LEF, Liberty at SS, TT and FF (the top's written one session a corner on the
+routed tile's views), the final netlist with and without physical-only cells, SPEF at each corner and the SDC of
+each mode as sign-off reads it, with a manifest of the stage and commit of each file. Each view is read back once
+(OpenROAD for the LEF with the netlist, OpenSTA for netlist, Liberty, SPEF and SDC at each corner and mode, KLayout for
+the stream), and a view that loads with an unannotated net, an unmatched constraint or a missing pin fails the
+target; `make handoff-case` shows each read-back failing on a bad view. `make rebanking` writes the rebanking note's
+table from the final tile (`doc/rebanking.rst`). Both run outside CI.
+
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | the specification, the interface, the design review, the integration notes |
+| `doc/` | the specification, the interface, the design review, the integration notes, the rebanking note |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `model/`, `tests/cases/` | testbenches, the Python reference model, directed cases and bad inputs |
 | `constraints/` | SDC for both levels, modes `func` and `shift` |
