@@ -154,3 +154,23 @@ here passes under sign-off on the current RTL. The top bench also has a ``long``
        limits on die area (tile 23,450 um2, top 236,000 um2). The specification's drop budget and outline sections
        carry both.
      - Sign-off's ir check at each level, and its die area figure against each level's goal
+   * - DR-20
+     - The top's routed sign-off missed setup by 164.3 ps on the enables of the fill path's column-copy gates, which
+       took the central ``tile_fill_valid`` and the tiles' ``fill_ready`` across the strip into gates clocked ahead
+       of their registers, and by 93.3 ps at global route on the drain output gate from ``drain_ready``. One command
+       register set drove all eight tiles, 54.8 ps short in flat timing at ``u_tile_3``. A review of the change
+       against the specification worked same-column, pair and cross-column fills, held tiles, resets in mid-traffic,
+       scan and drain back-pressure through it cycle by cycle and found no fault at any port.
+     - high
+     - Each column copy has two entries with its own pointers, and the entry under its write pointer, always free,
+       loads the head in every cycle, so its gate enable is its write pointer. The drain output is a two-entry
+       buffer whose gates take registers alone, and each 32-bit slice of its data pins selects by a copy of the read
+       pointer. The command register is four copies, one per tile column. The review's first risk showed at global
+       route: a registered flag for a head of the column, in the first form of the change, took ``fill_addr`` from
+       the port (-80.6 ps), so the flag was dropped for enables on the write pointer alone. The drain data's 2:1
+       mux after the buffer stays to be judged by the top's routed timing.
+     - Top bench and its mutants and coverage (``make function-cta``), and the top's routed timing. For the review,
+       port traces of the earlier and the new RTL were compared over every bench run and matched, and a lockstep
+       bench of both under random traffic and resets ran 5.8 million cycles without a difference. Both were run again
+       on the final form (enables on the write pointers, slice pointers): identical traces, and 40 million lockstep
+       cycles without a difference. Neither harness is in the repository

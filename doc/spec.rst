@@ -229,7 +229,7 @@ Unit                     Clock   Function
 ``sync_2ff``             either  Wrapper of the synchronizer flops
 ``layer_seq``            clk     Layer sequencer, step command broadcast to the eight tiles
 ``fill_route``           clk     Fill skid buffer, tile decode, broadcast register stage
-``drain_collect``        clk     Drain selection over the tiles, skid buffer to the port
+``drain_collect``        clk     Drain selection over the tiles, output buffer to the port
 =======================  ======  ===============================================================================
 
 Sequencer
@@ -243,6 +243,10 @@ Sequencer, defines. A command goes to all eight tiles in the same cycle, and onl
 sequencer keeps eight credits per tile, spends one per command and regains one for each cycle of the tile's
 ``cmd_ready``. Tiles then run at their own pace, since each tile's step lengths depend on its own data. A slow tile
 holds back the others once it has no credit left.
+
+The command register is kept as four copies, one for each tile column (tiles c and c + 4), loaded at the same edge
+with the same command. Each copy drives only its own column's tile pins, so that no command wire runs the length of
+the strip.
 
 The layer is done when the last of its drain beats, 16 for each block, has been transferred at the array port. Only
 then does the sequencer send its done request to the fabric side, and ``STATUS.BUSY`` stays set until it arrives.
@@ -260,12 +264,23 @@ The port-level protocols are in the Tody-CTA interface, sections Fill and Drain 
   clock-gate enables of the entries are registers alone: neither ``fill_valid`` nor the tiles' ready outputs, which
   arrive late at gates spread along the strip, reach them. The read pointer, a register, selects the oldest entry
   for the column copies.
+- Column copies. The register stage is one copy of the word for each column pair, beside the pair's pins. Each copy
+  has two entries with a write and a read pointer of its own. The broadcast stage holds at most one untaken word, so
+  the entry under the copy's write pointer is always free, and it takes the head of the skid buffer in every cycle.
+  A word sent to the column moves the write pointer, and a word taken by either tile of the pair moves the read
+  pointer, which selects the entry that the two tiles see. The copies' gate enables are therefore their own write
+  pointers, and neither the port, the skid buffer's state nor the tiles' ready outputs reach them. A word reaches
+  its tile in the same cycle as before. The entries under the write pointers are clocked in every cycle, and an idle
+  column's data inputs of its tiles follow the head, which costs power at the top in exchange for enables that need
+  no port path.
 - Drain. ``drain_collect`` takes the beats in the fixed order of the interface. It selects first between the two
   tiles of a column pair (one above the strip and one below, at the same x) and then across the columns, toward the
-  output skid buffer, so that no 8 x 256-bit bundle runs the length of the strip. It must deliver one beat per cycle
+  output buffer, so that no 8 x 256-bit bundle runs the length of the strip. It must deliver one beat per cycle
   while ``drain_ready`` is high and the next tile's results are held, so that a block drains in 16 cycles. The
-  skid register takes every beat taken from the tiles and is marked valid only when the output register is not
-  free, so its clock-gate enable does not wait for ``drain_ready``; the output register's does.
+  output buffer is two entries in take order with a write and a read pointer, and the port shows the entry under
+  the read pointer. The entry under the write pointer takes the selected beat in every cycle in which it is free,
+  and only a take marks it valid, so its gate enable is registers alone and ``drain_ready`` moves only the read
+  pointer.
 
 Drain rate for short blocks
 ---------------------------

@@ -49,11 +49,11 @@ module cta (
   logic                start_take;
   logic                layer_active;
   logic                block_drained;
-  logic                cmd_valid;
-  logic [7:0]          cmd_act_addr;
-  logic [7:0]          cmd_wgt_addr;
-  logic                cmd_first;
-  logic                cmd_last;
+  logic [3:0]          cmd_valid;       // copy c to tiles c and c + 4
+  logic [3:0][7:0]     cmd_act_addr;
+  logic [3:0][7:0]     cmd_wgt_addr;
+  logic [3:0]          cmd_first;
+  logic [3:0]          cmd_last;
   logic [7:0]          cmd_ready;
   logic [7:0]          tile_fill_valid;
   logic [3:0]          column_fill_store;
@@ -176,11 +176,11 @@ module cta (
   cta_tile u_tile_0 (
     .clk          (clk),
     .rst_n        (core_reset_n),
-    .cmd_valid    (cmd_valid),
-    .cmd_act_addr (cmd_act_addr),
-    .cmd_wgt_addr (cmd_wgt_addr),
-    .cmd_first    (cmd_first),
-    .cmd_last     (cmd_last),
+    .cmd_valid    (cmd_valid[0]),
+    .cmd_act_addr (cmd_act_addr[0]),
+    .cmd_wgt_addr (cmd_wgt_addr[0]),
+    .cmd_first    (cmd_first[0]),
+    .cmd_last     (cmd_last[0]),
     .cmd_ready    (cmd_ready[0]),
     .fill_valid   (tile_fill_valid[0]),
     .fill_store   (column_fill_store[0]),
@@ -200,11 +200,11 @@ module cta (
   cta_tile u_tile_1 (
     .clk          (clk),
     .rst_n        (core_reset_n),
-    .cmd_valid    (cmd_valid),
-    .cmd_act_addr (cmd_act_addr),
-    .cmd_wgt_addr (cmd_wgt_addr),
-    .cmd_first    (cmd_first),
-    .cmd_last     (cmd_last),
+    .cmd_valid    (cmd_valid[1]),
+    .cmd_act_addr (cmd_act_addr[1]),
+    .cmd_wgt_addr (cmd_wgt_addr[1]),
+    .cmd_first    (cmd_first[1]),
+    .cmd_last     (cmd_last[1]),
     .cmd_ready    (cmd_ready[1]),
     .fill_valid   (tile_fill_valid[1]),
     .fill_store   (column_fill_store[1]),
@@ -224,11 +224,11 @@ module cta (
   cta_tile u_tile_2 (
     .clk          (clk),
     .rst_n        (core_reset_n),
-    .cmd_valid    (cmd_valid),
-    .cmd_act_addr (cmd_act_addr),
-    .cmd_wgt_addr (cmd_wgt_addr),
-    .cmd_first    (cmd_first),
-    .cmd_last     (cmd_last),
+    .cmd_valid    (cmd_valid[2]),
+    .cmd_act_addr (cmd_act_addr[2]),
+    .cmd_wgt_addr (cmd_wgt_addr[2]),
+    .cmd_first    (cmd_first[2]),
+    .cmd_last     (cmd_last[2]),
     .cmd_ready    (cmd_ready[2]),
     .fill_valid   (tile_fill_valid[2]),
     .fill_store   (column_fill_store[2]),
@@ -248,11 +248,11 @@ module cta (
   cta_tile u_tile_3 (
     .clk          (clk),
     .rst_n        (core_reset_n),
-    .cmd_valid    (cmd_valid),
-    .cmd_act_addr (cmd_act_addr),
-    .cmd_wgt_addr (cmd_wgt_addr),
-    .cmd_first    (cmd_first),
-    .cmd_last     (cmd_last),
+    .cmd_valid    (cmd_valid[3]),
+    .cmd_act_addr (cmd_act_addr[3]),
+    .cmd_wgt_addr (cmd_wgt_addr[3]),
+    .cmd_first    (cmd_first[3]),
+    .cmd_last     (cmd_last[3]),
     .cmd_ready    (cmd_ready[3]),
     .fill_valid   (tile_fill_valid[3]),
     .fill_store   (column_fill_store[3]),
@@ -272,11 +272,11 @@ module cta (
   cta_tile u_tile_4 (
     .clk          (clk),
     .rst_n        (core_reset_n),
-    .cmd_valid    (cmd_valid),
-    .cmd_act_addr (cmd_act_addr),
-    .cmd_wgt_addr (cmd_wgt_addr),
-    .cmd_first    (cmd_first),
-    .cmd_last     (cmd_last),
+    .cmd_valid    (cmd_valid[0]),
+    .cmd_act_addr (cmd_act_addr[0]),
+    .cmd_wgt_addr (cmd_wgt_addr[0]),
+    .cmd_first    (cmd_first[0]),
+    .cmd_last     (cmd_last[0]),
     .cmd_ready    (cmd_ready[4]),
     .fill_valid   (tile_fill_valid[4]),
     .fill_store   (column_fill_store[0]),
@@ -296,11 +296,11 @@ module cta (
   cta_tile u_tile_5 (
     .clk          (clk),
     .rst_n        (core_reset_n),
-    .cmd_valid    (cmd_valid),
-    .cmd_act_addr (cmd_act_addr),
-    .cmd_wgt_addr (cmd_wgt_addr),
-    .cmd_first    (cmd_first),
-    .cmd_last     (cmd_last),
+    .cmd_valid    (cmd_valid[1]),
+    .cmd_act_addr (cmd_act_addr[1]),
+    .cmd_wgt_addr (cmd_wgt_addr[1]),
+    .cmd_first    (cmd_first[1]),
+    .cmd_last     (cmd_last[1]),
     .cmd_ready    (cmd_ready[5]),
     .fill_valid   (tile_fill_valid[5]),
     .fill_store   (column_fill_store[1]),
@@ -320,11 +320,11 @@ module cta (
   cta_tile u_tile_6 (
     .clk          (clk),
     .rst_n        (core_reset_n),
-    .cmd_valid    (cmd_valid),
-    .cmd_act_addr (cmd_act_addr),
-    .cmd_wgt_addr (cmd_wgt_addr),
-    .cmd_first    (cmd_first),
-    .cmd_last     (cmd_last),
+    .cmd_valid    (cmd_valid[2]),
+    .cmd_act_addr (cmd_act_addr[2]),
+    .cmd_wgt_addr (cmd_wgt_addr[2]),
+    .cmd_first    (cmd_first[2]),
+    .cmd_last     (cmd_last[2]),
     .cmd_ready    (cmd_ready[6]),
     .fill_valid   (tile_fill_valid[6]),
     .fill_store   (column_fill_store[2]),
@@ -344,11 +344,11 @@ module cta (
   cta_tile u_tile_7 (
     .clk          (clk),
     .rst_n        (core_reset_n),
-    .cmd_valid    (cmd_valid),
-    .cmd_act_addr (cmd_act_addr),
-    .cmd_wgt_addr (cmd_wgt_addr),
-    .cmd_first    (cmd_first),
-    .cmd_last     (cmd_last),
+    .cmd_valid    (cmd_valid[3]),
+    .cmd_act_addr (cmd_act_addr[3]),
+    .cmd_wgt_addr (cmd_wgt_addr[3]),
+    .cmd_first    (cmd_first[3]),
+    .cmd_last     (cmd_last[3]),
     .cmd_ready    (cmd_ready[7]),
     .fill_valid   (tile_fill_valid[7]),
     .fill_store   (column_fill_store[3]),

@@ -19,6 +19,7 @@ module drain_collect (
 );
 
   localparam int COLUMNS = 4;
+  localparam int SLICES = 8;
 
   logic [COLUMNS-1:0]          pair_south;    // 0 takes tile c, 1 takes tile c + 4
   logic [COLUMNS-1:0]          pair_valid;
@@ -32,15 +33,15 @@ module drain_collect (
   logic [1:0]                  next_column;
   logic                        take;
   logic [255:0]                take_data;
-  logic                        out_valid;
-  logic                        out_free;
-  logic                        out_load;
-  logic                        out_clk;
-  logic                        skid_valid;
-  logic                        skid_load;
-  logic [3:0]                  skid_tag;
-  logic [255:0]                skid_data;
-  logic                        skid_clk;
+  logic [1:0]                  entry_valid;
+  logic [1:0]                  entry_valid_next;
+  logic [1:0]                  entry_load;
+  logic [1:0]                  entry_clk;
+  logic [1:0][3:0]             entry_tag;
+  logic [1:0][255:0]           entry_data;
+  logic                        write_pointer;
+  logic                        read_pointer;
+  logic                        entry_free;
   logic                        transfer;
 
   // COLUMN PAIRS
@@ -56,7 +57,7 @@ module drain_collect (
     assign offered_data = pair_south[c] ? tile_drain_data[c + COLUMNS] : tile_drain_data[c];
 
     // The pair's own valid stands in for the selected one, which keeps the ready to its tiles a short path.
-    assign pair_pop[c] = pair_valid[c] & (next_column == c) & ~skid_valid;
+    assign pair_pop[c] = pair_valid[c] & (next_column == c) & entry_free;
     assign pair_room[c] = ~pair_valid[c] | pair_pop[c];
     assign pair_load[c] = offered_valid & pair_room[c];
     assign tile_drain_ready[c] = ~pair_south[c] & pair_room[c];
@@ -88,7 +89,7 @@ module drain_collect (
 
   // ORDER
   assign next_column = next_tile[1:0];
-  assign take = pair_valid[next_column] & ~skid_valid;
+  assign take = pair_valid[next_column] & entry_free;
   assign take_data = pair_data[next_column];
 
   always_ff @(posedge clk) begin
@@ -101,55 +102,63 @@ module drain_collect (
     end
   end
 
-  // OUTPUT SKID BUFFER
-  assign transfer = out_valid & ports_enabled & drain_ready;
-  assign out_free = ~out_valid | transfer;
-  assign out_load = out_free & (skid_valid | take);
-  assign skid_load = take & ~out_free;
+  // OUTPUT BUFFER
+  // Two entries in take order, written under the write pointer and read under the read pointer. The entry under the
+  // write pointer takes the selected beat in every cycle in which it is free, and only a take marks it valid, so the
+  // entries' gate enables are registers alone and the port's drain_ready reaches none of them.
+  assign entry_free = ~(&entry_valid);  // the entry under the write pointer, with no multiplexer on the tiles' ready
+  assign transfer = entry_valid[read_pointer] & ports_enabled & drain_ready;
 
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    assign entry_load[e] = take & (write_pointer == 1'(e));
+    assign entry_valid_next[e] = entry_load[e] | (entry_valid[e] & ~(transfer & (read_pointer == 1'(e))));
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      ((~entry_valid[e] & (write_pointer == 1'(e))) | ~reset_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      entry_tag[e] <= {next_tile, next_beat};
+      entry_data[e] <= take_data;
+    end
+  end
+
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      out_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      entry_valid <= 2'b00;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
     end else begin
-      out_valid <= out_load | ~out_free;
-      skid_valid <= skid_load | (skid_valid & ~out_free);
+      entry_valid <= entry_valid_next;
+      write_pointer <= write_pointer ^ take;
+      read_pointer <= read_pointer ^ transfer;
     end
   end
 
-  clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (out_load | ~reset_n),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
+  // The port's data pins spread along the strip, so each slice of 32 bits selects its entry by a copy of the read
+  // pointer of its own, beside its pins. One pointer for all 256 selects missed the output budget by 93 ps at
+  // placement.
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    logic slice_pointer;
 
-  always_ff @(posedge out_clk) begin
-    if (skid_valid) begin
-      drain_tag <= skid_tag;
-      drain_data <= skid_data;
-    end else begin
-      drain_tag <= {next_tile, next_beat};
-      drain_data <= take_data;
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        slice_pointer <= 1'b0;
+      end else begin
+        slice_pointer <= slice_pointer ^ transfer;
+      end
     end
+
+    assign drain_data[32*s +: 32] = entry_data[slice_pointer][32*s +: 32];
   end
 
-  // The skid register takes every word taken from the tiles, and only skid_load marks it valid: a word that goes
-  // straight to the output register leaves a copy here that nothing reads. Its gate's enable then does not wait for
-  // the port's drain_ready.
-  clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (take | ~reset_n),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_tag <= {next_tile, next_beat};
-    skid_data <= take_data;
-  end
-
-  assign drain_valid = out_valid & ports_enabled;
+  assign drain_valid = entry_valid[read_pointer] & ports_enabled;
+  assign drain_tag = entry_tag[read_pointer];
 
   // BLOCK END
   always_ff @(posedge clk) begin

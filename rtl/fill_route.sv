@@ -36,7 +36,6 @@ module fill_route (
   logic [255:0]                head_data;
   logic                        broadcast_taken;
   logic                        broadcast_free;
-  logic [COLUMNS-1:0]          column_clk;
 
   // PORT
   // The tiles re-register the core reset, so the port opens one cycle after the core logic leaves
@@ -109,37 +108,54 @@ module fill_route (
     end
   end
 
-  // One copy of the word per column pair keeps the wires to the tiles short. A copy loads the head whenever the
-  // head is for its column and neither of its two tiles holds an untaken word. That covers every pop to the column,
-  // and the enable depends only on the two tiles next to the copy.
+  // COLUMN COPIES
+  // One copy of the word per column pair keeps the wires to the tiles short. Each copy has two entries, and the
+  // broadcast stage holds at most one untaken word, so the entry under the copy's write pointer is always free. That
+  // entry takes the head in every cycle, and its gate opens on the copy's write pointer alone. A pop to the column
+  // moves the write pointer and a word taken by the pair moves the read pointer, so neither the port, the skid
+  // buffer's state nor the tiles' ready outputs reach a gate across the strip.
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
-    logic [1:0]   pair_valid;
-    logic [1:0]   pair_ready;
-    logic         column_load;
-    logic         store;
-    logic [7:0]   addr;
-    logic [255:0] data;
+    logic         copy_write;
+    logic         copy_read;
+    logic         copy_push;
+    logic         copy_taken;
+    logic [1:0]   copy_clk;
+    logic [1:0]   store;
+    logic [1:0][7:0]   addr;
+    logic [1:0][255:0] data;
 
-    assign pair_valid = {tile_fill_valid[c + COLUMNS], tile_fill_valid[c]};
-    assign pair_ready = {tile_fill_ready[c + COLUMNS], tile_fill_ready[c]};
-    assign column_load = head_valid & (head_addr[10:9] == c) & (~(|pair_valid) | (|(pair_valid & pair_ready)));
+    assign copy_push = pop & (head_addr[10:9] == c);
+    assign copy_taken = |({tile_fill_valid[c + COLUMNS], tile_fill_valid[c]} &
+                          {tile_fill_ready[c + COLUMNS], tile_fill_ready[c]});
 
-    clock_gate u_column_gate (
-      .clk         (clk),
-      .enable      (column_load | ~reset_n),
-      .test_enable (scan_en),
-      .gated_clk   (column_clk[c])
-    );
-
-    always_ff @(posedge column_clk[c]) begin
-      store <= head_addr[8];
-      addr <= head_addr[7:0];
-      data <= head_data;
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        copy_write <= 1'b0;
+        copy_read <= 1'b0;
+      end else begin
+        copy_write <= copy_write ^ copy_push;
+        copy_read <= copy_read ^ copy_taken;
+      end
     end
 
-    assign column_fill_store[c] = store;
-    assign column_fill_addr[c] = addr;
-    assign column_fill_data[c] = data;
+    for (genvar e = 0; e < 2; e++) begin : g_copy
+      clock_gate u_copy_gate (
+        .clk         (clk),
+        .enable      ((copy_write == 1'(e)) | ~reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (copy_clk[e])
+      );
+
+      always_ff @(posedge copy_clk[e]) begin
+        store[e] <= head_addr[8];
+        addr[e] <= head_addr[7:0];
+        data[e] <= head_data;
+      end
+    end
+
+    assign column_fill_store[c] = store[copy_read];
+    assign column_fill_addr[c] = addr[copy_read];
+    assign column_fill_data[c] = data[copy_read];
   end
 
 endmodule

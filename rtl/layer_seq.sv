@@ -2,29 +2,30 @@
 module layer_seq
   import cta_pkg::*;
 (
-  input  logic        clk,
-  input  logic        reset_n,
-  input  logic        scan_en,
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic             scan_en,
 
-  input  logic        start_take,
-  input  logic [15:0] blocks_config,
-  input  logic [7:0]  steps_config,
-  input  logic [7:0]  act_base_config,
-  input  logic [7:0]  act_stride_config,
-  input  logic [7:0]  wgt_base_config,
-  input  logic [7:0]  wgt_stride_config,
-  input  logic        block_drained,
-  output logic        layer_active,
+  input  logic             start_take,
+  input  logic [15:0]      blocks_config,
+  input  logic [7:0]       steps_config,
+  input  logic [7:0]       act_base_config,
+  input  logic [7:0]       act_stride_config,
+  input  logic [7:0]       wgt_base_config,
+  input  logic [7:0]       wgt_stride_config,
+  input  logic             block_drained,
+  output logic             layer_active,
 
-  output logic        cmd_valid,
-  output logic [7:0]  cmd_act_addr,
-  output logic [7:0]  cmd_wgt_addr,
-  output logic        cmd_first,
-  output logic        cmd_last,
-  input  logic [7:0]  cmd_ready
+  output logic [3:0]       cmd_valid,  // copy c to tiles c and c + 4
+  output logic [3:0][7:0]  cmd_act_addr,
+  output logic [3:0][7:0]  cmd_wgt_addr,
+  output logic [3:0]       cmd_first,
+  output logic [3:0]       cmd_last,
+  input  logic [7:0]       cmd_ready
 );
 
   localparam int TILES = 8;
+  localparam int COLUMNS = 4;
   localparam logic [3:0] CREDITS = 4'(QUEUE_DEPTH);
 
   logic             copy_clk;
@@ -137,20 +138,25 @@ module layer_seq
     end
   end
 
-  // BROADCAST REGISTER
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      cmd_valid <= 1'b0;
-      cmd_act_addr <= 8'd0;
-      cmd_wgt_addr <= 8'd0;
-      cmd_first <= 1'b0;
-      cmd_last <= 1'b0;
-    end else begin
-      cmd_valid <= issue;
-      cmd_act_addr <= act_addr;
-      cmd_wgt_addr <= wgt_addr;
-      cmd_first <= step_count == 8'd0;
-      cmd_last <= step_last;
+  // BROADCAST REGISTERS
+  // One copy of the command registers per tile column, all loaded at the same edge with the same value, so each copy
+  // drives only the two tiles of its column. The copies are kept, because synthesis would merge them back into one.
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        cmd_valid[c] <= 1'b0;
+        cmd_act_addr[c] <= 8'd0;
+        cmd_wgt_addr[c] <= 8'd0;
+        cmd_first[c] <= 1'b0;
+        cmd_last[c] <= 1'b0;
+      end else begin
+        cmd_valid[c] <= issue;
+        cmd_act_addr[c] <= act_addr;
+        cmd_wgt_addr[c] <= wgt_addr;
+        cmd_first[c] <= step_count == 8'd0;
+        cmd_last[c] <= step_last;
+      end
     end
   end
 

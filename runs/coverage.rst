@@ -232,3 +232,36 @@ RTL simulation, all runs   2.39 s                        2.74 s
 The run took 12 min 41 s, of which 758 s were mutants. A separate gate-level check with the same copy passed all 20
 items, every run from three random starts and from all ones, on ``build/cta/synth.v`` and on the final netlist of
 ``build/cta/final.odb`` as they stood after ``make signoff``.
+
+Output buffer mutant at the array
+=================================
+
+The array's fill and drain change (review DR-20 in the design review) replaced the drain output register and skid
+register by a two-entry buffer. ``make function-cta`` on that RTL draws a new control mutant, 105, which holds
+``ports_enabled`` at 1 in the buffer's ``transfer``. It survives the bench, with mutant 94 above. The checks of
+``make function-cta`` on the committed RTL and bench of this change (``signoff run signoff/cta.toml --only
+lock,design,bench,mutants,coverage``, three jobs) gave mutants 30 of 30 and 18 of 20, 414 of 414 lines and 161 of 161
+branches, 224.58 products a cycle and 5 cycles a step at most.
+
+No port shows it under any sequence that the Tody-CTA interface allows:
+
+- With ``scan_en`` low, ``rst_n`` clears the reset synchronizer's clear stage at once, so ``ports_enabled`` falls and
+  ``drain_valid`` and ``fill_ready`` are low at the port in both versions (``reset_sync.sv``, ``drain_collect.sv``).
+  The core reset follows from the synchronizer's timed stage two edges later, so the mutant's ``transfer`` differs
+  only at those two edges.
+- If the layer's last beat (tag 15) sits under the read pointer with ``drain_ready`` high in that window, the
+  mutant counts it as transferred and ``block_drained`` rises. The sequencer's done request reads the layer's
+  earlier ``layer_active`` at that edge and stays low, and at the next edge the core reset clears the request and
+  ``core_busy`` (``cdc_handshake.sv``, ``layer_seq.sv``). No done crosses to ``hclk``, and BUSY, DONE, IRQ_STATUS and
+  ``irq`` are the same in both versions, as the specification's section on a reset of ``rst_n`` alone requires.
+- The tiles' ready inputs differ in the same two cycles, but the tiles stop their port outputs and reset from the
+  following edges, and a fill word taken and not yet written is written at the tile's first reset edge in both
+  versions.
+- Registers without a reset (the buffer's tag and data, the tiles' results) can differ, but after the reset an entry
+  becomes valid only on a take that loads it, and each block's first accumulate starts from zero. The interface
+  defines ``drain_tag`` and ``drain_data`` only while ``drain_valid`` is high.
+
+A run-time copy of the bench with a case that drops ``rst_n`` while tag 15 is valid with ``drain_ready`` high, on a
+run-time copy of ``drain_collect.sv`` with the mutant's change, passed as on the real RTL; the port logs of the two
+differed only in ``drain_tag`` and ``drain_data`` at the two edges with ``drain_valid`` low. Neither copy is in the
+repository, and the bench is unchanged.
