@@ -14,6 +14,9 @@ set port_skew_target 25.0
 # repair changes are routed again (at 60 um, with every net routed again, setup lost 250 ps).
 set eco_max_wire_length 120
 set eco_slew_margin 20
+# ps, 20% under the slew limit of 320 ps at SS, and the buffer that such a wire takes halfway
+set eco_wire_slew 256.0
+set wire_buffer BUFx6f_ASAP7_75t_L
 
 # Hold buffers of the last resort, and their rounds
 set hold_buffer BUFx2_ASAP7_75t_L

@@ -297,10 +297,64 @@ foreach corner $::env(CORNERS) {
 puts "eco: [dict size $changed] nets changed by the clock edits keep their estimates"
 
 # REPAIR
+set before_repair [snapshot $block]
 if {$eco_max_wire_length > 0} {
     repair_design -slew_margin $eco_slew_margin -max_wire_length $eco_max_wire_length
 } else {
     repair_design -slew_margin $eco_slew_margin
+}
+
+# LONG WIRES
+# Repair judges a net by its placement estimate, which can be far shorter than the routed wire: a row_weights net
+# ran 85 um on M2 and M3 from its buffer to two PE fences, 383.9 ps of slew at the far pins against 320, and repair
+# left it. Each net that repair left and whose extracted slew still exceeds eco_wire_slew takes a buffer halfway to
+# its far loads, those beyond half the longest distance from the driver.
+set repaired {}
+foreach net [changed_nets $before_repair [snapshot $block]] {
+    dict set repaired $net 1
+}
+set long_wires {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [dict exists $repaired [$net getName]]} continue
+    set driver [driver_of $net]
+    if {$driver eq "" || [$net getITermCount] < 2} continue
+    set worst 0.0
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend loads $iterm
+        set worst [expr {max($worst, [get_property [pin_of $iterm] slew_max])}]
+    }
+    if {$worst > $eco_wire_slew} {
+        lappend long_wires $driver $loads $worst
+    }
+}
+if {[llength $long_wires]} {
+    legalize_changed $block $before
+}
+set index 0
+foreach {driver loads worst} $long_wires {
+    lassign [centre [list $driver]] driver_x driver_y
+    set reach 0.0
+    foreach iterm $loads {
+        lassign [centre [list $iterm]] x y
+        set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    set far {}
+    foreach iterm $loads {
+        lassign [centre [list $iterm]] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $reach / 2} {
+            lappend far $iterm
+        }
+    }
+    lassign [centre $far] far_x far_y
+    set net_name [[$driver getNet] getName]
+    insert_buffer -buffer_cell $wire_buffer -load_pins [lmap iterm $far {pin_of $iterm}] \
+        -location [list [expr {($driver_x + $far_x) / 2}] [expr {($driver_y + $far_y) / 2}]] \
+        -buffer_name wire_eco_$index -net_name net_wire_eco_$index
+    puts [format "eco: %s, %.1f ps at %.0f um, gives %d of %d loads a buffer" $net_name $worst $reach \
+        [llength $far] [llength $loads]]
+    incr index
 }
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $repair_setup_margin
@@ -344,6 +398,13 @@ foreach name [changed_nets $before $after] {
     incr rerouted
 }
 puts "eco: [expr {[dict size $after] - [dict size $before]}] cells added, $rerouted nets to route again"
+
+# A round that changed nothing keeps the routing it read
+if {$rerouted == 0 && [dict size $after] == [dict size $before]} {
+    free_port_names
+    write_db $build/$::env(ECO_TARGET).odb
+    exit
+}
 
 # Global routing runs whole, for guides that include the new nets. An incremental run alongside the repairs stops
 # them with GRT-0703 once their nets are estimated from placement.
