@@ -154,7 +154,7 @@ module drain_collect (
       end
     end
 
-    assign drain_data[32*s +: 32] = entry_data[slice_pointer][32*s +: 32];
+    assign drain_data[32*s +: 32] = slice_pointer ? entry_data[1][32*s +: 32] : entry_data[0][32*s +: 32];
   end
 
   assign drain_valid = entry_valid[read_pointer] & ports_enabled;
