@@ -200,3 +200,30 @@ the standard-cell area with scan and taps over the core area.
      - 0
      - 7,110 um2
      - tile clock tree and placement
+   * - ``cta_tile``
+     - final, run 4a (tree of run 3, ECO of two rounds)
+     - +0.4
+     - 0
+     - +5.2
+     - 0
+     - 0
+     -
+     - tile ECO rounds, run 4
+   * - ``cta_tile``
+     - clock tree with gates sized by net length (stopped in global and detailed route)
+     -
+     -
+     -
+     -
+     -
+     -
+     - tile ECO rounds, run 4
+   * - ``cta_tile``
+     - sign-off, run 4 (d898d34, ECO of two rounds with long wires buffered)
+     - -23.4
+     - -76.1
+     - +7.4
+     - 0
+     - 0
+     - 7,114 um2
+     - tile ECO rounds, run 4

@@ -17,9 +17,9 @@ abstract, so both are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock `clk` at SS | 1.0 GHz | tile met, +8.8 ps; top -164.3 ps (83 endpoints, gate enables of the fill path's column copies and the drain output register) | tile `signoff run` at the commit after 4f67311 (`runs/cta_tile_clock.rst`, run 2), top `make signoff` at 6685985 |
+| Core clock `clk` at SS | 1.0 GHz | tile -23.4 ps (6 endpoints, a `row_weights` broadcast); top -164.3 ps (83 endpoints, gate enables of the fill path's column copies and the drain output register) | tile `signoff run` on run 4 at d898d34 (`runs/cta_tile_eco.rst`), top `make signoff` at 6685985 |
 | Fabric clock `hclk` | 250 MHz | the setup misses are on `clk`, and the crossings from `hclk` keep 469 ps of their 1.0 ns bound | top `make signoff`, 6685985 |
-| Hold at SS and FF | 8 ps uncertainty | tile met (+5.8 ps); top -20.7 ps at SS, -18.4 ps at FF (tile drain outputs into the pair registers) | tile run 2 (`runs/cta_tile_clock.rst`), top `make signoff` at 6685985 |
+| Hold at SS and FF | 8 ps uncertainty | tile met (+7.4 ps); top -20.7 ps at SS, -18.4 ps at FF (tile drain outputs into the pair registers) | tile run 4 (`runs/cta_tile_eco.rst`), top `make signoff` at 6685985 |
 | Throughput | at least 204.8 products a cycle | 224.58 | top bench `workload`, b3d6843 and 6685985 |
 | Cycles per step | at most 5 | 5.000 | top bench `workload`, b3d6843 and 6685985 |
 | Tile latency | at most 8 cycles | 6 | tile bench `latency`, 2fd912d |
@@ -31,13 +31,13 @@ abstract, so both are estimates.
 | Port-register clock, tile | insertion at most 400 ps, skew at most 100 ps | 309.7 ps, skew 74.4 ps at SS; FF 205.4 ps and 51.1 ps | `make check-targets-final-cta_tile` on tile run 2 |
 | Port-register clock, top | `clk` 650 ps and 100 ps, `hclk` 150 ps and 100 ps | `clk` 694.0 ps, skew 104.2 ps; `hclk` 143.4 ps, skew 24.6 ps at SS | `make signoff` (targets-cta), 6685985 |
 | Static drop, top share | at most 1.2% | 0.62% at worst (estimate) | top `make signoff`, 6685985 |
-| Static drop, tile share | at most 0.8% | 0.40% VDD, 0.44% VSS, fed at the top's M6 crossings | tile run 2 |
+| Static drop, tile share | at most 0.8% | 0.41% VDD, 0.44% VSS, fed at the top's M6 crossings | tile run 4 (`runs/cta_tile_eco.rst`) |
 | Cells, tile | plan 47,000, sign-off bar 75,000 | 46,940 after synthesis | tile `signoff run`, 2fd912d |
 | Cells, top own | plan 13,000, sign-off bar 39,000 | 11,287 after synthesis, 20,950 placed; within the bar in sign-off's size check | top `make signoff`, 6685985 |
 | Routing layers | tile M1 to M5, top to M7, M8 and M9 power | held by sign-off's routing check at both levels | `signoff run` |
 | Withdrawn 256x128 shape | none in any netlist | none in either level's synthesized, placed and final netlists | `make signoff` (targets-cta_tile, targets-cta), `make cta-check-withdrawn` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `make function-cta_tile` and `make function-cta` on the RTL and benches of 6f42afe |
-| Mutants | 26 of 30, 14 of 20 in control | tile 30 and 20, top 30 and 19 (the survivor shows at no port, `runs/coverage.rst`) | `make function-cta_tile` and `make function-cta` on the RTL and benches of 6f42afe |
+| Mutants | 26 of 30, 14 of 20 in control | tile 30 and 20, top 30 and 18 (both survivors show at no port, `runs/coverage.rst`) | tile: `make function-cta_tile` at 6f42afe; top: the checks of `make function-cta` on the RTL of 5ed353b |
 
 ## Status
 
@@ -62,11 +62,11 @@ Closed:
   tiles, and the flow's constraint check. Each is shown failing on a bad input.
 
 Open, each listed in `signoff/pending` with its figure:
-- Tile: run 3 (the `join_fences` change, 6c5388f, built from an empty build folder, `runs/signoff.csv`) ends SIGNOFF FAIL
-  with 25 groups passing: setup -36.2 ps on 7 endpoints, port-register skew 56.3 ps and slew 0.384 ns on 25 pins, all
-  three on or near one 90 um `row_weights` net into two PE fences that the ECO rerouted longer (24.2 to 32.4 fF) without
-  timing it again. Run 2 (44bc579) ended OPEN on slew alone. The top was not rebuilt on either tile, so the top's
-  figures below rest on the earlier tile's views.
+- Tile: run 4 (d898d34, the tree and placement of run 3, an ECO of two rounds with long wires buffered by their
+  extracted slew, `runs/cta_tile_eco.rst`) ends SIGNOFF OPEN with the slew met: setup -23.4 ps on 6 endpoints, a
+  `row_weights` broadcast that the ECO's second round routed longer, and port-register skew 52.0 ps on one register
+  (`fill_word[127]`, behind a gate clone whose leaves spread over 78 um). Run 3 (6c5388f, from an empty build folder)
+  had ended FAIL on setup -36.2 ps, port skew 56.3 ps and slew 0.384 ns.
 - Top: setup -164.3 ps on the enables of the column copies' gate clones (the pair's valid and ready across a
   column) and the drain output register's gates (`drain_ready`), hold -20.7 ps (tile drain outputs into the pair
   registers), removal -33.9 ps on `rst_n` in shift, slew 0.507 ns, capacitance 27.1 fF, clock-pin slew 245.5 ps,
@@ -77,9 +77,10 @@ Open, each listed in `signoff/pending` with its figure:
   The tile ECO's retry on DRT-1231 ran once, in tile run 2, and finished clean.
 - The tile's `cmd_valid` reaches its queue through the write decode, 412.6 ps of the 420 ps the tile keeps for
   itself, so the port is not registered near its pin as planned.
-- One top mutant in the tile's stall logic (`pair_valid` held at 1 during a stall) survives both benches; it adds an accumulator update that the next block's first update always overwrites, so no port of the tile or the top shows it (`runs/coverage.rst`).
-- An attempt to take the top's gate enables off the ports (5c8d8c7) moved the late signals onto 256 hold selects
-  a column and was taken back (-270.1 ps at global route, `runs/cta_route.rst`).
+- Two top mutants survive the top bench and are argued unobservable at every port (`runs/coverage.rst`): one in the
+  tile's stall logic (`pair_valid` held at 1 during a stall), whose extra accumulator update the next block's first
+  update always overwrites, and one in the drain output buffer (`ports_enabled` held at 1 in `transfer`), which acts
+  only in the two cycles before the core reset, after which no done request crosses to `hclk`.
 - The top's ECO stage on its routed database, with shift-mode repair, is written but its first trial had not
   finished, so it is not part of the flow.
 
