@@ -182,7 +182,7 @@ macro counts 2 mW.
 =========  ======  ========================================  ==================================================
 Level      Share   Measured                                  Run, commit
 =========  ======  ========================================  ==================================================
-cta_tile   0.8%    0.40% VDD, 0.44% VSS, fed only at the     tile run 2, 44bc579 (``runs/cta_tile_clock.rst``)
+cta_tile   0.8%    0.41% VDD, 0.44% VSS, fed only at the     tile run 4, d898d34 (``runs/cta_tile_eco.rst``)
                    top's M6 crossings, 54.9 mW
 cta        1.2%    0.62% on the worse rail, 441.3 mW         ``make signoff`` at 6685985 (``runs/cta_route.rst``)
                    (estimate)
@@ -263,32 +263,37 @@ way. File names are those of the manifest.
 Open items
 ==========
 
-The design is not signed off. The top's last ``make signoff`` (6685985, recorded in 6b5000c) ends SIGNOFF OPEN, and
-tile run 2 ends OPEN with 27 groups passed. Each item below stands in ``signoff/pending`` with its figure. The top's
-figures are estimates on the views of the tile before run 2.
+The design is not signed off. Tile run 4 (d898d34, ``runs/cta_tile_eco.rst``) ends SIGNOFF OPEN with 26 groups
+passed. The top's third build (5ed353b, ``runs/cta_route.rst``) was judged by ``signoff run`` on the views of tile run
+4a, not run 4, and ended SIGNOFF FAIL, partly because two rows of ``signoff/pending`` no longer matched a miss and one
+miss was new; the rows now carry that run's figures. Each item below stands in ``signoff/pending``.
 
 =========================  ======================================  ==================================================
 Item                       Figure                                  Cause
 =========================  ======================================  ==================================================
-Tile slew                  0.447 ns at SS on 95 pins (limit        wire buffers packed into PE fences, away from
-                           0.32 ns)                                their wires
-Top setup, func SS         -164.3 ps, 83 endpoints                 fill column gate enables, and ``drain_ready`` at
-                                                                   the output register's gates
-Top hold                   -20.7 ps at SS, -18.4 ps at FF          tile ``drain_data`` into the pair registers
-Top removal, shift         -33.9 ps at SS                          ``rst_n`` to its synchronizer, which the flow
-                                                                   never times in shift
-Top slew                   0.507 ns at SS on 47 pins               buffers on long top wires
-Top clock-pin slew         245.5 ps at TT on 47 pins (limit        registers on long leaves of the tree
+Tile setup, func SS        -23.4 ps, 6 endpoints                   a ``row_weights`` broadcast to two PE fences that
+                                                                   the ECO's second round routed longer
+Tile port-register skew    52.0 ps at SS on one register (limit    ``fill_word[127]`` behind a gate clone whose
+                           50 ps)                                  leaves spread over 78 um
+Top setup, func SS         -37.6 ps, 21 endpoints                  the skid buffer's read pointer selecting the head
+                                                                   for all column copies along the strip
+Top output setup           -75.5 ps on 16 ``drain_data`` pins      the drain buffer's output mux, then a small
+                                                                   buffer on a long wire to the pin
+Top hold                   -31.1 ps at SS, -7.8 ps at TT, -7.4 ps  tile ``drain_data`` into the pair registers, fill
+                           at FF                                   inputs into the skid entries
+Top slew                   0.459 ns at SS on 18 pins               repeaters on long strip wires
+Top clock-pin slew         153.6 ps at TT on 58 pins (limit        registers on long leaves of the tree
                            60 ps)
-Top capacitance            27.1 fF at SS on 4 pins (limit          fill column gates driving long wires
-                           23.04 fF)
-Top port-register skew     61.0 ps at SS (limit 50 ps)             skid entries' gate clones on long leaves
-Top port-register targets  694.0 ps and 104.2 ps at SS (650 and    as the skew above
+Top port-register skew     56.2 ps at SS, 59.6 ps at FF (limit     skid entries early at SS, drain slice pointers
+                           50 ps)                                  late at FF
+Top port-register targets  694.0 ps and 104.2 ps at SS (650 and    not measured again since 6685985
                            100 ps)
-Flat timing of the top     setup -164.3 ps, and -54.8 ps into a    the top's gate enables, and tile registers about
-with its tiles             tile, hold -67.7 ps at SS               40 ps ahead of the top's at SS
-Top levels                 fails while the tile is OPEN            the tile's own item above
+Flat timing of the top     setup -164.3 ps, and -54.8 ps into a    figures of 6685985, not run again on the third
+with its tiles             tile, hold -67.7 ps at SS               build
+Top levels                 fails while the tile is OPEN, and the   the tile's own items above
+                           top holds run 4a's tile
 =========================  ======================================  ==================================================
 
-The fix for the tile's slew has run through the flow once (final report 0.341 ns, 6c5388f) but not through
-sign-off, and the top has not been rebuilt on it. ``make signoff`` has not run from an empty build folder.
+The top's removal miss on ``rst_n`` in shift and its capacitance misses are gone in the third build, since global
+route now times ``rst_n`` in shift and the column logic no longer drives long wires. ``make signoff`` has not run
+from an empty build folder.

@@ -265,3 +265,24 @@ A run-time copy of the bench with a case that drops ``rst_n`` while tag 15 is va
 run-time copy of ``drain_collect.sv`` with the mutant's change, passed as on the real RTL; the port logs of the two
 differed only in ``drain_tag`` and ``drain_data`` at the two edges with ``drain_valid`` low. Neither copy is in the
 repository, and the bench is unchanged.
+
+Latencies on the final netlists
+===============================
+
+Sign-off's gate-level check repeats every bench run on the final netlist, from three random starts and from all ones,
+and the runs print the same figures there as on the RTL. We read them from the logs of the sign-off runs of tile run
+4 (d898d34, ``build/signoff/cta_tile/gatesim/final``) and of the top's third build (``build/signoff/cta/gatesim/final``,
+on the top's final netlist of 5ed353b with the tile views of run 4a).
+
+============================  ================  ====================================  =========================
+Figure                        RTL               Final netlist, each of four starts    Limit
+============================  ================  ====================================  =========================
+Tile latency                  6 cycles          6 cycles (``latency``)                at most 8
+Cycles per step, workload     5.000             5.000 (``workload``)                  at most 5
+Products a cycle              224.58            224.58 (``workload``)                 at least 204.8
+Worst-case block period       20 and 25 cycles  20 and 25 cycles, as expected         5 cycles a step
+============================  ================  ====================================  =========================
+
+The worst-case run checks each block's period from the second block on against the period that the bench expects
+at five cycles a step (20 cycles in its all-lanes case, 25 in its one-lane case), and passes at all four starts. Both gate-level checks passed (20 of 20 items at
+each level). The simulation has no cell delays, so these figures confirm the cycle counts after layout, not timing.

@@ -396,3 +396,60 @@ between load and hold at a column copy still waits for its pair's ready from acr
 gate or a data select, so the fix has to register that decision in the column (a second entry in each copy, so that
 the copy loads from registers alone) or move the copies' registers beside the pair's pins. That is the next attempt
 at this miss; the top bench's new stall case and the assertions from time 0 stay.
+
+Third build: gate enables from their own column (5ed353b)
+=========================================================
+
+The RTL change of review DR-20 takes every fill and drain gate enable at the top off the ports and off registers
+across the strip. Each fill column copy has two entries with pointers of its own, and the entry under its write
+pointer, which is always free, loads the head in every cycle, so its gate opens on that pointer. The drain output
+register and skid register became a two-entry buffer whose gates take registers alone, with a copy of the read
+pointer for each 32-bit slice of the data pins. The command register is four copies, one per tile column.
+
+A first form kept a registered flag "head for this column" in the copies' enables. Its global route read -80.6 ps
+from ``fill_addr[10]`` into that flag (the pin at the strip's west end, 237 ps of wire to column 1, and the flag
+clocked 174 ps ahead of the register that the port budget counts from), and one read pointer for all 256 drain
+selects had read -93.1 ps at placement. Both were changed before the build below and that build was stopped.
+
+The top was built again from synthesis on the tile views of run 4a (``build/tile_views_a``, the tree of tile run 3
+with a two-round ECO), ``make cta-route CTA_TILE_VIEWS=build/tile_views_a CTA_TILE_TARGETS=``, 10 threads, and then
+``cta-final`` and ``cta-gds``. The tile views are not those of tile run 4, which finished later.
+
+=======================================  ===========  ===========  ===========
+Stage                                    WNS, ps      TNS, ps      Hold, ps
+=======================================  ===========  ===========  ===========
+Placement (ideal clocks)                 0.0          0            -105.1
+Clock tree (175 gate clones), repaired   +9.8         0            +8.2
+Global route, before repair              -115.8       -2,159.8     -51.7
+Global route, repaired                   -37.9        -146.1       0.0
+Final, extracted (flow)                  -96.1        -1,113.0     -40.5
+=======================================  ===========  ===========  ===========
+
+Against the second build (6685985: -93.3 ps and -827.7 ps at global route, -164.3 ps and -3,720.4 ps extracted), no
+gate enable is among the misses any more. Every setup miss at global route and after extraction is a drain data pin
+behind the buffer's 2:1 mux::
+
+    u_drain_collect/g_slice[6].slice_pointer$_SDFF_PN0_/QN   702.4
+    u_drain_collect/place9702/Y (BUFx3, fanout 20)           749.5
+    u_drain_collect/_4976_/Y, _4977_/Y (the mux)             824.9
+    place9016/Y (BUFx3_ASAP7_75t_SL, 36.4 fF, 111.8 ps slew) 849.5
+    wire15014/Y (BUFx12, input slew 459.1 ps)                1076.7
+    drain_data[220] (out)                                    1147.7   required 1051.6
+
+After the mux, a ``BUFx3`` drives 36.4 fF of wire toward the pin, and the repeater at its end takes 227 ps, with
+the worst input slew of the top (459.1 ps against 320). This is the same long-wire class as item 9 of the open list (slew
+misses on long strip wires that repair at global route did not see), and the ECO stage below is its fix. Detailed
+routing took 70 minutes with the machine shared (10,277 violations after the first pass, 1,131, 758, 10, 0).
+
+ECO trial on the third build
+----------------------------
+
+``make cta-eco`` (``flow/cta/eco.tcl``, 10 threads) ran on the routed third build beside its sign-off run. Its
+extraction read -76.1 ps setup, -31.1 ps hold and TNS -728.5 ps before repair. It found 97 nets longer than 150 um
+with over 50 um on M2 and M3 (the longest 206.5 um, ``net8048``), gave them the RC of M6 and M7, and repaired:
+82 buffers on 83 slew misses, 5 buffers for 50 setup endpoints and 272 hold buffers, after which its estimate read
++10.8 ps setup and +3.0 ps hold. It then routed 711 changed nets again and the 97 long nets on M6 and M7. The
+detailed route stopped once on DRT-1231 (``g_pair[3].held_data[176]/SE``), lost that pin's net's wires and started
+again, and its first pass ended with 7,284 violations after 27 minutes. We stopped it there to give the sign-off run
+the machine, so no routed result of the ECO exists, and ``cta-final`` still reads the routed database. Its next run
+should have the machine to itself.

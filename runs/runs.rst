@@ -227,3 +227,21 @@ the standard-cell area with scan and taps over the core area.
      - 0
      - 7,114 um2
      - tile ECO rounds, run 4
+   * - ``cta``
+     - global route, first form of the gate-enable change (head flag from the port), stopped
+     - -80.6
+     -
+     - 
+     - 0
+     -
+     -
+     - top route, third build
+   * - ``cta``
+     - sign-off, third build (5ed353b, gate enables from their own column, tile views of run 4a)
+     - -37.6
+     - -202.9
+     - -31.1
+     - 0
+     - 0
+     - design area 191,149 um2, 82% (flow)
+     - top route, third build

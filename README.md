@@ -42,13 +42,12 @@ abstract, so both are estimates.
 ## Status
 
 The design is not signed off. `make signoff` builds both levels to GDS and runs `signoff` at both and our own
-checks on the final layouts; its run at 6685985 (from the working build folder, where every tile stage was kept
-by its stamp and the top rebuilt from synthesis) ended with the tile OPEN and the top FAIL on two misses not yet
-listed. With those in `signoff/pending`, the top's run again ends OPEN (slack, clocks, electrical, levels;
-`runs/cta_route.rst`). The RTL is frozen (below), with the changes after the freeze listed there.
+checks on the final layouts; its last whole run was at 6685985. The latest runs were made stage by stage in one build
+folder: tile run 4 (d898d34) ends SIGNOFF OPEN, and the top's third build (5ed353b), judged by `signoff run` on the
+views of tile run 4a, ends SIGNOFF FAIL (below). The RTL is frozen (below), with the changes after the freeze listed there.
 
 Closed:
-- Specification, interface, design review (DR-01 to DR-18) and a bit-exact reference model.
+- Specification, interface, design review (DR-01 to DR-20) and a bit-exact reference model.
 - Full RTL of both levels. Both testbenches pass under `signoff` with mutants and 100% coverage at both levels, and
   every run passes at gate level from random starts (sign-off's gatesim, 20 of 20 at each level).
 - Our own flow from synthesis to GDS at both levels: floorplan, power grid, scan, placement, clock tree, routing,
@@ -67,10 +66,13 @@ Open, each listed in `signoff/pending` with its figure:
   `row_weights` broadcast that the ECO's second round routed longer, and port-register skew 52.0 ps on one register
   (`fill_word[127]`, behind a gate clone whose leaves spread over 78 um). Run 3 (6c5388f, from an empty build folder)
   had ended FAIL on setup -36.2 ps, port skew 56.3 ps and slew 0.384 ns.
-- Top: setup -164.3 ps on the enables of the column copies' gate clones (the pair's valid and ready across a
-  column) and the drain output register's gates (`drain_ready`), hold -20.7 ps (tile drain outputs into the pair
-  registers), removal -33.9 ps on `rst_n` in shift, slew 0.507 ns, capacitance 27.1 fF, clock-pin slew 245.5 ps,
-  port-register skew 61.0 ps, and the levels check while the tile's run is OPEN (`runs/cta_route.rst`).
+- Top: the third build (5ed353b, gate enables from registers of their own column, built on the views of tile run
+  4a, `runs/cta_route.rst`) ends SIGNOFF FAIL: setup -37.6 ps on 21 endpoints (the skid buffer's read pointer
+  selecting the head for every column copy), output setup -75.5 ps on 16 `drain_data` pins (the drain buffer's
+  output mux and a long wire to the pin), hold -31.1 ps at SS, slew 0.459 ns on 18 pins, clock-pin slew 153.6 ps,
+  port-register skew 59.6 ps at FF, and levels. Two stale rows of `signoff/pending` (removal in shift and
+  capacitance, now met) and the new output-setup miss made it FAIL rather than OPEN; the rows now carry its
+  figures, and the run has not been repeated with them. No gate enable misses any more (was -164.3 ps).
 - Targets: port-register insertion and skew at SS of the top, 694.0 ps and 104.2 ps (the tile's pass).
 - Flat timing of the final top with its eight tile copies fails on slack: func SS setup -164.3 ps (the top's own column gate enables) and -54.8 ps from the top's command registers into a tile; hold -67.7 ps at SS and -29.4 ps at FF in func, -56.2 ps and -29.7 ps in shift (`make flat-timing` on the extracted files of `make signoff` at 6685985, `runs/cta_route.rst`).
 - `make signoff` has not run from an empty build folder; its run here rebuilt the top and kept the tile's stages.
@@ -81,8 +83,10 @@ Open, each listed in `signoff/pending` with its figure:
   tile's stall logic (`pair_valid` held at 1 during a stall), whose extra accumulator update the next block's first
   update always overwrites, and one in the drain output buffer (`ports_enabled` held at 1 in `transfer`), which acts
   only in the two cycles before the core reset, after which no done request crosses to `hclk`.
-- The top's ECO stage on its routed database, with shift-mode repair, is written but its first trial had not
-  finished, so it is not part of the flow.
+- The top's ECO stage on its routed database (`make cta-eco`) was run on the third build: its repair read +10.8 ps
+  setup and +3.0 ps hold on its estimate with 97 long nets moved to M6 and M7, and its detailed route had not
+  finished when this was written, so it is not part of the flow.
+- Flat timing and the own targets check were not run on the third build, and the top's handoff views not written.
 
 ## RTL freeze
 
