@@ -89,8 +89,8 @@ the flow leaves it free. The repository has no capture mode for at-speed test.
 
 ``clk`` enters at the middle of the south edge, and ``hclk`` is the northmost pin of the west group. The port-register
 targets of the specification are 650 ps insertion and 100 ps skew on ``clk``, and 150 ps and 100 ps on ``hclk``.
-The top's ``make signoff`` at 6685985 read 694.0 ps and 104.2 ps on ``clk``, which miss, and 143.4 ps and 24.6 ps
-on ``hclk``, at SS (estimates).
+The own targets check on the top's third build (5ed353b) read 613.3 ps and 117.9 ps on ``clk``, whose skew misses,
+and 144.1 ps and 2.6 ps on ``hclk``, at SS (estimates).
 
 Port budgets
 ------------
@@ -184,12 +184,12 @@ Level      Share   Measured                                  Run, commit
 =========  ======  ========================================  ==================================================
 cta_tile   0.8%    0.41% VDD, 0.44% VSS, fed only at the     tile run 4, d898d34 (``runs/cta_tile_eco.rst``)
                    top's M6 crossings, 54.9 mW
-cta        1.2%    0.62% on the worse rail, 441.3 mW         ``make signoff`` at 6685985 (``runs/cta_route.rst``)
-                   (estimate)
+cta        1.2%    0.56% VDD, 0.38% VSS (estimate)           top third build at 5ed353b (``runs/cta_route.rst``)
 =========  ======  ========================================  ==================================================
 
-The top's run judged its drop against the earlier 1.6% share, and rests on the views of the tile before run 2.
-Neither the rail of its worst figure nor a drop of the top on run 2's tile is recorded.
+The top's figures rest on the views of tile run 4a. Over both levels the drop adds to 0.97% on VDD and 0.82% on
+VSS, against 2%. The top's run reported 10.37 mW where the run at 6685985 reported 441.3 mW with the tiles' power in
+it; we have not found why the tiles' share is missing from the new figure.
 
 Scan
 ====
@@ -286,8 +286,8 @@ Top clock-pin slew         153.6 ps at TT on 58 pins (limit        registers on 
                            60 ps)
 Top port-register skew     56.2 ps at SS, 59.6 ps at FF (limit     skid entries early at SS, drain slice pointers
                            50 ps)                                  late at FF
-Top port-register targets  694.0 ps and 104.2 ps at SS (650 and    not measured again since 6685985
-                           100 ps)
+Top port-register targets  skew 117.9 ps at SS (100 ps);          as the skew above
+                           insertion 613.3 ps passes
 Flat timing of the top     setup -164.3 ps, and -54.8 ps into a    figures of 6685985, not run again on the third
 with its tiles             tile, hold -67.7 ps at SS               build
 Top levels                 fails while the tile is OPEN, and the   the tile's own items above

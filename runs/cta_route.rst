@@ -441,6 +441,47 @@ the worst input slew of the top (459.1 ps against 320). This is the same long-wi
 misses on long strip wires that repair at global route did not see), and the ECO stage below is its fix. Detailed
 routing took 70 minutes with the machine shared (10,277 violations after the first pass, 1,131, 758, 10, 0).
 
+Sign-off of the third build
+---------------------------
+
+``signoff run signoff/cta.toml -D tile_views=build/tile_views_a --out build/signoff/cta -j 8 --record`` took 63
+minutes, drc most of it, with the ECO trial beside it for the first 55, and wrote 15 figures to runs/signoff.csv::
+
+    FAIL  slack    fail output_setup/func/SS: -0.075499 ns, u_drain_collect/g_slice[6].slice_pointer to drain_data[220];
+                   16 of 290 endpoints miss
+                   fail pending/removal/shift/*: nothing fails under the pending row: remove the row
+                   fail setup/func/SS: -0.03755 ns, u_fill_route/read_pointer to u_fill_route/g_column[0].data[454];
+                   21 of 11661 endpoints miss
+                   fail hold/func/SS: -0.031111 ns, u_tile_5/drain_data[122] to g_pair[1].held_data[122]; 180 miss
+    FAIL  electrical  fail pending/capacitance/*: nothing fails under the pending row: remove the row
+                   fail slew/func/SS: 18 pins over; worst wire15014/A 0.4591 ns
+    FAIL  clocks   port skew 56.2 ps at SS, 55.5 ps at TT, 59.6 ps at FF; clock-pin slew 153.64 ps at TT, 58 pins
+    OPEN  levels   no run of the tile's own has judged this GDS
+    SIGNOFF FAIL cta (not signed off): 25 passed; failed: slack, clocks, electrical; open: levels
+
+===============================  ===============================  ===============================
+Item                             Second build (6685985)           Third build (5ed353b)
+===============================  ===============================  ===============================
+Setup, SS                        -164.3 ps, 83 endpoints          -37.6 ps, 21 endpoints
+Output setup, SS                 met                              -75.5 ps, 16 endpoints
+Hold, SS / FF                    -20.7 / -18.4 ps                 -31.1 / -7.4 ps
+Removal, shift                   -33.9 ps                         met
+Slew, SS                         0.507 ns, 47 pins                0.459 ns, 18 pins
+Capacitance                      27.1 fF, 4 pins                  met
+Clock-pin slew, TT               245.5 ps, 47 pins                153.6 ps, 58 pins
+Port skew                        61.0 ps at SS                    56.2 at SS, 59.6 ps at FF
+Drop, VDD / VSS                  0.62% at worst                   0.56% / 0.38%
+Gate-level simulation            20 of 20                         20 of 20
+===============================  ===============================  ===============================
+
+The removal and capacitance rows of signoff/pending are removed, the output-setup miss has a row of its own, and the
+port-skew row now covers every corner; the run has not been repeated with those rows, so its verdict stays FAIL.
+The remaining setup miss is the skid buffer's single read pointer, which selects the head for the 4 x 265 data
+inputs of the column copies along the strip; a copy of that pointer for each column, as for the drain slices, is
+the next change. The run reported 10.37 mW of power, where the second build's run reported 441.3 mW with the tiles'
+434.4 mW in it, so the tiles' share is missing from the new figure; we have not found why. The top's ``levels`` check
+stays open, since the top holds the tile of run 4a and no tile run of its own judged that GDS.
+
 ECO trial on the third build
 ----------------------------
 

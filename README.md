@@ -17,9 +17,9 @@ abstract, so both are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock `clk` at SS | 1.0 GHz | tile -23.4 ps (6 endpoints, a `row_weights` broadcast); top -164.3 ps (83 endpoints, gate enables of the fill path's column copies and the drain output register) | tile `signoff run` on run 4 at d898d34 (`runs/cta_tile_eco.rst`), top `make signoff` at 6685985 |
+| Core clock `clk` at SS | 1.0 GHz | tile -23.4 ps (6 endpoints, a `row_weights` broadcast); top -37.6 ps on 21 endpoints (the skid read pointer's selects) and -75.5 ps on 16 output pins (`drain_data`), no gate enable among them | tile `signoff run` on run 4 at d898d34 (`runs/cta_tile_eco.rst`), top `signoff run` on its third build at 5ed353b (`runs/cta_route.rst`) |
 | Fabric clock `hclk` | 250 MHz | the setup misses are on `clk`, and the crossings from `hclk` keep 469 ps of their 1.0 ns bound | top `make signoff`, 6685985 |
-| Hold at SS and FF | 8 ps uncertainty | tile met (+7.4 ps); top -20.7 ps at SS, -18.4 ps at FF (tile drain outputs into the pair registers) | tile run 4 (`runs/cta_tile_eco.rst`), top `make signoff` at 6685985 |
+| Hold at SS and FF | 8 ps uncertainty | tile met (+7.4 ps); top -31.1 ps at SS, -7.4 ps at FF (tile drain outputs into the pair registers, fill inputs) | tile run 4 (`runs/cta_tile_eco.rst`), top third build at 5ed353b (`runs/cta_route.rst`) |
 | Throughput | at least 204.8 products a cycle | 224.58 | top bench `workload`, b3d6843 and 6685985 |
 | Cycles per step | at most 5 | 5.000 | top bench `workload`, b3d6843 and 6685985 |
 | Tile latency | at most 8 cycles | 6 | tile bench `latency`, 2fd912d |
@@ -29,8 +29,8 @@ abstract, so both are estimates.
 | Top outline | about twice as wide as tall, die area at most 236,000 um2 | 656.3 x 358.9 um (1.83), 235,537 um2 | `make cta-floorplan`, 1766ce6; die area from the top's `make signoff`, 6685985 |
 | Channels between tiles | at most 12 um | 9.99 to 10.03 um, also in the final top | `make cta-check-floorplan`, `make signoff` (targets-cta), 6685985 |
 | Port-register clock, tile | insertion at most 400 ps, skew at most 100 ps | 309.7 ps, skew 74.4 ps at SS; FF 205.4 ps and 51.1 ps | `make check-targets-final-cta_tile` on tile run 2 |
-| Port-register clock, top | `clk` 650 ps and 100 ps, `hclk` 150 ps and 100 ps | `clk` 694.0 ps, skew 104.2 ps; `hclk` 143.4 ps, skew 24.6 ps at SS | `make signoff` (targets-cta), 6685985 |
-| Static drop, top share | at most 1.2% | 0.62% at worst (estimate) | top `make signoff`, 6685985 |
+| Port-register clock, top | `clk` 650 ps and 100 ps, `hclk` 150 ps and 100 ps | `clk` 613.3 ps, skew 117.9 ps; `hclk` 144.1 ps, skew 2.6 ps at SS | `make check-targets-final-cta` on the third build, 5ed353b |
+| Static drop, top share | at most 1.2% | 0.56% VDD, 0.38% VSS (estimate) | top third build at 5ed353b |
 | Static drop, tile share | at most 0.8% | 0.41% VDD, 0.44% VSS, fed at the top's M6 crossings | tile run 4 (`runs/cta_tile_eco.rst`) |
 | Cells, tile | plan 47,000, sign-off bar 75,000 | 46,940 after synthesis | tile `signoff run`, 2fd912d |
 | Cells, top own | plan 13,000, sign-off bar 39,000 | 11,287 after synthesis, 20,950 placed; within the bar in sign-off's size check | top `make signoff`, 6685985 |
@@ -73,7 +73,8 @@ Open, each listed in `signoff/pending` with its figure:
   port-register skew 59.6 ps at FF, and levels. Two stale rows of `signoff/pending` (removal in shift and
   capacitance, now met) and the new output-setup miss made it FAIL rather than OPEN; the rows now carry its
   figures, and the run has not been repeated with them. No gate enable misses any more (was -164.3 ps).
-- Targets: port-register insertion and skew at SS of the top, 694.0 ps and 104.2 ps (the tile's pass).
+- Targets: port-register skew at SS of the top, 117.9 ps (insertion 613.3 ps now passes); the drop over both levels
+  adds to 0.97% on VDD and 0.82% on VSS, within 2%.
 - Flat timing of the final top with its eight tile copies fails on slack: func SS setup -164.3 ps (the top's own column gate enables) and -54.8 ps from the top's command registers into a tile; hold -67.7 ps at SS and -29.4 ps at FF in func, -56.2 ps and -29.7 ps in shift (`make flat-timing` on the extracted files of `make signoff` at 6685985, `runs/cta_route.rst`).
 - `make signoff` has not run from an empty build folder; its run here rebuilt the top and kept the tile's stages.
   The tile ECO's retry on DRT-1231 ran once, in tile run 2, and finished clean.
@@ -86,7 +87,7 @@ Open, each listed in `signoff/pending` with its figure:
 - The top's ECO stage on its routed database (`make cta-eco`) was run on the third build: its repair read +10.8 ps
   setup and +3.0 ps hold on its estimate with 97 long nets moved to M6 and M7, and its detailed route had not
   finished when this was written, so it is not part of the flow.
-- Flat timing and the own targets check were not run on the third build, and the top's handoff views not written.
+- Flat timing was not run on the third build, and the top's hand-off views were not written.
 
 ## RTL freeze
 
