@@ -70,16 +70,15 @@ cta-route: cta-global-route
 	$(CTA_STAGE_ENV) $(CTA_BACKEND_ORFS) run RUN_SCRIPT=$(CTA_LEVEL)/route.tcl RUN_LOG_NAME_STEM=7_2_route)
 
 # Repair on the extracted routed top, which then routes the changed and the long nets again. Extraction has a
-# session of its own, since it drops the router's patches from the database that it reads. cta-final still reads
-# the routed database, since no trial of this stage has finished yet.
+# session of its own, since it drops the router's patches from the database that it reads.
 cta-eco: cta-route
 	$(call stage,cta-eco,$(CTA)/routed.odb flow/tcl/extract.tcl $(CTA_LEVEL)/eco.tcl $(CTA_BACKEND_TCL),$(CTA)/eco.odb,\
 	$(CTA_STAGE_ENV) EXTRACT_SOURCE=routed $(CTA_BACKEND_ORFS) run RUN_SCRIPT=flow/tcl/extract.tcl \
 	    RUN_LOG_NAME_STEM=7_3_extract && \
 	$(CTA_STAGE_ENV) $(CTA_BACKEND_ORFS) run RUN_SCRIPT=$(CTA_LEVEL)/eco.tcl RUN_LOG_NAME_STEM=7_4_eco)
 
-cta-final: cta-route
-	$(call stage,cta-final,$(CTA)/routed.odb $(CTA_LEVEL)/final.tcl $(CTA_BACKEND_TCL),$(CTA)/final.odb,\
+cta-final: cta-eco
+	$(call stage,cta-final,$(CTA)/eco.odb $(CTA_LEVEL)/final.tcl $(CTA_BACKEND_TCL),$(CTA)/final.odb,\
 	$(CTA_STAGE_ENV) $(CTA_BACKEND_ORFS) run RUN_SCRIPT=$(CTA_LEVEL)/final.tcl RUN_LOG_NAME_STEM=8_final)
 
 # A variable of the flow's platform setup, as the flow's make expands it
