@@ -494,3 +494,67 @@ detailed route stopped once on DRT-1231 (``g_pair[3].held_data[176]/SE``), lost 
 again, and its first pass ended with 7,284 violations after 27 minutes. We stopped it there to give the sign-off run
 the machine, so no routed result of the ECO exists, and ``cta-final`` still reads the routed database. Its next run
 should have the machine to itself.
+
+Clock-tree trials at the tree stage (not kept)
+----------------------------------------------
+
+Two changes to ``flow/cta/cts.tcl`` were tried on the third build's placed database (tile views of run 4a) with
+``make cta-cts`` alone, and judged by the stage's own ``report_clock_balance`` on placement estimates at the slow
+and fast corners. On the third build these estimates had foretold sign-off's port skew within a few picoseconds
+(-52.9 to +57.1 ps at the tree stage, 56.2 ps at SS in sign-off). Neither went into the flow.
+
+1. Long leaves split: every tree net that drives a register or a gate and whose sinks span more than 50 um was split
+   along its longer axis into groups of at most 50 um, each with a ``BUFx12`` at its centre. 34 leaves took 68
+   buffers, and registers that had shared a long leaf with distant ones came out later still: the port registers
+   spread wider (SS -74.6 to +68.5 ps, FF -37.8 to +57.5 ps), so the change was taken back. The 58 clock pins over the
+   clock-slew limit in sign-off lie on such leaves (up to 168 um of sinks under one ``BUFx12``), so the leaves still
+   need bounding, but by the tree builder's clustering rather than by a buffer level added after it.
+2. Port-register trim: port registers grouped by the first gate clone above them (or their leaf), and each group
+   moved toward the register mean at SS, a late group's root pins up one tree level and an early group's root pins
+   behind a ``BUFx12``, in up to four rounds. With one move up a group, the group means went from -51.3..+50.2 ps to
+   -18.2..+46.7 ps at SS, but from -23.6..+55.5 to -16.5..+61.9 ps at FF: the late group left is three drain slice
+   pointers at the end of a 128 um leaf wire, which a move up does not shorten, and it is later at FF than at SS.
+   With two moves up, groups overshot and ended at -69.8 ps at SS. The first form stopped with EST-0104 when a
+   buffer went in after pins had been moved without new estimates. The trim fixes the early gate clones; the late
+   side needs the same bounded leaves as trial 1, and both corners in its measure.
+
+Register bands, cluster bounds and a two-corner port trim (kept)
+----------------------------------------------------------------
+
+The cause of the long leaves is in the tree builder's clustering: it scales the sinks' region to a unit square and
+divides ``-sink_clustering_max_diameter`` by the region's shorter side. The strip's sinks span 588.7 x 16.2 um, so a
+diameter of 40 bounded nothing along the strip, and only the cluster size of 20 did (``clk_regs`` came out as 12
+clusters of 20, up to 166 um wide). The builder also balances the gate clones by the delay of the trees below them,
+but its own register tree only by wire length, which left the free registers about 90 ps apart. Three changes to
+``flow/cta/cts.tcl`` address both:
+
+- Register bands: the 239 free registers get a ``BUFx12`` for each band of at most 24 registers and 40 um, as the
+  gate clones do, so the builder balances them with the gates.
+- Cluster bounds: both clustering diameters are scaled by the sinks' aspect ratio (0.0275), so they bound a leaf
+  along the strip.
+- Port trim: the port registers are grouped by the gate or band buffer above them, and a group over 20 ps from the
+  register mean at either corner moves, a late group's root up past its buffer, an early one behind a delay buffer
+  sized from ``BUFx2`` to ``BUFx12``. Each round is measured at both corners together, and a move that brings its
+  group no closer is undone (at most three rounds, about 30 s).
+
+The change was judged at the tree stage on the third build's placement, then run from synthesis on the routed
+tile's views of the release build (tile run 4 reproduced, see ``runs/release_1_0.rst``) to global routing, and
+stopped in detailed routing to give the release run the machine. The release build is the same RTL and tile views
+with the tree of 4c5702a:
+
+===================================================  =====================  =====================
+Tree stage, placement estimates                      4c5702a (release)      With the change
+===================================================  =====================  =====================
+``clk`` registers, SS                                460.7 to 626.8 ps      478.7 to 562.1 ps
+``clk`` registers, FF                                289.9 to 428.0 ps      303.5 to 347.4 ps
+Fill and drain port registers, SS                    -39.1 to +91.4 ps      -14.2 to +16.3 ps
+Fill and drain port registers, FF                    -21.1 to +83.4 ps      -9.7 to +5.6 ps
+Tree stage setup / hold                              -4.7 / +8.6 ps         -12.6 / +8.8 ps
+Global route setup / TNS / hold                      -67.1 / -551.1 / -8.6  -58.4 / -437.1 / +0.1
+===================================================  =====================  =====================
+
+On the third build's placement the tree stage read port registers within -15.7..+17.9 ps at SS and -10.3..+12.3 ps
+at FF, with no register clock pin over 60 ps of slew on the slow and fast estimates (was 149 ps on 62 pins). At
+global route on that placement, setup was -49.2 ps against -37.9 ps before: moving the port registers to the mean
+took away skew that had helped the fill and drain data paths (``drain_ready`` into the slice pointers, and the slice
+pointers to ``drain_data``). The clock slew at TT, routing, the ECO and sign-off have not been run with the change.

@@ -1,6 +1,8 @@
 # CLOCK TREE
 set core_clock clk
 set clock_buffer BUFx12_ASAP7_75t_L
+# The tree builder clusters the gates' copies and the free registers' band buffers in groups of at most this many,
+# spanning at most this many um along the strip
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 # The platform's clock wire estimate is 51 ohm/um, while the top's tree runs on M4 to M7 at 12 to 20
@@ -8,9 +10,10 @@ set clock_wire_layer M5
 set min_clock_layer M4
 set tile_clock_pin clk
 set clock_gate_pattern ICG*
+set clock_gate_input CLK
 set clock_gate_output GCLK
-# A clock gate is cloned until each copy drives at most this many registers over at most this width in um. Every
-# copy is the stronger gate, and the tree builder groups the copies as it does macros.
+# A clock gate is cloned until each copy drives at most this many registers over at most this width in um, and every
+# copy is the stronger gate. The free registers are split into bands by the same limits.
 set clock_gate_cell ICGx4_ASAP7_75t_L
 set gate_max_fanout 24
 set gate_max_span 40.0
@@ -24,6 +27,9 @@ set trunk_stops {6.0 90.0}
 # The tiles' branch and the register tree are balanced at this corner
 set balance_corner slow
 set max_delay_buffers 24
+# ps from the register mean beyond which a group of port registers is trimmed, at either corner
+set port_trim 20.0
+set max_trim_rounds 3
 # The last delay buffer takes the size from this list that trims the balance best
 set trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
