@@ -538,12 +538,12 @@ but its own register tree only by wire length, which left the free registers abo
   group no closer is undone (at most three rounds, about 30 s).
 
 The change was judged at the tree stage on the third build's placement, then run from synthesis on the routed
-tile's views of the release build (tile run 4 reproduced, see ``runs/release_1_0.rst``) to global routing, and
-stopped in detailed routing to give the release run the machine. The release build is the same RTL and tile views
+tile's views of the clean build (tile run 4 reproduced, see ``runs/clean_build.rst``) to global routing, and
+stopped in detailed routing to give the clean build the machine. The clean build is the same RTL and tile views
 with the tree of 4c5702a:
 
 ===================================================  =====================  =====================
-Tree stage, placement estimates                      4c5702a (release)      With the change
+Tree stage, placement estimates                      4c5702a (clean)        With the change
 ===================================================  =====================  =====================
 ``clk`` registers, SS                                460.7 to 626.8 ps      478.7 to 562.1 ps
 ``clk`` registers, FF                                289.9 to 428.0 ps      303.5 to 347.4 ps

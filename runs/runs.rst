@@ -245,3 +245,48 @@ the standard-cell area with scan and taps over the core area.
      - 0
      - design area 191,149 um2, 82% (flow)
      - top route, third build
+   * - ``cta_tile``
+     - sign-off, ``make signoff`` from an empty build folder (4c5702a), run 4 reproduced
+     - -23.4
+     - -76.1
+     - +7.4
+     - 0
+     - 0
+     - 7,114 um2
+     - make signoff from an empty build folder
+   * - ``cta``
+     - tree stage, register bands, scaled clustering and two-corner port trim (49d5148), tile views of run 4
+     - -12.6
+     - -42.2
+     - +8.8
+     -
+     -
+     -
+     - top route, register bands
+   * - ``cta``
+     - global route, as above, stopped in detailed routing
+     - -58.4
+     - -437.1
+     - +0.1
+     - 0
+     -
+     -
+     - top route, register bands
+   * - ``cta``
+     - global route, ``make signoff`` from an empty build folder (4c5702a)
+     - -67.1
+     - -551.1
+     - -8.6
+     - 0
+     -
+     -
+     - make signoff from an empty build folder
+   * - ``cta``
+     - routed and extracted, same run, before the ECO's repair
+     - -51.3
+     - -903.7
+     - -17.9
+     - 0
+     - 0
+     -
+     - make signoff from an empty build folder

@@ -1,0 +1,27 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit b3d6843, whose fill path drives the column copies from a head register (reason: a
+trial global route of the top gave -58.2 ps on the old skid select, ``runs/cta_placement.rst``). Every later RTL
+change needs a reason from a report, a review or a failing test, and is listed here.
+
+- 56d71cc and the commit after it, at the top: the fill path's skid buffer is two entries with write and read
+  pointers, and the entry under the write pointer takes the port's data in every cycle that ``fill_ready`` is high,
+  so that the enables of its clock gates are registers alone; the drain path's skid register takes every beat
+  taken from the tiles, so that its gate's enable does not wait for ``drain_ready`` (reason: the top's sign-off run
+  at 4601462 missed setup by 135.6 ps on the gate enables of the fill path's head and skid registers, which the
+  tiles' ready outputs reached across the strip, ``runs/cta_route.rst``; with the first version of the change, the
+  port's ``fill_valid`` reached the entries' gates across the strip at -190.5 ps after the top's tree, and
+  ``drain_ready`` the drain skid gates). The top bench (14 of 14, ``products_per_cycle`` 224.58, ``step_cycles_max``
+  5), 100% coverage and mutants (30 of 30, 18 of 20) pass unchanged (``make function-cta``).
+- At the top, the fill path's column copies each take two entries with pointers of their own, the entry under the
+  write pointer loading in every cycle so that its gate enable is that pointer, the drain output register and skid register become a two-entry buffer with
+  pointers (its data pins select by eight copies of the read pointer, one per 32-bit slice), and the command
+  register becomes four copies, one per tile column (reason: the top's sign-off run at 6685985 missed setup by
+  164.3 ps on the column copies' gate enables and by 93.3 ps at global route on the drain output gate from
+  ``drain_ready``, and flat timing by 54.8 ps from the command register into ``u_tile_3``, ``runs/cta_route.rst``;
+  review DR-20 in ``doc/design_review.rst``). The top bench passes unchanged (14 of 14, ``products_per_cycle`` 224.58,
+  ``step_cycles_max`` 5), with 100% coverage and mutants as recorded in ``runs/coverage.rst`` (``make function-cta``).
+- In ``tile_ctrl``, with the tile rebuilt after the change: the assertions start after the first clock edge with
+  reset high (reason: the top's gate-level runs from random starts, ``runs/coverage.rst``). The assertions are not
+  synthesized, and the top bench now keeps every assertion on from time 0.

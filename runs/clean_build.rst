@@ -1,0 +1,69 @@
+==========================================
+make signoff from an empty build folder
+==========================================
+
+The first whole run of ``make -j4 signoff SIGNOFF_RECORD=--record`` from a clean clone with an empty build folder,
+at 4c5702a (the top's ECO stage in the chain), started at 01:39, with ``make handoff`` queued behind it. The clone
+had no locked limits beside it, so its sign-off runs read ``lock`` as N/A; the tile's release run below was given
+them and compared them. This record covers the run up to the top's ECO stage, which was still in detailed routing
+when it was written (05:50).
+
+Parts
+=====
+
+=======================  =======  ==========  ==================================================================
+Part                     Result   Time        Note
+=======================  =======  ==========  ==================================================================
+xcheck                   PASS     11 s
+build-cta_tile           PASS     54 min      synthesis to the routed abstract, the flow's final TNS -76.1 ps
+scan-shift-cta_tile      PASS     29 s        8 chains of 64 bits
+targets-cta_tile         PASS     77 s        port registers 236.1 to 317.0 ps at SS (skew 80.9 ps), FF 57.6 ps
+signoff-cta_tile         FAIL     15 min      SIGNOFF OPEN, 25 groups pass, open on slack and clocks
+build-cta                running              ECO stage in detailed routing at 05:50
+=======================  =======  ==========  ==================================================================
+
+Tile
+====
+
+The tile's stages reproduced run 4 (``runs/cta_tile_eco.rst``) to the figure: the same RTL, flow and thread counts
+gave the same final database, and the sign-off run wrote the same 13 figures to ``runs/signoff.csv``. Its open items
+are the two rows of ``signoff/pending``::
+
+    OPEN  slack   setup/func/SS: -0.02344 ns, row_weights[100]$_DFF_P_/QN to
+                  window_column[2].filter_row[1].u_pe/first_level[2].sum[15]$_DFF_P_/D; 6 of 10459 endpoints miss
+    OPEN  clocks  port_skew/func/SS/clk: 0.052048 ns (at most 0.05), fill_word[127]$_DFF_P_/CLK at 0.2954,
+                  mean 0.2433; 1 of 695 port registers over
+    SIGNOFF OPEN cta_tile (not signed off): 25 passed; open: slack, clocks
+
+``signoff run signoff/cta_tile.toml --release`` on the same build, with the locked limits beside the clone, passed
+``lock`` and ``record`` (15 of 15 figures within 2% of the record) and ended SIGNOFF FAIL with 27 groups passing,
+since a release allows no open item. Hold +7.4 ps, clock-pin slew 24.5 ps, drop 0.41% VDD and 0.44% VSS, power
+54.87 mW.
+
+Top
+===
+
+The top was built on the tile's abstract from the same run (tile run 4's views, where the third build had used
+those of run 4a), with the tree of 4c5702a.
+
+=======================================  ==========  ==========  ==========
+Stage                                    WNS, ps     TNS, ps     Hold, ps
+=======================================  ==========  ==========  ==========
+Tree stage, after repair (estimate)      -4.7                    +8.6
+Global route, after repair (estimate)    -67.1       -551.1      -8.6
+Routed, extracted (ECO before repair)    -51.3       -903.7      -17.9
+ECO after repair (estimate)              +10.8       0           +3.0
+=======================================  ==========  ==========  ==========
+
+The tree stage put the port registers at -39.1 to +91.4 ps of the register mean at SS (third build -52.9 to +57.1),
+and every miss at global route is a ``drain_data`` output behind a late slice pointer, the same class as the third
+build's output-setup miss. Detailed routing took 67 minutes with the machine shared and ended clean.
+
+The ECO found 111 nets over 150 um with over 50 um on M2 and M3 and gave them the RC of M6 and M7. Repair inserted 103
+buffers on 104 slew misses, 3 buffers and 25 resizes for 101 setup endpoints and 250 hold buffers for 206 hold
+endpoints, then routed 713 changed nets again and the 111 long nets on M6 and M7. Its detailed route stopped once on
+DRT-1231 after three passes (``u_fill_route/g_column[3].data[450]/D``); that net lost its wires and the route started
+again, whose first pass ended with 8,289 violations after 30 minutes. The final stage, the top's sign-off and
+release runs, flat timing and the hand-off views had not run when this was written.
+
+The tree change of 49d5148 (``runs/cta_route.rst``) was made during this run and is not in it.
