@@ -6,7 +6,7 @@ The first whole run of ``make -j4 signoff SIGNOFF_RECORD=--record`` from a clean
 at 4c5702a (the top's ECO stage in the chain), started at 01:39, with ``make handoff`` queued behind it. The clone
 had no locked limits beside it, so its sign-off runs read ``lock`` as N/A; the tile's release run below was given
 them and compared them. This record covers the run up to the top's ECO stage, which was still in detailed routing
-when it was written (05:50).
+when it was written (06:15).
 
 Parts
 =====
@@ -19,7 +19,7 @@ build-cta_tile           PASS     54 min      synthesis to the routed abstract, 
 scan-shift-cta_tile      PASS     29 s        8 chains of 64 bits
 targets-cta_tile         PASS     77 s        port registers 236.1 to 317.0 ps at SS (skew 80.9 ps), FF 57.6 ps
 signoff-cta_tile         FAIL     15 min      SIGNOFF OPEN, 25 groups pass, open on slack and clocks
-build-cta                running              ECO stage in detailed routing at 05:50
+build-cta                running              ECO stage in detailed routing at 06:15
 =======================  =======  ==========  ==================================================================
 
 Tile
@@ -63,7 +63,12 @@ The ECO found 111 nets over 150 um with over 50 um on M2 and M3 and gave them th
 buffers on 104 slew misses, 3 buffers and 25 resizes for 101 setup endpoints and 250 hold buffers for 206 hold
 endpoints, then routed 713 changed nets again and the 111 long nets on M6 and M7. Its detailed route stopped once on
 DRT-1231 after three passes (``u_fill_route/g_column[3].data[450]/D``); that net lost its wires and the route started
-again, whose first pass ended with 8,289 violations after 30 minutes. The final stage, the top's sign-off and
-release runs, flat timing and the hand-off views had not run when this was written.
+again, whose first pass ended with 8,289 violations after 30 minutes. The second attempt stopped the same way in its
+third pass, on another pin of the column copies (``u_fill_route/g_column[2].data[169]/SE``, after 8,289 and 2,568
+violations), and the third attempt of the four that ``eco_route_attempts`` allows began at 06:08. Each retry frees
+one net and starts the detailed route from its first pass, which costs 45 minutes here, and the pins it stops on are
+untouched flops in the dense column copies. Destroying the wires of every net on the failing instance, or of all
+nets while keeping the guides, are the next things to try. The final stage, the top's sign-off and release runs,
+flat timing and the hand-off views had not run when this was written (06:15).
 
 The tree change of 49d5148 (``runs/cta_route.rst``) was made during this run and is not in it.

@@ -69,6 +69,8 @@ Open, each listed in `signoff/pending` with its figure and cause:
 - Flat timing across the hierarchy (last run at 6685985).
 - The tile's `cmd_valid` reaches its queue through the write decode, 412.6 ps of the 420 ps the tile keeps.
 - Two top mutants survive and are argued unobservable at every port (`runs/coverage.rst`).
+- The top's ECO stage stops on DRT-1231 at untouched pins of the fill column copies and retries from the first
+  pass of detailed routing, 45 minutes a retry (`runs/clean_build.rst`).
 - The top's hand-off views have not been written yet.
 
 ## Tools
