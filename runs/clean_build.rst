@@ -72,3 +72,9 @@ nets while keeping the guides, are the next things to try. The final stage, the 
 flat timing and the hand-off views had not run when this was written (06:15).
 
 The tree change of 49d5148 (``runs/cta_route.rst``) was made during this run and is not in it.
+
+The third attempt got through without DRT-1231, but its detailed route stayed at 2,491 violations from the fourth
+pass to the 64th (740 on M1 and 1,537 on M2, most of them Metal Spacing between the gated clock nets near the gate
+clones and VDD or VSS, and some shorts around ``u_tile_6``). ``eco.tcl`` then stopped on the violations left, so
+``build-cta`` failed after 4.7 hours, and the top's final stage, sign-off, flat timing and hand-off did not run.
+

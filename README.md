@@ -69,8 +69,9 @@ Open, each listed in `signoff/pending` with its figure and cause:
 - Flat timing across the hierarchy (last run at 6685985).
 - The tile's `cmd_valid` reaches its queue through the write decode, 412.6 ps of the 420 ps the tile keeps.
 - Two top mutants survive and are argued unobservable at every port (`runs/coverage.rst`).
-- The top's ECO stage stops on DRT-1231 at untouched pins of the fill column copies and retries from the first
-  pass of detailed routing, 45 minutes a retry (`runs/clean_build.rst`).
+- The top's ECO stage stopped twice on DRT-1231 at untouched pins of the fill column copies, and its third route
+  ended with 2,491 violations, mostly M1 and M2 spacing between gated clock nets and the rails, so the clean build's
+  top has no final database and `make signoff` fails there (`runs/clean_build.rst`).
 - The top's hand-off views have not been written yet.
 
 ## Tools
