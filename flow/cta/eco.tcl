@@ -269,12 +269,17 @@ global_route -congestion_report_file $build/congestion_eco.rpt -verbose
 foreach net $raised {
     $net setSigType SIGNAL
 }
+# The detailed router reads the clock layer range from the block too, and reroutes clock nets wherever its passes
+# rip up a region. With the long nets' M6 and M7 left there, it pulled the gated clock nets from their M1 and M2
+# pins up to M6 and stayed at 2,491 spacing violations at their gate clones (clean build at 4c5702a). The clock
+# range goes back to the one the tree was routed in.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 puts "eco: $added cells added, $resized resized, [llength $changed] nets changed, $rerouted routed again,\
     [llength $raised] long nets on [join $long_net_layers { and }]"
 
 # DETAILED ROUTE
-# The router can stop on a pin of an unchanged net without an access point (DRT-1231). That net loses its wires
-# too, and the route starts again.
+# The router can stop on a pin of an unchanged net without an access point (DRT-1231). The nets of that cell lose
+# their wires too, and the route starts again.
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
@@ -296,11 +301,13 @@ for {set attempt 1} {1} {incr attempt} {
         if {$inst eq "NULL"} {
             error "eco: no instance for $pin"
         }
-        set net [[$inst findITerm [string range $pin $slash+1 end]] getNet]
-        if {[$net getWire] ne "NULL"} {
+        # Every signal net of the cell loses its wires, since the neighbours' wires can block the pin's access
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
             odb::dbWire_destroy [$net getWire]
+            puts "eco: [$net getName] loses its wires for $pin, attempt [expr {$attempt + 1}]"
         }
-        puts "eco: [$net getName] loses its wires for $pin, attempt [expr {$attempt + 1}]"
     }
 }
 
