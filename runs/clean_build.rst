@@ -78,3 +78,43 @@ pass to the 64th (740 on M1 and 1,537 on M2, most of them Metal Spacing between 
 clones and VDD or VSS, and some shorts around ``u_tile_6``). ``eco.tcl`` then stopped on the violations left, so
 ``build-cta`` failed after 4.7 hours, and the top's final stage, sign-off, flat timing and hand-off did not run.
 
+
+Second run, 032b436
+===================
+
+``make -j4 signoff SIGNOFF_RECORD=--record`` from a clean clone with an empty build folder at 032b436 (the top's
+register bands of 49d5148 and the ECO's clock layer fix below), with the locked limits beside the clone, started at
+08:21 on a machine whose build folders from earlier runs were gone. ``make handoff`` is queued behind it.
+
+The tile did not reproduce run 4, although no tile input changed since 4c5702a: on this machine the same commit and
+thread counts gave another tile (its ECO rounds buffered other nets, and the port registers lie at 238.4 to 321.3 ps
+at SS against 236.1 to 317.0 ps). The tile's part took 110 minutes, with a CI run beside it for the first 30.
+
+=======================  =======  ==========  ==================================================================
+Part                     Result   Time        Note
+=======================  =======  ==========  ==================================================================
+xcheck                   PASS     21 s
+build-cta_tile           PASS     110 min     synthesis to the routed abstract
+scan-shift-cta_tile      PASS     38 s
+targets-cta_tile         PASS     120 s       port registers 238.4 to 321.3 ps at SS (skew 82.8 ps), FF 58.0 ps
+signoff-cta_tile         FAIL     24 min      26 groups pass; slack failed on the pending row of run 4's setup
+                                              miss, which nothing fails under any more; clocks open on port skew
+=======================  =======  ==========  ==================================================================
+
+Tile sign-off figures: setup +9.0 ps at SS, hold +10.0 ps, clock-pin slew 24.5 ps at TT, drop 0.41% VDD and 0.45%
+VSS at ``clkbuf_macro_0_column5376``, power 54.88 mW, 7,115.5 um2 of cells. The one miss::
+
+    fail port_skew/func/SS/clk: 0.05581 ns (at most 0.05), fill_word[127]$_DFF_P_/CLK at 0.2998, mean 0.244;
+         2 of 695 port registers over
+
+TT (42.1 ps) and FF (34.6 ps) pass. The setup row left ``signoff/pending`` in 5f85d57 and the skew row took the new
+figure; with that, ``signoff run signoff/cta_tile.toml --release`` on the same build passed 28 groups, ``lock`` and
+``record`` (15 of 15) among them, and ended SIGNOFF FAIL on ``clocks`` alone.
+
+The top's tree stage on these views: the tiles' clock pins lead the top's registers by -4.1 ps at SS and -32.7 ps at
+FF after three delay buffers, the port trim added 8 delay buffers and left the port registers within 19.6 ps of the
+mean, and repair ended at -22.4 ps setup and +8.5 ps hold (estimates). Global route ended without overflow at -43.3 ps
+(TNS -465.2 ps) and hold +0.3 ps, every miss a ``drain_data`` output behind a slice pointer as before (4c5702a:
+-67.1 ps, TNS -551.1 ps, hold -8.6 ps).
+
+The top's detailed route began at 11:10 and was still in its first pass at 11:48 (6,514 violations at 80%).
