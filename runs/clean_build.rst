@@ -79,6 +79,15 @@ clones and VDD or VSS, and some shorts around ``u_tile_6``). ``eco.tcl`` then st
 ``build-cta`` failed after 4.7 hours, and the top's final stage, sign-off, flat timing and hand-off did not run.
 
 
+Cause of the 2,491 violations, read by query on the first run's databases before they were lost: ``routed.odb``
+held the block's clock layer range at M4 to M7 and ``eco.odb`` at M6 to M7. The ECO sets the clock range to the long
+nets' M6 and M7 for their global route, where they run as clock nets, and did not set it back. The detailed router
+reads that range from the block and reroutes clock nets in every region it repairs, so it pulled gated clock nets
+from their M1 and M2 pins toward M6: ``copy_clk[1]_clone1`` had 0.816 um on M6 after the ECO and none before. The
+violations clustered at those nets. 032b436 restores the range of the tree's route (M4 to M7) after the ECO's
+global route, and a DRT-1231 retry now frees every signal net on the failing cell rather than the pin's net alone.
+The second run below is the first test of both.
+
 Second run, 032b436
 ===================
 

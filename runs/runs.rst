@@ -290,3 +290,21 @@ the standard-cell area with scan and taps over the core area.
      - 0
      -
      - make signoff from an empty build folder
+   * - ``cta_tile``
+     - sign-off, second ``make signoff`` from an empty build folder (032b436), another tile than run 4
+     - +9.0
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 7,115.5 um2
+     - make signoff from an empty build folder, second run
+   * - ``cta``
+     - global route, same run, register bands on this tile's views
+     - -43.3
+     - -465.2
+     - +0.3
+     - 0
+     -
+     -
+     - make signoff from an empty build folder, second run

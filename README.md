@@ -17,9 +17,9 @@ abstract, so both are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock `clk` at SS | 1.0 GHz | tile -23.4 ps (6 endpoints, a `row_weights` broadcast); top -37.6 ps on 21 endpoints (the skid read pointer's selects) and -75.5 ps on 16 output pins (`drain_data`), no gate enable among them | tile `make signoff` from an empty build folder at 4c5702a (`runs/clean_build.rst`, equal to run 4), top `signoff run` on its third build at 5ed353b (`runs/cta_route.rst`) |
+| Core clock `clk` at SS | 1.0 GHz | tile met, +9.0 ps; top -37.6 ps on 21 endpoints (the skid read pointer's selects) and -75.5 ps on 16 output pins (`drain_data`), no gate enable among them | tile `make signoff` from an empty build folder at 032b436 (`runs/clean_build.rst`, second run), top `signoff run` on its third build at 5ed353b (`runs/cta_route.rst`) |
 | Fabric clock `hclk` | 250 MHz | the setup misses are on `clk`, and the crossings from `hclk` keep 469 ps of their 1.0 ns bound | top `make signoff`, 6685985 |
-| Hold at SS and FF | 8 ps uncertainty | tile met (+7.4 ps); top -31.1 ps at SS, -7.4 ps at FF (tile drain outputs into the pair registers, fill inputs) | tile `make signoff` at 4c5702a (`runs/clean_build.rst`), top third build at 5ed353b (`runs/cta_route.rst`) |
+| Hold at SS and FF | 8 ps uncertainty | tile met (+10.0 ps); top -31.1 ps at SS, -7.4 ps at FF (tile drain outputs into the pair registers, fill inputs) | tile `make signoff` at 032b436 (`runs/clean_build.rst`), top third build at 5ed353b (`runs/cta_route.rst`) |
 | Throughput | at least 204.8 products a cycle | 224.58 | top bench `workload`, b3d6843 and 6685985 |
 | Cycles per step | at most 5 | 5.000 | top bench `workload`, b3d6843 and 6685985 |
 | Tile latency | at most 8 cycles | 6 | tile bench `latency`, 2fd912d |
@@ -28,10 +28,10 @@ abstract, so both are estimates.
 | Tile outline | roughly square, die area at most 23,450 um2 | 151.6 x 154.4 um, 23,410 um2 | `make floorplan`, 1766ce6; die area from the tile's `signoff run`, 867fc3d |
 | Top outline | about twice as wide as tall, die area at most 236,000 um2 | 656.3 x 358.9 um (1.83), 235,537 um2 | `make cta-floorplan`, 1766ce6; die area from the top's `make signoff`, 6685985 |
 | Channels between tiles | at most 12 um | 9.99 to 10.03 um, also in the final top | `make cta-check-floorplan`, `make signoff` (targets-cta), 6685985 |
-| Port-register clock, tile | insertion at most 400 ps, skew at most 100 ps | 317.0 ps, skew 80.9 ps at SS; FF 213.0 ps and 57.6 ps | `make signoff` (targets-cta_tile), 4c5702a |
+| Port-register clock, tile | insertion at most 400 ps, skew at most 100 ps | 321.3 ps, skew 82.8 ps at SS; FF 215.6 ps and 58.0 ps | `make signoff` (targets-cta_tile), 032b436 |
 | Port-register clock, top | `clk` 650 ps and 100 ps, `hclk` 150 ps and 100 ps | `clk` 613.3 ps, skew 117.9 ps; `hclk` 144.1 ps, skew 2.6 ps at SS | `make check-targets-final-cta` on the third build, 5ed353b |
 | Static drop, top share | at most 1.2% | 0.56% VDD, 0.38% VSS (estimate) | top third build at 5ed353b |
-| Static drop, tile share | at most 0.8% | 0.41% VDD, 0.44% VSS, fed at the top's M6 crossings | tile `make signoff` at 4c5702a |
+| Static drop, tile share | at most 0.8% | 0.41% VDD, 0.45% VSS, fed at the top's M6 crossings | tile `make signoff` at 032b436 |
 | Cells, tile | plan 47,000, sign-off bar 75,000 | 46,940 after synthesis | tile `signoff run`, 2fd912d |
 | Cells, top own | plan 13,000, sign-off bar 39,000 | 11,287 after synthesis, 20,950 placed; within the bar in sign-off's size check | top `make signoff`, 6685985 |
 | Routing layers | tile M1 to M5, top to M7, M8 and M9 power | held by sign-off's routing check at both levels | `signoff run` |
@@ -41,10 +41,11 @@ abstract, so both are estimates.
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made. `make signoff` ran from an empty build folder for
-the first time at 4c5702a (`runs/clean_build.rst`). Its tile part reproduced tile run 4 and ends SIGNOFF OPEN, and the
-tile's `signoff run --release` ends FAIL on the same two open items. Its top part had reached the ECO stage when
-these records were written, so the top's figures above are still those of the third build.
+The design is not signed off, and release 1.0 has not been made. `make signoff` ran from an empty build folder at
+4c5702a and again at 032b436 (`runs/clean_build.rst`). At 032b436 the tile meets setup and hold and its
+`signoff run --release` passes 28 groups and fails on `clocks` alone (port skew 55.8 ps against 50). The same commit
+gave a different tile on this machine than run 4 did, so tile figures name the run. The top of that run was in
+detailed routing when these records were written, so the top's figures above are still those of the third build.
 
 Closed:
 - Specification, interface, design review (DR-01 to DR-20) and a bit-exact reference model.
@@ -52,26 +53,29 @@ Closed:
   mutants and 100% coverage, and every run passes at gate level from random starts.
 - Our own flow from synthesis to GDS at both levels by make, with ECO stages on the extracted routed databases of
   both levels and the tile's routed abstract written one session a view.
-- The tile's sign-off run passes 25 groups, including equivalence, structure, routing, DRC, LVS, power and drop.
+- The tile's release run at 032b436 passes every group but `clocks`, including slack, equivalence, structure,
+  routing, DRC, LVS, power, drop and the record.
 - Own checks: four-state reset run, scan shift at both levels, targets, flat timing, the flow's constraint check,
   the hand-off read-backs and the drop sum over both levels. Each is shown failing on a bad input.
 
 Open, each listed in `signoff/pending` with its figure and cause:
-- Tile: setup -23.4 ps on 6 endpoints (a `row_weights` broadcast that the ECO's second round routed longer) and
-  port-register skew 52.0 ps on one register (`fill_word[127]`).
+- Tile: port-register skew 55.8 ps at SS on two registers (`fill_word[127]` the latest), behind a gate clone of
+  the fill word, whose registers spread over the tile; TT and FF pass.
 - Top (third build): setup -37.6 ps on the skid read pointer's selects, output setup -75.5 ps on `drain_data`,
   hold -31.1 ps at SS, slew 0.459 ns, clock-pin slew 153.6 ps, port-register skew 59.6 ps at FF, and `levels` until
   the tile passes. The ECO stage now in the chain repairs the first four on the extracted routed top. The tree change
   of 49d5148 (register bands, cluster bounds scaled to the strip, a port trim at both corners) brings the port
-  registers within -14.2..+16.3 ps at SS at the tree stage, against -39.1..+91.4 ps at 4c5702a, and has not been
-  routed yet (`runs/cta_route.rst`).
+  registers within -14.2..+16.3 ps at SS at the tree stage, against -39.1..+91.4 ps at 4c5702a; the second clean
+  build routes it (`runs/cta_route.rst`, `runs/clean_build.rst`).
 - Targets: the top's port-register skew at SS (117.9 ps, third build).
 - Flat timing across the hierarchy (last run at 6685985).
 - The tile's `cmd_valid` reaches its queue through the write decode, 412.6 ps of the 420 ps the tile keeps.
 - Two top mutants survive and are argued unobservable at every port (`runs/coverage.rst`).
 - The top's ECO stage stopped twice on DRT-1231 at untouched pins of the fill column copies, and its third route
   ended with 2,491 violations, mostly M1 and M2 spacing between gated clock nets and the rails, so the clean build's
-  top has no final database and `make signoff` fails there (`runs/clean_build.rst`).
+  top has no final database and `make signoff` fails there (`runs/clean_build.rst`). The ECO left the block's clock
+  layer range at the long nets' M6 and M7; 032b436 sets it back before the detailed route, and the second clean
+  build is its first test.
 - The top's hand-off views have not been written yet.
 
 ## Tools
