@@ -127,6 +127,7 @@ mean, and repair ended at -22.4 ps setup and +8.5 ps hold (estimates). Global ro
 -67.1 ps, TNS -551.1 ps, hold -8.6 ps).
 
 The top's detailed route began at 11:10. Its first pass ended with 9,772 violations after about 55 minutes, the second
-with 1,214, the third with 610, and the fourth stood at 437 at 30% when this record was written (13:45). The top's ECO
-stage, and with it the clock-layer fix of 032b436, had not started then, so that fix is still untested. The top's
-final stage, its sign-off, flat timing, the top's targets and ``make handoff`` had not run either.
+with 1,214, the third with 610, and the route ended clean (0 violations) at 13:58, after 2 hours 48 minutes. The ECO
+stage began then on the extracted routed top, so the clock-layer fix of 032b436 was still untested when this record
+was written (14:02). The top's final stage, its sign-off, flat timing, the top's targets and ``make handoff`` had not
+run either.

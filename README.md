@@ -45,8 +45,8 @@ The design is not signed off, and release 1.0 has not been made. `make signoff` 
 4c5702a and again at 032b436 (`runs/clean_build.rst`). At 032b436 the tile meets setup and hold and its
 `signoff run --release` passes 28 groups and fails on `clocks` alone (port skew 55.8 ps against 50). The same commit
 gave a different tile on this machine than run 4 did, so tile figures name the run. The top of that run was in
-detailed routing when these records were written (global route -43.3 ps against -67.1 ps at 4c5702a), so the top's
-figures above are still those of the third build.
+its ECO stage when these records were written (global route -43.3 ps against -67.1 ps at 4c5702a, detailed route
+clean), so the top's figures above are still those of the third build.
 
 Closed:
 - Specification, interface, design review (DR-01 to DR-20) and a bit-exact reference model.
