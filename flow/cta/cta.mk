@@ -71,11 +71,15 @@ cta-route: cta-global-route
 
 # Repair on the extracted routed top, which then routes the changed and the long nets again. Extraction has a
 # session of its own, since it drops the router's patches from the database that it reads.
+# Its detailed route is a full one, and takes every core but one, at a count of its own
+CTA_ECO_THREADS = 14
+
 cta-eco: cta-route
 	$(call stage,cta-eco,$(CTA)/routed.odb flow/tcl/extract.tcl $(CTA_LEVEL)/eco.tcl $(CTA_BACKEND_TCL),$(CTA)/eco.odb,\
 	$(CTA_STAGE_ENV) EXTRACT_SOURCE=routed $(CTA_BACKEND_ORFS) run RUN_SCRIPT=flow/tcl/extract.tcl \
 	    RUN_LOG_NAME_STEM=7_3_extract && \
-	$(CTA_STAGE_ENV) $(CTA_BACKEND_ORFS) run RUN_SCRIPT=$(CTA_LEVEL)/eco.tcl RUN_LOG_NAME_STEM=7_4_eco)
+	$(CTA_STAGE_ENV) $(CTA_ORFS) NUM_CORES=$(CTA_ECO_THREADS) run RUN_SCRIPT=$(CTA_LEVEL)/eco.tcl \
+	    RUN_LOG_NAME_STEM=7_4_eco)
 
 cta-final: cta-eco
 	$(call stage,cta-final,$(CTA)/eco.odb $(CTA_LEVEL)/final.tcl $(CTA_BACKEND_TCL),$(CTA)/final.odb,\

@@ -278,8 +278,20 @@ puts "eco: $added cells added, $resized resized, [llength $changed] nets changed
     [llength $raised] long nets on [join $long_net_layers { and }]"
 
 # DETAILED ROUTE
-# The router can stop on a pin of an unchanged net without an access point (DRT-1231). The nets of that cell lose
-# their wires too, and the route starts again.
+# Every net's wires go, and the router starts from the guides, as the routed stage did. With the routed wires kept
+# (second clean build at 032b436), its first pass still took as long as a full route's (53 minutes), its second pass
+# ended with 4,078 violations against the full route's 1,214 (M1 and M2 spacing at unchanged pins, shorts on M4 and
+# M6), and it stopped twice on DRT-1231 at pins of unchanged scan flops (u_ahb_regs, u_fill_route), in its first and
+# third pass. The full route from the same guides had ended clean.
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+}
+puts "eco: $cleared nets lose their wires and route again from their guides"
+# The router can stop on a pin without an access point (DRT-1231). The nets of that cell lose their wires too, and
+# the route starts again.
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
