@@ -131,3 +131,70 @@ with 1,214, the third with 610, and the route ended clean (0 violations) at 13:5
 stage began then on the extracted routed top, so the clock-layer fix of 032b436 was still untested when this record
 was written (14:02). The top's final stage, its sign-off, flat timing, the top's targets and ``make handoff`` had not
 run either.
+
+Second run, ECO with the routed wires kept
+------------------------------------------
+
+The next session found ``/var/cache`` intact, pulled main (c1f67d6, records only) into the clone and ran the same
+``make -j4 signoff SIGNOFF_RECORD=--record`` from 14:34. Every tile stage and the top to ``routed.odb`` were kept by
+their content hashes. The tile's sign-off ran again and gave the same 13 figures (``runs/signoff.csv`` unchanged),
+SIGNOFF OPEN with 27 groups passing and ``clocks`` open on the pending port-skew row. ``signoff run
+signoff/cta_tile.toml --release --out build/signoff/release_cta_tile -j 4`` on that build at c1f67d6 passed 28
+groups, ``lock`` and ``record`` (15 of 15) among them, and ended SIGNOFF FAIL on ``clocks`` alone (port skew 55.81 ps,
+``fill_word[127]``, 2 of 695 port registers over), as in the first session.
+
+The top's ECO stage on the extracted routed top (OpenROAD, 10 threads):
+
+=======================================  ==========  ==========  ==========
+Stage                                    WNS, ps     TNS, ps     Hold, ps
+=======================================  ==========  ==========  ==========
+Routed, extracted (ECO before repair)    -72.2       -1,919.3    -3.9
+ECO after repair (estimate)              +13.1       0           +3.0
+=======================================  ==========  ==========  ==========
+
+Repair inserted 66 buffers on 68 slew misses; for 32 setup endpoints (the worst the ENA of
+``u_drain_collect/g_entry[0].u_entry_gate/u_cell_clone8``, -52.8 ps) it resized 21 cells (18 to another Vt), swapped
+pins on 2 and moved one buffer; and 23 hold buffers took 26 hold endpoints from -3.9 ps to +3.0 ps. 90 cells were
+added and 3 resized, 189 nets changed, and 112 nets over 150 um with over 50 um on M2 and M3 went to M6 and M7. The
+clock layer range was back at M4 to M7 for the detailed route (032b436), which kept the routed wires of every other
+net:
+
+=========================  =============================  ================================================
+Attempt                    Passes                         End
+=========================  =============================  ================================================
+1                          first pass to 50%, 2,661       DRT-1231 on ``u_ahb_regs/blocks[3]`` SE
+2                          7,998 after the first pass,    DRT-1231 on ``u_fill_route/g_column[1].data[419]``
+                           4,078 after the second         SE, 2 minutes into the third pass
+3                          first pass to 40%, 6,208       stopped by hand at 17:50
+=========================  =============================  ================================================
+
+The routed stage's full route from the same guides had 9,772 violations after its first pass (53 minutes), 1,214
+after its second (67 minutes) and ended clean. With the routed wires kept, the ECO's route took as long a pass
+(53 minutes), so it rerouted the whole top anyway, and after its second pass 4,078 violations were left: 668 Metal
+Spacing on M1 and 1,242 on M2 at pins, 570 shorts on M4 and 601 on M6, where the full route had none on M1 and 37
+shorts on M2. Each DRT-1231 was on the SE pin of an untouched scan flop and restarted the route from its first pass,
+and each attempt began with more violations than the one before it (253, 3,018 and 4,347 at 10% of the first pass).
+The run was stopped: it was not converging, and a fourth attempt would have ended after the session.
+
+16b21b0 destroys the wires of every net before the ECO's detailed route, which then starts from the guides as the
+routed stage did (the guides of the global route and of the ECO's 189 changed and 112 long nets), and gives that
+stage 14 threads (``CTA_ECO_THREADS``). The stage reran from 17:55 with the routed top kept.
+
+Its rerun, from the guides on 14 threads, with the same repair (+13.1 ps setup and +3.0 ps hold as estimates),
+destroyed the wires of 25,033 nets and routed clean:
+
+=====  ==========  ==========================
+Pass   Violations  Time
+=====  ==========  ==========================
+0      10,272      38 minutes
+1      1,149       52 minutes
+2      670         21 minutes
+3      15
+4      0
+=====  ==========  ==========================
+
+The detailed route took 2 hours 3 minutes, no DRT-1231 came, the antenna check found no violation, and ``eco.odb``
+was written at 20:05 with its stamp. The 112 long nets went from 15,367 um on M2 and M3 and 406 um on M6 and M7 to
+356 um and 14,717 um. The final stage, the top's sign-off and release runs, flat timing, the top's targets and scan
+shift, and ``make handoff`` had not run on it when this was written (20:15), so the top's figures in the README and
+``signoff/pending`` are still the third build's.

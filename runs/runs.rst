@@ -308,3 +308,30 @@ the standard-cell area with scan and taps over the core area.
      -
      -
      - make signoff from an empty build folder, second run
+   * - ``cta``
+     - routed and extracted, same run, before the ECO's repair
+     - -72.2
+     - -1,919.3
+     - -3.9
+     - 0
+     - 0
+     -
+     - make signoff from an empty build folder, second run
+   * - ``cta``
+     - ECO with the routed wires kept, same run: stopped in its third attempt (DRT-1231 twice)
+     - +13.1 (estimate)
+     - 0
+     - +3.0 (estimate)
+     - 0
+     - 4,078
+     -
+     - make signoff from an empty build folder, ECO with the routed wires kept
+   * - ``cta``
+     - ECO routed from the guides (16b21b0), same run and repair
+     - +13.1 (estimate before the route)
+     - 0
+     - +3.0 (estimate before the route)
+     - 0
+     - 0
+     -
+     - make signoff from an empty build folder, ECO with the routed wires kept

@@ -43,10 +43,14 @@ abstract, so both are estimates.
 
 The design is not signed off, and release 1.0 has not been made. `make signoff` ran from an empty build folder at
 4c5702a and again at 032b436 (`runs/clean_build.rst`). At 032b436 the tile meets setup and hold and its
-`signoff run --release` passes 28 groups and fails on `clocks` alone (port skew 55.8 ps against 50). The same commit
-gave a different tile on this machine than run 4 did, so tile figures name the run. The top of that run was in
-its ECO stage when these records were written (global route -43.3 ps against -67.1 ps at 4c5702a, detailed route
-clean), so the top's figures above are still those of the third build.
+`signoff run --release` passes 28 groups and fails on `clocks` alone (port skew 55.8 ps against 50), the same at
+c1f67d6. The same commit gave a different tile on this machine than run 4 did, so tile figures name the run. The top
+of that run routed clean, and its ECO repaired the extracted routed top from -72.2 ps to +13.1 ps of setup and from
+-3.9 ps to +3.0 ps of hold (estimates), but its detailed route with the routed wires kept did not converge (4,078
+violations after two passes, two stops on DRT-1231). Since 16b21b0 the ECO routes every net again from the guides;
+that route ended clean (0 violations after 2 hours 3 minutes) and wrote the ECO database. The top's final stage,
+sign-off, flat timing and release run have not run on it yet, so the top's figures above are still the third
+build's.
 
 Closed:
 - Specification, interface, design review (DR-01 to DR-20) and a bit-exact reference model.
@@ -67,16 +71,14 @@ Open, each listed in `signoff/pending` with its figure and cause:
   the tile passes. The ECO stage now in the chain repairs the first four on the extracted routed top. The tree change
   of 49d5148 (register bands, cluster bounds scaled to the strip, a port trim at both corners) brings the port
   registers within -14.2..+16.3 ps at SS at the tree stage, against -39.1..+91.4 ps at 4c5702a; the second clean
-  build routes it (`runs/cta_route.rst`, `runs/clean_build.rst`).
+  build routed it clean (`runs/cta_route.rst`, `runs/clean_build.rst`).
 - Targets: the top's port-register skew at SS (117.9 ps, third build).
 - Flat timing across the hierarchy (last run at 6685985).
 - The tile's `cmd_valid` reaches its queue through the write decode, 412.6 ps of the 420 ps the tile keeps.
 - Two top mutants survive and are argued unobservable at every port (`runs/coverage.rst`).
-- The top's ECO stage stopped twice on DRT-1231 at untouched pins of the fill column copies, and its third route
-  ended with 2,491 violations, mostly M1 and M2 spacing between gated clock nets and the rails, so the clean build's
-  top has no final database and `make signoff` fails there (`runs/clean_build.rst`). The ECO left the block's clock
-  layer range at the long nets' M6 and M7; 032b436 sets it back before the detailed route, and the second clean
-  build is its first test.
+- The top's ECO at 16b21b0 routed clean from the guides (with the routed wires kept, it had stopped on DRT-1231 at
+  untouched scan flops and did not converge, `runs/clean_build.rst`). The top's final stage, sign-off, flat timing,
+  targets and release run have not run on this build, so the top's figures above are still the third build's.
 - The top's hand-off views have not been written yet.
 
 ## Tools
