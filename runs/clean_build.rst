@@ -195,6 +195,9 @@ Pass   Violations  Time
 
 The detailed route took 2 hours 3 minutes, no DRT-1231 came, the antenna check found no violation, and ``eco.odb``
 was written at 20:05 with its stamp. The 112 long nets went from 15,367 um on M2 and M3 and 406 um on M6 and M7 to
-356 um and 14,717 um. The final stage, the top's sign-off and release runs, flat timing, the top's targets and scan
-shift, and ``make handoff`` had not run on it when this was written (20:15), so the top's figures in the README and
-``signoff/pending`` are still the third build's.
+356 um and 14,717 um. The final stage then ran (``make cta-final cta-gds``, final database at 20:18, GDS at
+20:20); its own report on the extracted final top reads setup -47.3 ps at the slow corner (TNS -244.2 ps) and hold
++1.5 ps, so the full reroute took back about 60 ps of the repair's setup estimate. Those paths were not read. The
+top's sign-off and release runs, flat timing, the top's targets and scan shift, and ``make handoff`` had not run
+when this was written (20:30), so the top's figures in the README and ``signoff/pending`` are still the third
+build's.
