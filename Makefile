@@ -172,7 +172,7 @@ cta-early-synth: cta-synth abstract-TT
 	signoff run signoff/cta.toml --early $(CTA)/synth.v --out $(CTA)/early_synth -j $(NUM_CORES)
 
 ci: function-cta_tile function-cta ci-tile ci-top xcheck xcheck-case scan-shift-cta_tile scan-shift-case \
-	check-targets-cta_tile check-targets-case
+	check-targets-cta_tile check-targets-case eco-parasitics-case
 
 clean-tile:
 	rm -rf $(TILE)

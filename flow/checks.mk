@@ -2,7 +2,7 @@ OWN_CHECKS := build/own_checks
 TARGETS_ENV = KIT=$(KIT) PYTHON_EXE=$(PYTHON_EXE)
 OWN_OPENROAD = openroad -exit -no_init -no_splash
 
-.PHONY: xcheck xcheck-case scan-shift-cta_tile scan-shift-cta scan-shift-case check-targets-cta_tile check-targets-case \
+.PHONY: eco-parasitics-case xcheck xcheck-case scan-shift-cta_tile scan-shift-cta scan-shift-case check-targets-cta_tile check-targets-case \
 	flat-timing flat-timing-case
 
 # FOUR-STATE RESET RUN
@@ -47,6 +47,15 @@ scan-shift-case: place
 	    --clock clk --out $(OWN_CHECKS)/scan_case | tee $(OWN_CHECKS)/scan_case.log
 	grep -q "is fed from scan_en" $(OWN_CHECKS)/scan_case.log
 	grep -q "bits wrong on clk" $(OWN_CHECKS)/scan_case.log
+
+# TOP ECO PARASITICS
+# The procedures that give the top's ECO its parasitics, on the placed tile: a good input must pass and a file that
+# leaves the long nets out must stop the wire check
+eco-parasitics-case: place
+	$(TILE_STAGE_ENV) $(TILE_ORFS) run RUN_SCRIPT=tests/cases/eco_parasitics_case.tcl \
+	    RUN_LOG_NAME_STEM=eco_parasitics_case 2>&1 | tee $(TILE)/eco_parasitics_case.log
+	grep -q "^case: good input passed" $(TILE)/eco_parasitics_case.log
+	grep -q "^case: bad input stopped: eco: long net .* has no wire" $(TILE)/eco_parasitics_case.log
 
 # TARGETS
 check-targets-cta_tile: place

@@ -65,20 +65,25 @@ cta-global-route: cta-cts
 	$(call stage,cta-global-route,$(CTA)/cts.odb $(CTA_LEVEL)/global_route.tcl $(CTA_BACKEND_TCL),$(CTA)/global_route.odb,\
 	$(CTA_STAGE_ENV) $(CTA_BACKEND_ORFS) run RUN_SCRIPT=$(CTA_LEVEL)/global_route.tcl RUN_LOG_NAME_STEM=7_1_global_route)
 
+# The detailed routes of the route and ECO stages take every core but one, at a count of their own: the tile's
+# sign-off has ended when they begin
+CTA_ROUTE_THREADS = 14
+
 cta-route: cta-global-route
 	$(call stage,cta-route,$(CTA)/global_route.odb $(CTA_LEVEL)/route.tcl $(CTA_BACKEND_TCL),$(CTA)/routed.odb,\
-	$(CTA_STAGE_ENV) $(CTA_BACKEND_ORFS) run RUN_SCRIPT=$(CTA_LEVEL)/route.tcl RUN_LOG_NAME_STEM=7_2_route)
+	$(CTA_STAGE_ENV) $(CTA_ORFS) NUM_CORES=$(CTA_ROUTE_THREADS) run RUN_SCRIPT=$(CTA_LEVEL)/route.tcl \
+	    RUN_LOG_NAME_STEM=7_2_route)
 
 # Repair on the extracted routed top, which then routes the changed and the long nets again. Extraction has a
-# session of its own, since it drops the router's patches from the database that it reads.
-# Its detailed route is a full one, and takes every core but one, at a count of its own
-CTA_ECO_THREADS = 14
+# session of its own, since it drops the router's patches from the database that it reads. Its detailed route is a
+# full one.
 
 cta-eco: cta-route
-	$(call stage,cta-eco,$(CTA)/routed.odb flow/tcl/extract.tcl $(CTA_LEVEL)/eco.tcl $(CTA_BACKEND_TCL),$(CTA)/eco.odb,\
+	$(call stage,cta-eco,$(CTA)/routed.odb flow/tcl/extract.tcl $(CTA_LEVEL)/eco.tcl $(CTA_LEVEL)/eco_parasitics.tcl \
+	$(CTA_BACKEND_TCL),$(CTA)/eco.odb,\
 	$(CTA_STAGE_ENV) EXTRACT_SOURCE=routed $(CTA_BACKEND_ORFS) run RUN_SCRIPT=flow/tcl/extract.tcl \
 	    RUN_LOG_NAME_STEM=7_3_extract && \
-	$(CTA_STAGE_ENV) $(CTA_ORFS) NUM_CORES=$(CTA_ECO_THREADS) run RUN_SCRIPT=$(CTA_LEVEL)/eco.tcl \
+	$(CTA_STAGE_ENV) $(CTA_ORFS) NUM_CORES=$(CTA_ROUTE_THREADS) run RUN_SCRIPT=$(CTA_LEVEL)/eco.tcl \
 	    RUN_LOG_NAME_STEM=7_4_eco)
 
 cta-final: cta-eco

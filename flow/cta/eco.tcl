@@ -10,38 +10,7 @@ dict for {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Estimates for every net, then the extracted parasitics of all but the nets in skip, at each corner
-proc read_parasitics {skip} {
-    global build
-    set skipped {}
-    foreach name $skip {
-        dict set skipped [string map {\\ {}} $name] 1
-    }
-    estimate_parasitics -placement
-    set input [open $build/routed.spef]
-    set output [open $build/eco_kept.spef w]
-    set names {}
-    set skip_net 0
-    while {[gets $input line] >= 0} {
-        if {[regexp {^\*(\d+) (\S+)$} $line -> index name]} {
-            dict set names *$index [string map {\\ {}} $name]
-        } elseif {[regexp {^\*D_NET (\S+)} $line -> key]} {
-            set name [expr {[dict exists $names $key] ? [dict get $names $key] : [string map {\\ {}} $key]}]
-            set skip_net [dict exists $skipped $name]
-        }
-        if {!$skip_net} {
-            puts $output $line
-        }
-        if {$skip_net && $line eq "*END"} {
-            set skip_net 0
-        }
-    }
-    close $input
-    close $output
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $build/eco_kept.spef
-    }
-}
+source $level/eco_parasitics.tcl
 
 proc report_eco_timing {} {
     report_worst_slack -max -digits 1
@@ -175,10 +144,10 @@ puts "eco: [dict size $long] nets over $long_net_length um with over $long_net_l
 
 # REPAIR
 # Long nets will be routed again on the upper layers, so they take estimates at the wire RC of those layers, while
-# every other net keeps its extracted parasitics. Nets that repair changes take that RC too, which is the fast case
-# for hold.
-set_wire_rc -signal -layers $long_net_layers
+# every other net keeps its extracted parasitics
 read_parasitics [dict keys $long]
+puts "eco: timing on the extracted wires and the long nets' estimates, before repair"
+report_eco_timing
 # A register resized would move its clock pin, and the clock nets keep their wires
 set_dont_use {DFF*}
 set before [snapshot $block]
