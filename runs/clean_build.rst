@@ -201,3 +201,37 @@ was written at 20:05 with its stamp. The 112 long nets went from 15,367 um on M2
 top's sign-off and release runs, flat timing, the top's targets and scan shift, and ``make handoff`` had not run
 when this was written (20:30), so the top's figures in the README and ``signoff/pending`` are still the third
 build's.
+
+Cause of the lost repair: the long nets had no wires in the ECO's timing
+-------------------------------------------------------------------------
+
+The ECO's database and logs were lost with the machine, so the -47.3 ps paths were never read. Three queries on the
+tile of the third clean build below (OpenROAD, ``build/cta_tile/placed.odb`` and
+``build/cta_tile_backend/routed.spef``) read the mechanics of the ECO's parasitics instead:
+
+- ``estimate_parasitics -placement`` followed by ``read_spef`` of every net but two, at each corner, as the ECO's
+  ``read_parasitics`` did: the two nets left out read 0 fF of wire afterwards (7.44 fF before the read). A second
+  ``read_spef`` does not add to the first either: the nets missing from it lost their wires too. So the ECO timed
+  the 112 long nets, which the first run's ECO found with 15,367 um on M2 and M3, without any wire, and repaired
+  on that. Its +13.1 ps estimate counted those wires as free, and the reroute on M6 and M7 gave them back their
+  14,717 um.
+- ``repair_timing -setup`` with buffering, cloning and pin swaps off, on parasitics read from a file: the nets of
+  the 5 resized drivers then held the placement estimate at the wire RC set at the time (7.44 fF), not the 7.81 fF
+  of the file. The ECO set the RC of M6 and M7 for the whole repair, so every net that it changed was estimated at
+  about a third of the resistance of the M2 and M3 wires that it was then routed on.
+- The merged file of afa1033 (the extracted ``routed.spef``, in pF and ohm with a name map, less five nets, and
+  those five from an estimate at the RC of M4 and M5, in fF and kohm with full names) read back with every driver
+  annotated, the five nets at their estimates and the others at their extracted values, and the worst slack at
+  14.050 ps as before.
+
+afa1033 writes one file for each corner with the extracted parasitics of every other net and the long nets'
+estimates at the RC of M6 and M7, stops if a long net has no wire after the read, prints the timing before repair on
+those parasitics, and leaves repair at the platform's RC. ``make eco-parasitics-case`` (in ``make ci``) runs the
+procedures on the placed tile: the good input passes, and the stand-in without the two nets stops the wire check. The
+top's route stage takes the ECO's 14 threads, since the tile's sign-off has ended when it begins. The top's ECO has
+not run with the change yet.
+
+The tile's ECO (``flow/tcl/eco.tcl``) has the same order (an estimate, then ``read_spef`` of the nets that its clock
+edits did not change), so a net changed by those edits would be timed without a wire, not on its estimate as its
+comment says. Its clock edits are off, and the third run's log reads "0 nets changed by the clock edits", so no
+net is affected; the code is left as it is.

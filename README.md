@@ -97,7 +97,7 @@ The project needs the installed tools below, and `.ci/run` installs the rest fro
 
 This runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, both levels' flows through placement
 with their floorplan, flow, withdrawn-shape, target and scan-shift checks (each also shown failing on a bad input
-from `tests/cases/`), the four-state reset run, and `signoff run --early` on both placed levels and on the top's
+from `tests/cases/`), the four-state reset run, the top ECO's parasitics procedures on the placed tile, and `signoff run --early` on both placed levels and on the top's
 synthesized netlist. `.ci/run` calls it with `make -j3`; a clean-clone run at 4c5702a took 23 minutes.
 
 ## Sign-off and hand-off
