@@ -15,15 +15,15 @@ cta,synth_cells,14896
 cta,timed_endpoints,23905
 cta,wire_length_um,562950
 cta_tile,bench_tile_latency_cycles,6
-cta_tile,cell_area_um2,7115.48
+cta_tile,cell_area_um2,7113.51
 cta_tile,core_area_um2,22592
 cta_tile,die_area_um2,23409.7
 cta_tile,excepted_endpoints,0
 cta_tile,exceptions,1
-cta_tile,hold_slack_ns,0.010022
+cta_tile,hold_slack_ns,0.007414
 cta_tile,period_ns,1
-cta_tile,power_mw,54.8829
-cta_tile,setup_slack_ns,0.009038
+cta_tile,power_mw,54.873
+cta_tile,setup_slack_ns,-0.02344
 cta_tile,synth_cells,46940
 cta_tile,timed_endpoints,21456
-cta_tile,wire_length_um,381879
+cta_tile,wire_length_um,381398
