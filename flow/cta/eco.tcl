@@ -154,7 +154,11 @@ set before [snapshot $block]
 # insert_buffer needs the placer's grid, which a legalization with every cell in place sets up
 legalize_changed $block $before
 repair_design -slew_margin $eco_slew_margin
-repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
+# No buffer is removed: a removal joins two routed nets into one that only the estimate times. In the third clean
+# build the removal of place8499 (a BUFx3 at x = 400 um) joined net13228, 86 um from wire13230 at x = 328 um, to the
+# four column-copy address pins at 406 and 536 um behind it (228 um routed after, on M2 and M4), which the final
+# extraction read at 436.7 ps of slew, on the worst setup path (-42.2 ps).
+repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $repair_setup_margin \
     -max_buffer_percent $max_hold_buffer_percent
 
