@@ -235,3 +235,96 @@ The tile's ECO (``flow/tcl/eco.tcl``) has the same order (an estimate, then ``re
 edits did not change), so a net changed by those edits would be timed without a wire, not on its estimate as its
 comment says. Its clock edits are off, and the third run's log reads "0 nets changed by the clock edits", so no
 net is affected; the code is left as it is.
+
+Third run, afa1033
+==================
+
+The machine of the second run was replaced and ``/var/cache`` came back empty, so nothing of the second run's
+build was left. ``make -j4 signoff SIGNOFF_RECORD=--record`` ran again from a clean clone with an empty build folder
+at afa1033, with the locked limits beside the clone, from 21:02, ``make handoff`` queued behind it. The clone was
+pulled to ede31f3 (the top's route stage in two passes) before the top's route stage began and to 92209b9 (records
+and ``signoff/pending``) after; no tile stage and no top stage before the route has an input that those commits
+changed.
+
+This machine is faster: the tile's part took 60 minutes (110 in the second run), and the top's detailed route
+pass took 22 minutes on 14 threads where it had taken 55 on 10.
+
+=======================  =======  ==========  ==================================================================
+Part                     Result   Time        Note
+=======================  =======  ==========  ==================================================================
+xcheck                   PASS     13 s
+build-cta_tile           PASS     60 min      synthesis to the routed abstract
+scan-shift-cta_tile      PASS     33 s
+targets-cta_tile         PASS     91 s
+signoff-cta_tile         FAIL     17 min      26 groups pass; slack failed (no pending row then), clocks open
+=======================  =======  ==========  ==================================================================
+
+Tile
+----
+
+The tile came out as run 4 and the first clean build to the figure (cell area 7,113.5 um2, setup -23.44 ps on
+6 endpoints, hold +7.4 ps, power 54.873 mW), not as the second run's (setup +9.0 ps): the same inputs and thread
+counts give one tile on one kind of machine and another on the other. Its setup row came back to
+``signoff/pending`` (87acd91) with this run's figure, and the port-skew row took its 52.0 ps. ``signoff run
+signoff/cta_tile.toml --out build/signoff/release_cta_tile -j 4 --release`` on this build passed 27 groups,
+``lock`` and ``record`` (15 of 15) among them, and failed ``slack`` and ``clocks`` on those two items::
+
+    FAIL  slack   fail setup/func/SS: -0.02344 ns (at least 0), row_weights[100]$_DFF_P_/QN to
+                  window_column[2].filter_row[1].u_pe/first_level[2].sum[15]$_DFF_P_/D; 6 of 10459 endpoints miss
+    FAIL  clocks  fail port_skew/func/SS/clk: 0.052048 ns (at most 0.05), fill_word[127]$_DFF_P_/CLK at 0.2954,
+                  mean 0.2433; 1 of 695 port registers over
+    SIGNOFF FAIL cta_tile (not signed off): 27 passed; failed: slack, clocks
+
+``make handoff-cta_tile`` on the same build passed every read-back and wrote its manifest of 12 files (at 87acd91,
+with ``runs/signoff.csv`` as the recording run had changed it in the clone).
+
+Top
+---
+
+=========================================  ==========  ==========  ==========
+Stage                                      WNS, ps     TNS, ps     Hold, ps
+=========================================  ==========  ==========  ==========
+Global route, after repair (estimate)      -37.4       -281.1      +1.5
+Routed in two passes, extracted            -62.8       -290.7      -20.5
+Same, long nets on their M6/M7 estimates   -62.8       -283.0      -20.5
+ECO after repair (estimate)                +11.8       0           +3.1
+=========================================  ==========  ==========  ==========
+
+Every miss at global route was a ``drain_data`` output behind a slice pointer (``g_slice[3].slice_pointer`` to
+``drain_data[96]``) or ``drain_ready`` into a slice pointer, as in the earlier builds. The route stage ended after
+its two passes with 10,188 and then 1,091 violations (23:18, 36 minutes). The ECO found 102 nets over 150 um with
+over 50 um on M2 and M3, gave them their estimates at the RC of M6 and M7 inside the extracted file, and repaired:
+81 buffers on 76 slew misses, for 68 setup endpoints 5 buffers, 12 Vt swaps and 2 pin swaps with one buffer
+removed, and 153 hold buffers on 152 hold endpoints. 239 cells were added, 476 nets changed, and 24,695 nets lost
+their wires to be routed again from the guides.
+
+The ECO's detailed route from the guides (14 threads) ended clean after 52 minutes: 10,181, 1,147, 726, 10 and 0
+violations over five passes, no DRT-1231, no antenna violation; ``eco.odb`` at 00:14. The 102 long nets went from
+14,326 um on M2 and M3 and 306 um on M6 and M7 to 531 um and 13,566 um. The whole top build took 2 hours 14 minutes
+(``build-cta`` PASS, 8,049 s), where the second run's route and ECO alone had taken 4 hours 51 minutes.
+
+The final stage's report on the extracted final top: setup -42.2 ps at the slow corner (TNS -154.3 ps), hold
+-1.0 ps, and two slew misses (436.7 ps). With the long nets timed on their wires, the repair's estimate (+11.8 ps)
+lost 54 ps in the reroute, about as much as before (second run: +13.1 ps to -47.3 ps), but TNS fell from
+-244.2 ps to -154.3 ps. The five worst setup paths:
+
+=====================================================  ============================================  ==========
+Start                                                  End                                           Slack, ps
+=====================================================  ============================================  ==========
+``u_fill_route/read_pointer``                          ``u_fill_route/g_column[3].addr[4]``          -42.2
+``u_fill_route/read_pointer``                          ``u_fill_route/g_column[3].data[261]``        -18.9
+``u_drain_collect/g_slice[4].slice_pointer``           ``drain_data[159]``                           -16.6
+``u_drain_collect/g_slice[2].slice_pointer``           ``drain_data[94]``                            -15.9
+``u_fill_route/read_pointer``                          ``u_fill_route/g_column[3].addr[12]``         -11.6
+=====================================================  ============================================  ==========
+
+The worst path is the skid buffer's read pointer (581.2 ps of clock) through four buffers to the head's select
+(``_9410_``, 1,068.6 ps), then ``place8501`` and ``place8500`` to ``wire13230``, whose net ``net13228`` takes
+144.8 ps to ``g_column[3].addr[4]`` at 436.7 ps of slew. In the routed top that net ran 86 um from ``wire13230``
+(x = 328 um) to ``place8499``, a ``BUFx3`` at x = 400 um that drove the four address pins of columns 2 and 3.
+Setup repair removed that buffer (the one RSZ-0059 removal), joining the two nets into one of five pins over 210 um
+that only its placement estimate timed; the reroute laid it 228 um, 78 um of it on M2. Both slew misses are its
+pins. 751ecda turns buffer removal off in the ECO's setup repair; its run on the same routed top is below. The
+read pointer's select reaching all four column copies from one register stays the deeper cause of this class (the
+copy per column of the pending row), and the drain slice pointers into ``drain_data`` are the second class, as at
+every earlier build.

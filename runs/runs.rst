@@ -335,3 +335,48 @@ the standard-cell area with scan and taps over the core area.
      - 0
      -
      - make signoff from an empty build folder, ECO with the routed wires kept
+   * - ``cta``
+     - final stage on that ECO (flow report), same run
+     - -47.3
+     - -244.2
+     - +1.5
+     - 0
+     - 0
+     -
+     - make signoff from an empty build folder, ECO with the routed wires kept
+   * - ``cta_tile``
+     - sign-off, make signoff from an empty build folder at afa1033 (same tile as run 4)
+     - -23.4
+     - -76.1
+     - +7.4
+     - 0
+     - 0
+     - 7,113.5 um2
+     - make signoff from an empty build folder, third run
+   * - ``cta``
+     - global route, same run
+     - -37.4
+     - -281.1
+     - +1.5
+     - 0
+     -
+     -
+     - make signoff from an empty build folder, third run
+   * - ``cta``
+     - routed in two passes (ede31f3) and extracted, same run, before the ECO's repair
+     - -62.8
+     - -290.7
+     - -20.5
+     - 0
+     - 1,091
+     -
+     - make signoff from an empty build folder, third run
+   * - ``cta``
+     - ECO with the long nets on their estimates (afa1033), routed from the guides, final stage (flow report)
+     - -42.2
+     - -154.3
+     - -1.0
+     - 0
+     - 0
+     -
+     - make signoff from an empty build folder, third run
