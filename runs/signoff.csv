@@ -1,19 +1,19 @@
 name,figure,value
 cta,bench_products_per_cycle,224.58
 cta,bench_step_cycles_max,5
-cta,cell_area_um2,3778.38
+cta,cell_area_um2,3724.62
 cta,core_area_um2,233299
 cta,die_area_um2,235537
 cta,excepted_endpoints,314
 cta,exceptions,7
-cta,hold_slack_ns,-0.031111
+cta,hold_slack_ns,-0.001036
 cta,max_delays_ns,1
 cta,period_ns,1
-cta,power_mw,10.3731
-cta,setup_slack_ns,-0.075499
-cta,synth_cells,14896
+cta,power_mw,449.812
+cta,setup_slack_ns,-0.042196
+cta,synth_cells,14895
 cta,timed_endpoints,23905
-cta,wire_length_um,562950
+cta,wire_length_um,561635
 cta_tile,bench_tile_latency_cycles,6
 cta_tile,cell_area_um2,7113.51
 cta_tile,core_area_um2,22592
