@@ -328,3 +328,50 @@ pins. 751ecda turns buffer removal off in the ECO's setup repair; its run on the
 read pointer's select reaching all four column copies from one register stays the deeper cause of this class (the
 copy per column of the pending row), and the drain slice pointers into ``drain_data`` are the second class, as at
 every earlier build.
+
+Sign-off of the third run
+-------------------------
+
+``signoff run signoff/cta.toml -D tile_views=build/cta_tile_backend/abstract --record`` (the chain's part, -j 8, 55
+minutes, drc most of it) on that final top, with ``signoff/pending`` as it stood at afa1033::
+
+    OPEN  slack       fail setup/func/SS: -0.042196 ns, u_fill_route/read_pointer to u_fill_route/g_column[3].addr[4];
+                      10 of 11661 endpoints miss, by 0.1028 ns in all
+                      fail output_setup/func/SS: -0.015965 ns, u_drain_collect/g_slice[4].slice_pointer to
+                      drain_data[159]; 5 of 290 endpoints miss, by 0.04957 ns in all
+                      fail hold/func/SS: -0.001036 ns, u_tile_5/drain_data[170] to g_pair[1].held_data[170]; 3 miss
+                      fail hold/func/FF: -0.000377 ns, fill_data[204] to u_fill_route/entry_data[460]; 3 miss
+    OPEN  electrical  fail slew/func/SS: 2 pins over; worst u_fill_route/g_column[3].addr[4]/D 0.4367 ns
+    FAIL  clocks      fail pending/slew/*: nothing fails under the pending row cta:clocks:slew/*: remove the row
+                      fail pending/port_skew/*: nothing fails under the pending row cta:clocks:port_skew/*
+    OPEN  levels      fail cta_tile: build/signoff/release_cta_tile/report.json says FAIL
+    SIGNOFF FAIL cta (not signed off): 25 passed; failed: clocks; open: slack, electrical, levels
+
+So the top's clock-pin slew and port skew, open since its second build, pass at every corner, and the verdict is
+FAIL only on those two stale rows, which d39723b removes with the other top rows' new figures. Against the third
+build (5ed353b):
+
+===============================  ===============================  =================================
+Item                             Third build (5ed353b)            Third clean build (afa1033)
+===============================  ===============================  =================================
+Setup, SS                        -37.6 ps, 21 endpoints           -42.2 ps, 10 endpoints
+Output setup, SS                 -75.5 ps, 16 endpoints           -16.0 ps, 5 endpoints
+Hold, SS / FF                    -31.1 / -7.4 ps                  -1.0 / -0.4 ps
+Slew, SS                         0.459 ns, 18 pins                0.437 ns, 2 pins
+Clock-pin slew, TT               153.6 ps, 58 pins                met
+Port skew                        56.2 at SS, 59.6 ps at FF        met
+Power                            10.37 mW (tiles missing)         449.8 mW, each tile at 54.87 mW
+Gate-level simulation            20 of 20                         20 of 20
+===============================  ===============================  =================================
+
+Own checks of the same run: scan shift through both final netlists PASS (9 chains of 64 bits, 39 minutes); the
+top's targets PASS, the ``clk`` port registers at 551.9 to 590.9 ps at SS (skew 39.0 ps, was 117.9 ps) and 350.3 to
+376.1 ps at FF (25.8 ps), ``hclk`` 3.0 ps, channels 9.99 to 10.03 um, SLVT 0.81% of cells, and the drop over both
+levels 1.005% on VDD and 1.094% on VSS (at most 2%), so the targets row of ``signoff/pending`` goes. Flat timing
+FAIL: func SS setup -54.7 ps (``g_slice[4].slice_pointer`` to ``drain_data[159]``), hold -38.7 ps at SS
+(``fill_data[12]`` into ``u_fill_route/entry_data[268]``) and -2.0 ps at FF, shift SS hold -9.8 ps (``rst_n`` into
+``u_reset_sync/clear_stage[0]``); every miss is at a top port, and every path across a tile boundary passes, the
+closest +2.7 ps of setup into ``u_tile_7``'s drain gate enable and +7.0 ps of hold from ``u_tile_4``'s
+``drain_data``. The port misses differ from the top's own run at the same ports; the likely cause, not checked, is
+that the port budgets count from a mean clock arrival that the flat sessions take with the tiles' registers loaded.
+``make signoff`` ended with exit 2 on the FAIL parts (both sign-off runs and flat timing).
