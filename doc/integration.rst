@@ -182,14 +182,14 @@ macro counts 2 mW.
 =========  ======  ========================================  ==================================================
 Level      Share   Measured                                  Run, commit
 =========  ======  ========================================  ==================================================
-cta_tile   0.8%    0.41% VDD, 0.44% VSS, fed only at the     tile run 4, d898d34 (``runs/cta_tile_eco.rst``)
-                   top's M6 crossings, 54.9 mW
-cta        1.2%    0.56% VDD, 0.38% VSS (estimate)           top third build at 5ed353b (``runs/cta_route.rst``)
+cta_tile   0.8%    0.41% VDD, 0.44% VSS, fed only at the     tile sign-off of the third clean build, afa1033
+                   top's M6 crossings, 54.9 mW               (``runs/clean_build.rst``)
+cta        1.2%    0.60% VDD, 0.65% VSS, 449.8 mW with each  top sign-off of the same build
+                   tile at its own 54.87 mW
 =========  ======  ========================================  ==================================================
 
-The top's figures rest on the views of tile run 4a. Over both levels the drop adds to 0.97% on VDD and 0.82% on
-VSS, against 2%. The top's run reported 10.37 mW where the run at 6685985 reported 441.3 mW with the tiles' power in
-it; we have not found why the tiles' share is missing from the new figure.
+Over both levels the drop adds to 1.005% on VDD and 1.094% on VSS, against 2% (``make check-targets-final-cta`` in
+the same ``make signoff``).
 
 Scan
 ====
@@ -263,10 +263,11 @@ way. File names are those of the manifest.
 Open items
 ==========
 
-The design is not signed off. Tile run 4 (d898d34, ``runs/cta_tile_eco.rst``) ends SIGNOFF OPEN with 26 groups
-passed. The top's third build (5ed353b, ``runs/cta_route.rst``) was judged by ``signoff run`` on the views of tile run
-4a, not run 4, and ended SIGNOFF FAIL, partly because two rows of ``signoff/pending`` no longer matched a miss and one
-miss was new; the rows now carry that run's figures. Each item below stands in ``signoff/pending``.
+The design is not signed off. ``make signoff`` from an empty build folder at afa1033 (the third clean build,
+``runs/clean_build.rst``) ended with the tile SIGNOFF OPEN once its setup row was back in ``signoff/pending``, and
+the top SIGNOFF FAIL on two pending rows that no longer matched a miss (clock-pin slew and port skew, both met). The
+top's ECO of 751ecda, rerun on that build's routed top, improved its setup and slew; the top's figures below are
+from that rerun, judged by ``signoff run --only slack,electrical,clocks``. Each item stands in ``signoff/pending``.
 
 =========================  ======================================  ==================================================
 Item                       Figure                                  Cause
@@ -275,25 +276,17 @@ Tile setup, func SS        -23.4 ps, 6 endpoints                   a ``row_weigh
                                                                    the ECO's second round routed longer
 Tile port-register skew    52.0 ps at SS on one register (limit    ``fill_word[127]`` behind a gate clone whose
                            50 ps)                                  leaves spread over 78 um
-Top setup, func SS         -37.6 ps, 21 endpoints                  the skid buffer's read pointer selecting the head
+Top setup, func SS         -20.7 ps, 6 endpoints                   the skid buffer's read pointer selecting the head
                                                                    for all column copies along the strip
-Top output setup           -75.5 ps on 16 ``drain_data`` pins      the drain buffer's output mux, then a small
-                                                                   buffer on a long wire to the pin
-Top hold                   -31.1 ps at SS, -7.8 ps at TT, -7.4 ps  tile ``drain_data`` into the pair registers, fill
-                           at FF                                   inputs into the skid entries
-Top slew                   0.459 ns at SS on 18 pins               repeaters on long strip wires
-Top clock-pin slew         153.6 ps at TT on 58 pins (limit        registers on long leaves of the tree
-                           60 ps)
-Top port-register skew     56.2 ps at SS, 59.6 ps at FF (limit     skid entries early at SS, drain slice pointers
-                           50 ps)                                  late at FF
-Top port-register targets  skew 117.9 ps at SS (100 ps);          as the skew above
-                           insertion 613.3 ps passes
-Flat timing of the top     setup -164.3 ps, and -54.8 ps into a    figures of 6685985, not run again on the third
-with its tiles             tile, hold -67.7 ps at SS               build
-Top levels                 fails while the tile is OPEN, and the   the tile's own items above
-                           top holds run 4a's tile
+Top output setup           -16.6 ps on 3 ``drain_data`` pins       the drain buffer's output mux behind a slice
+                                                                   pointer
+Top hold                   -0.6 ps at SS and FF                    tile ``drain_data`` into the pair registers, fill
+                                                                   inputs into the skid entries; the ECO's margin
+                                                                   lost in its full reroute
+Flat timing of the top     setup -54.7 ps, hold -38.7 ps at SS,    every miss at a top port; every path across a
+with its tiles             on the third clean build's ECO          tile boundary passes
+Top levels                 fails while the tile is not passing     the tile's own items above
 =========================  ======================================  ==================================================
 
-The top's removal miss on ``rst_n`` in shift and its capacitance misses are gone in the third build, since global
-route now times ``rst_n`` in shift and the column logic no longer drives long wires. ``make signoff`` has not run
-from an empty build folder.
+The top's clock-pin slew, port-register skew and own clock targets (``clk`` skew 39.0 ps at SS) pass in the third
+clean build, and its slew passes after the ECO of 751ecda.

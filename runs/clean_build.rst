@@ -375,3 +375,48 @@ closest +2.7 ps of setup into ``u_tile_7``'s drain gate enable and +7.0 ps of ho
 ``drain_data``. The port misses differ from the top's own run at the same ports; the likely cause, not checked, is
 that the port budgets count from a mean clock arrival that the flat sessions take with the tiles' registers loaded.
 ``make signoff`` ended with exit 2 on the FAIL parts (both sign-off runs and flat timing).
+
+``make handoff``, queued behind the chain, began at 01:25 in the clone, which had been pulled to d39723b in the
+meantime for the records. That pull brought 751ecda's ``eco.tcl``, so the hand-off's prerequisite ``cta-eco`` found
+its inputs changed and began the ECO again in the build folder; it was stopped in its detailed route, before it
+wrote any database, and the chain's ``eco.odb``, ``final.odb`` and ``final.gds`` (00:14 to 00:16) are intact. The
+hand-off then ran on those databases with the clone at ede31f3, whose flow built them, and its build prerequisites
+left out (``make -j2 HANDOFF_TILE_BUILD= HANDOFF_TOP_BUILD= handoff``). A clone that a chain builds in is pulled only
+for files that no stage reads.
+
+Hand-off and rebanking table
+----------------------------
+
+``make handoff`` (as above, at ede31f3) passed every read-back at both levels: the layouts and GDS, and OpenSTA on
+netlist, Liberty, SPEF and SDC at SS, TT and FF in func and shift; each manifest lists 12 files, tree clean.
+``make rebanking`` on the same build wrote ``runs/rebanking_table.rst``; the tile is run 4's, so its slacks are
+unchanged.
+
+ECO without buffer removal, 751ecda
+-----------------------------------
+
+``make CTA_TILE_VIEWS=build/cta_tile_backend/abstract CTA_TILE_TARGETS= -o cta-route cta-eco cta-final cta-gds``
+in a second clone at 751ecda, whose build folder held copies of the third run's ``routed.odb`` and kit and a link
+to its tile build, on 14 threads, with the chain's top sign-off running beside it for its first hour. The repair
+matched the chain's (81 slew buffers, 5 setup buffers, 13 Vt swaps, 153 hold buffers, +11.8 ps and +3.1 ps as
+estimates) but for the removed buffer; 475 nets changed. The detailed route from the guides ended clean after seven
+passes (10,398, 1,111, 704, 29, 1, 1, 0 violations).
+
+=========================================  ==========  ==========  ==========  =====================
+Run on the same routed top                 WNS, ps     TNS, ps     Hold, ps    Slew, SS
+=========================================  ==========  ==========  ==========  =====================
+ECO at afa1033, sign-off                   -42.2       -102.8      -1.0        0.437 ns, 2 pins
+ECO at 751ecda, flow's final report        -20.7       -74.2       -0.6        met
+ECO at 751ecda, ``signoff run --only``     -20.7       -51.0       -0.6        met
+=========================================  ==========  ==========  ==========  =====================
+
+``signoff run signoff/cta.toml -D tile_views=build/cta_tile_backend/abstract --only slack,electrical,clocks`` on
+the rerun: setup -20.7 ps on 6 endpoints (``u_fill_route/read_pointer`` to ``g_column[3].data[261]``), output setup
+-16.6 ps on 3 (``g_slice[4].slice_pointer`` to ``drain_data[159]``), hold -0.6 ps at SS (1 endpoint) and at FF (4),
+electrical and clocks PASS; with the top rows of ``signoff/pending`` given those figures, SIGNOFF PARTIAL with
+``slack`` open. The other groups, flat timing, scan shift and the hand-off have not run on this rerun.
+
+What stays: the skid buffer's one read pointer still selects the head for every column copy along the strip, and
+column 3, the farthest, misses by 20.7 ps; a copy of the pointer for each column is the RTL change that removes the
+long select (it changes no latency). The drain slice pointers into the output mux miss ``drain_data`` by 16.6 ps.
+Hold misses by under 1 ps, the ECO's 3 ps margin taken by its reroute.

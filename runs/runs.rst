@@ -380,3 +380,12 @@ the standard-cell area with scan and taps over the core area.
      - 0
      -
      - make signoff from an empty build folder, third run
+   * - ``cta``
+     - ECO without buffer removal (751ecda) on the same routed top, signoff run --only slack,electrical,clocks
+     - -20.7
+     - -51.0
+     - -0.6
+     - 0
+     - 0
+     -
+     - make signoff from an empty build folder, third run

@@ -17,21 +17,21 @@ abstract, so both are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock `clk` at SS | 1.0 GHz | tile met, +9.0 ps; top -37.6 ps on 21 endpoints (the skid read pointer's selects) and -75.5 ps on 16 output pins (`drain_data`), no gate enable among them | tile `make signoff` from an empty build folder at 032b436 (`runs/clean_build.rst`, second run), top `signoff run` on its third build at 5ed353b (`runs/cta_route.rst`) |
+| Core clock `clk` at SS | 1.0 GHz | tile -23.4 ps on 6 endpoints (a `row_weights` broadcast); top -20.7 ps on 6 endpoints (the skid read pointer's select to column 3) and -16.6 ps on 3 output pins (`drain_data`) | tile: `make signoff` from an empty build folder at afa1033 (third clean build, `runs/clean_build.rst`); top: top ECO at 751ecda on that build's routed top, `signoff run --only slack,electrical,clocks` |
 | Fabric clock `hclk` | 250 MHz | the setup misses are on `clk`, and the crossings from `hclk` keep 469 ps of their 1.0 ns bound | top `make signoff`, 6685985 |
-| Hold at SS and FF | 8 ps uncertainty | tile met (+10.0 ps); top -31.1 ps at SS, -7.4 ps at FF (tile drain outputs into the pair registers, fill inputs) | tile `make signoff` at 032b436 (`runs/clean_build.rst`), top third build at 5ed353b (`runs/cta_route.rst`) |
+| Hold at SS and FF | 8 ps uncertainty | tile met (+7.4 ps); top -0.6 ps at SS and FF (tile drain outputs into the pair registers, fill inputs) | tile: `make signoff` from an empty build folder at afa1033 (third clean build, `runs/clean_build.rst`); top: top ECO at 751ecda on that build's routed top, `signoff run --only slack,electrical,clocks` |
 | Throughput | at least 204.8 products a cycle | 224.58 | top bench `workload`, b3d6843 and 6685985 |
 | Cycles per step | at most 5 | 5.000 | top bench `workload`, b3d6843 and 6685985 |
 | Tile latency | at most 8 cycles | 6 | tile bench `latency`, 2fd912d |
-| SLVT share | at most 25% of cells | tile 0.38%, top 1.01% | `make signoff` (targets-cta_tile, targets-cta), 6685985 |
+| SLVT share | at most 25% of cells | tile 0.03%, top 0.81% | `make signoff` from an empty build folder at afa1033 (third clean build, `runs/clean_build.rst`) (targets-cta_tile, targets-cta) |
 | Tile utilization | 54% | 53.98% at floorplan, 56.74% routed | `make signoff` (targets-cta_tile), 867fc3d |
 | Tile outline | roughly square, die area at most 23,450 um2 | 151.6 x 154.4 um, 23,410 um2 | `make floorplan`, 1766ce6; die area from the tile's `signoff run`, 867fc3d |
 | Top outline | about twice as wide as tall, die area at most 236,000 um2 | 656.3 x 358.9 um (1.83), 235,537 um2 | `make cta-floorplan`, 1766ce6; die area from the top's `make signoff`, 6685985 |
 | Channels between tiles | at most 12 um | 9.99 to 10.03 um, also in the final top | `make cta-check-floorplan`, `make signoff` (targets-cta), 6685985 |
-| Port-register clock, tile | insertion at most 400 ps, skew at most 100 ps | 321.3 ps, skew 82.8 ps at SS; FF 215.6 ps and 58.0 ps | `make signoff` (targets-cta_tile), 032b436 |
-| Port-register clock, top | `clk` 650 ps and 100 ps, `hclk` 150 ps and 100 ps | `clk` 613.3 ps, skew 117.9 ps; `hclk` 144.1 ps, skew 2.6 ps at SS | `make check-targets-final-cta` on the third build, 5ed353b |
-| Static drop, top share | at most 1.2% | 0.56% VDD, 0.38% VSS (estimate) | top third build at 5ed353b |
-| Static drop, tile share | at most 0.8% | 0.41% VDD, 0.45% VSS, fed at the top's M6 crossings | tile `make signoff` at 032b436 |
+| Port-register clock, tile | insertion at most 400 ps, skew at most 100 ps | 317.0 ps, skew 80.9 ps at SS; FF 213.0 ps and 57.6 ps | `make signoff` from an empty build folder at afa1033 (third clean build, `runs/clean_build.rst`) (targets-cta_tile) |
+| Port-register clock, top | `clk` 650 ps and 100 ps, `hclk` 150 ps and 100 ps | `clk` 590.9 ps, skew 39.0 ps; `hclk` 142.9 ps, skew 3.0 ps at SS | `make signoff` from an empty build folder at afa1033 (third clean build, `runs/clean_build.rst`) (targets-cta) |
+| Static drop, top share | at most 1.2% | 0.60% VDD, 0.65% VSS | `make signoff` from an empty build folder at afa1033 (third clean build, `runs/clean_build.rst`) |
+| Static drop, tile share | at most 0.8% | 0.41% VDD, 0.44% VSS, fed at the top's M6 crossings | `make signoff` from an empty build folder at afa1033 (third clean build, `runs/clean_build.rst`) |
 | Cells, tile | plan 47,000, sign-off bar 75,000 | 46,940 after synthesis | tile `signoff run`, 2fd912d |
 | Cells, top own | plan 13,000, sign-off bar 39,000 | 11,287 after synthesis, 20,950 placed; within the bar in sign-off's size check | top `make signoff`, 6685985 |
 | Routing layers | tile M1 to M5, top to M7, M8 and M9 power | held by sign-off's routing check at both levels | `signoff run` |
@@ -42,44 +42,49 @@ abstract, so both are estimates.
 ## Status
 
 The design is not signed off, and release 1.0 has not been made. `make signoff` ran from an empty build folder at
-4c5702a and again at 032b436 (`runs/clean_build.rst`). At 032b436 the tile meets setup and hold and its
-`signoff run --release` passes 28 groups and fails on `clocks` alone (port skew 55.8 ps against 50), the same at
-c1f67d6. The same commit gave a different tile on this machine than run 4 did, so tile figures name the run. The top
-of that run routed clean, and its ECO repaired the extracted routed top from -72.2 ps to +13.1 ps of setup and from
--3.9 ps to +3.0 ps of hold (estimates), but its detailed route with the routed wires kept did not converge (4,078
-violations after two passes, two stops on DRT-1231). Since 16b21b0 the ECO routes every net again from the guides;
-that route ended clean (0 violations after 2 hours 3 minutes) and wrote the ECO database. The top's final stage,
-sign-off, flat timing and release run have not run on it yet, so the top's figures above are still the third
-build's.
+afa1033 (the third clean build, `runs/clean_build.rst`), with `make handoff` after it:
+
+- Tile: SIGNOFF OPEN on its two pending rows, setup -23.4 ps and port skew 52.0 ps (the same tile as run 4; the
+  second clean build, on another machine, met setup from the same inputs). Its `signoff run --release` passes 27
+  groups, `lock` and `record` among them, and fails `slack` and `clocks` on those two items.
+- Top: SIGNOFF FAIL on two pending rows that nothing failed under any more (clock-pin slew and port skew are met),
+  open on setup -42.2 ps, output setup -16.0 ps, hold -1.0 ps, slew on 2 pins and `levels`. Its ECO now times the
+  long nets on their estimates (it had timed them without wires), and its route stage ends after two passes.
+- The top's ECO of 751ecda, which removes no buffer, rerun on that build's routed top: setup -20.7 ps, output setup
+  -16.6 ps, hold -0.6 ps, slew and clocks met (`signoff run --only slack,electrical,clocks`). Its other groups,
+  flat timing and the hand-off have not run on it.
+- Own checks of the third clean build: the four-state reset run, scan shift at both levels, the targets at both
+  levels (the top's `clk` port-register skew now 39.0 ps) and the hand-off read-backs PASS; flat timing FAIL at top
+  ports only, every path across a tile boundary met.
 
 Closed:
 - Specification, interface, design review (DR-01 to DR-20) and a bit-exact reference model.
 - Full RTL of both levels (frozen, changes in `doc/rtl_freeze.rst`). Both testbenches pass under `signoff` with
   mutants and 100% coverage, and every run passes at gate level from random starts.
 - Our own flow from synthesis to GDS at both levels by make, with ECO stages on the extracted routed databases of
-  both levels and the tile's routed abstract written one session a view.
-- The tile's release run at 032b436 passes every group but `clocks`, including slack, equivalence, structure,
-  routing, DRC, LVS, power, drop and the record.
+  both levels and the tile's routed abstract written one session a view; the whole chain from an empty build folder
+  to both sign-off runs and flat timing took 4 hours 17 minutes on the machine of the third clean build.
+- Hand-off views of both levels, each read back by the tool that uses it.
 - Own checks: four-state reset run, scan shift at both levels, targets, flat timing, the flow's constraint check,
-  the hand-off read-backs and the drop sum over both levels. Each is shown failing on a bad input.
+  the ECO's parasitics, the hand-off read-backs and the drop sum over both levels. Each is shown failing on a bad
+  input.
 
 Open, each listed in `signoff/pending` with its figure and cause:
-- Tile: port-register skew 55.8 ps at SS on two registers (`fill_word[127]` the latest), behind a gate clone of
-  the fill word, whose registers spread over the tile; TT and FF pass.
-- Top (third build): setup -37.6 ps on the skid read pointer's selects, output setup -75.5 ps on `drain_data`,
-  hold -31.1 ps at SS, slew 0.459 ns, clock-pin slew 153.6 ps, port-register skew 59.6 ps at FF, and `levels` until
-  the tile passes. The ECO stage now in the chain repairs the first four on the extracted routed top. The tree change
-  of 49d5148 (register bands, cluster bounds scaled to the strip, a port trim at both corners) brings the port
-  registers within -14.2..+16.3 ps at SS at the tree stage, against -39.1..+91.4 ps at 4c5702a; the second clean
-  build routed it clean (`runs/cta_route.rst`, `runs/clean_build.rst`).
-- Targets: the top's port-register skew at SS (117.9 ps, third build).
-- Flat timing across the hierarchy (last run at 6685985).
-- The tile's `cmd_valid` reaches its queue through the write decode, 412.6 ps of the 420 ps the tile keeps.
+- Tile setup -23.4 ps: a `row_weights` broadcast from a bank column to PEs of two window columns, buffered on
+  estimates that routing across the PE fences exceeds.
+- Tile port-register skew 52.0 ps at SS on one register (`fill_word[127]`), behind a gate clone of the fill word,
+  whose registers spread over the tile; TT and FF pass.
+- Top setup -20.7 ps: the skid buffer's one read pointer selects the head for every column copy along the strip; a
+  copy of the pointer per column is not built.
+- Top output setup -16.6 ps: the drain buffer's output mux behind a slice pointer.
+- Top hold -0.6 ps: the ECO's margin, taken by its full reroute.
+- Flat timing: misses at top ports (output setup -54.7 ps, fill input hold -38.7 ps at SS), which differ from the
+  top's own run at the same ports; a likely cause, not checked, is the mean clock arrival that the port budgets
+  count from.
+- The top's `levels` check, until the tile passes.
+- The tile's `cmd_valid` reaches its queue through the write decode, 412.6 ps of the 420 ps the tile keeps (not
+  measured again).
 - Two top mutants survive and are argued unobservable at every port (`runs/coverage.rst`).
-- The top's ECO at 16b21b0 routed clean from the guides (with the routed wires kept, it had stopped on DRT-1231 at
-  untouched scan flops and did not converge, `runs/clean_build.rst`). The top's final stage, sign-off, flat timing,
-  targets and release run have not run on this build, so the top's figures above are still the third build's.
-- The top's hand-off views have not been written yet.
 
 ## Tools
 
@@ -107,8 +112,8 @@ synthesized netlist. `.ci/run` calls it with `make -j3`; a clean-clone run at 4c
 
 The first builds both levels to GDS and runs `signoff run` for `cta_tile` and then `cta` into `build/signoff/`, with
 our own checks on the final layouts (scan shift, the four-state run, flat timing across the hierarchy, targets). Each
-part logs to `build/signoff/parts/`, and a summary ends the run. From an empty build folder the tile's part took 54
-minutes and the top's build over three hours (`runs/clean_build.rst`). The second writes each level's hand-off views
+part logs to `build/signoff/parts/`, and a summary ends the run. From an empty build folder the tile's part took 60
+minutes and the top's build 2 hours 14 minutes in the third clean build (`runs/clean_build.rst`). The second writes each level's hand-off views
 into `build/handoff/` (GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF at each corner, the SDC of each
 mode, and a manifest) and reads each one back. `make rebanking` writes the rebanking note's table from the final
 tile. None of these runs in CI, and stages whose inputs are unchanged are kept.
