@@ -159,11 +159,7 @@ repair_design -slew_margin $eco_slew_margin
 # four column-copy address pins at 406 and 536 um behind it (228 um routed after, on M2 and M4), which the final
 # extraction read at 436.7 ps of slew, on the worst setup path (-42.2 ps).
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -skip_buffer_removal
-# The full reroute below took hold slack from the repair's estimate in every run so far: +3.0 to +1.5 ps (second
-# clean build), +3.1 to -1.0 ps (third) and +3.1 to -0.6 ps (third, at 751ecda). Repair adds that loss, rounded up, to
-# the margin wanted after routing.
-set eco_reroute_hold_loss 5.0
-repair_timing -hold -hold_margin [expr {$eco_hold_margin + $eco_reroute_hold_loss}] -setup_margin $repair_setup_margin \
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $repair_setup_margin \
     -max_buffer_percent $max_hold_buffer_percent
 
 # Hold repair leaves endpoints that it finds no room for (RSZ-0064). Each takes a chain of buffers beside it, one
