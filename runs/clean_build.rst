@@ -420,3 +420,16 @@ What stays: the skid buffer's one read pointer still selects the head for every 
 column 3, the farthest, misses by 20.7 ps; a copy of the pointer for each column is the RTL change that removes the
 long select (it changes no latency). The drain slice pointers into the output mux miss ``drain_data`` by 16.6 ps.
 Hold misses by under 1 ps, the ECO's 3 ps margin taken by its reroute.
+
+Hold margin for the reroute (e905a41, taken back)
+-------------------------------------------------
+
+The full reroute had taken 1.5, 4.1 and 3.7 ps of hold from the repair's estimate in the three ECO runs above, so
+e905a41 added 5 ps to the hold repair's margin. Its rerun, in the same way on the same routed top: 304 hold buffers
+(153 before), estimates +11.8 ps setup and +8.0 ps hold, 390 cells added, a clean route after six passes (10,470,
+1,186, 733, 7, 1, 0), and the flow's final report -24.1 ps setup (TNS -105.4 ps) and +4.3 ps hold. ``signoff run
+--only slack,electrical,clocks``: setup -24.1 ps on 9 endpoints (TNS -85.6 ps, the same read pointer path), output
+setup -6.3 ps on 5 (``g_slice[2].slice_pointer`` to ``drain_data[88]``), hold met at SS but -2.3 ps at FF on 2 fill
+inputs (``fill_data[130]`` into ``u_fill_route/entry_data[130]``), electrical and clocks PASS. Hold at FF got worse
+rather than better, and setup lost 3.4 ps, so the loss is not one that a wider margin takes up evenly; the change
+was taken back, and ``signoff/pending`` keeps the figures of 751ecda.

@@ -389,3 +389,12 @@ the standard-cell area with scan and taps over the core area.
      - 0
      -
      - make signoff from an empty build folder, third run
+   * - ``cta``
+     - ECO with 5 ps more hold margin (e905a41, taken back), same routed top, signoff run --only
+     - -24.1
+     - -85.6
+     - -2.3
+     - 0
+     - 0
+     -
+     - make signoff from an empty build folder, third run
