@@ -25,3 +25,11 @@ change needs a reason from a report, a review or a failing test, and is listed h
 - In ``tile_ctrl``, with the tile rebuilt after the change: the assertions start after the first clock edge with
   reset high (reason: the top's gate-level runs from random starts, ``runs/coverage.rst``). The assertions are not
   synthesized, and the top bench now keeps every assertion on from time 0.
+- At the top, each fill column copy selects the skid buffer's head by a pair of select registers of its own, one-hot
+  with the read pointer, in place of the one read pointer's multiplexer for all four copies; each drain output slice
+  selects its entry by such a pair in place of one slice pointer, so that every output bit is an AND-OR of registers
+  (reason: the top ECO at 751ecda on the third clean build's routed top missed setup by 20.7 ps from the read pointer
+  into column 3's copy and output setup by 16.6 ps from a slice pointer through the multiplexer to ``drain_data``,
+  ``runs/clean_build.rst``; review DR-21 in ``doc/design_review.rst``). No latency or rate changes. The top bench
+  passes unchanged (14 of 14, ``products_per_cycle`` 224.58, ``step_cycles_max`` 5), with 419 of 419 lines, 165 of
+  165 branches and mutants 30 of 30 and 18 of 20, the survivors being the known 94 and 105 (``make function-cta``).

@@ -262,8 +262,8 @@ The port-level protocols are in the Tody-CTA interface, sections Fill and Drain 
   entries in arrival order with a write and a read pointer. While ``fill_ready`` is high the entry under the write
   pointer is free and takes the port's data in every cycle, and only an accepted word marks it valid, so the
   clock-gate enables of the entries are registers alone: neither ``fill_valid`` nor the tiles' ready outputs, which
-  arrive late at gates spread along the strip, reach them. The read pointer, a register, selects the oldest entry
-  for the column copies.
+  arrive late at gates spread along the strip, reach them. Each column copy selects the oldest entry by a pair of
+  select registers of its own beside it, which follow the read pointer one-hot, so that no select runs the strip.
 - Column copies. The register stage is one copy of the word for each column pair, beside the pair's pins. Each copy
   has two entries with a write and a read pointer of its own. The broadcast stage holds at most one untaken word, so
   the entry under the copy's write pointer is always free, and it takes the head of the skid buffer in every cycle.
@@ -280,7 +280,8 @@ The port-level protocols are in the Tody-CTA interface, sections Fill and Drain 
   output buffer is two entries in take order with a write and a read pointer, and the port shows the entry under
   the read pointer. The entry under the write pointer takes the selected beat in every cycle in which it is free,
   and only a take marks it valid, so its gate enable is registers alone and ``drain_ready`` moves only the read
-  pointer.
+  pointer. Each 32-bit slice of ``drain_data`` selects its entry by a pair of select registers beside its pins,
+  which follow the read pointer one-hot, so that an output bit is one AND-OR gate of registers.
 
 Drain rate for short blocks
 ---------------------------

@@ -139,22 +139,22 @@ module drain_collect (
     end
   end
 
-  // The port's data pins spread along the strip, so each slice of 32 bits selects its entry by a copy of the read
-  // pointer of its own, beside its pins. One pointer for all 256 selects missed the output budget by 93 ps at
-  // placement.
+  // The port's data pins spread along the strip, so each slice of 32 bits selects its entry by select registers
+  // of its own beside its pins, one-hot with the read pointer.
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
-    logic slice_pointer;
+    logic [1:0] slice_select;
 
     (* keep *)
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        slice_pointer <= 1'b0;
-      end else begin
-        slice_pointer <= slice_pointer ^ transfer;
+        slice_select <= 2'b01;
+      end else if (transfer) begin
+        slice_select <= {slice_select[0], slice_select[1]};
       end
     end
 
-    assign drain_data[32*s +: 32] = slice_pointer ? entry_data[1][32*s +: 32] : entry_data[0][32*s +: 32];
+    assign drain_data[32*s +: 32] = ({32{slice_select[0]}} & entry_data[0][32*s +: 32]) |
+                                    ({32{slice_select[1]}} & entry_data[1][32*s +: 32]);
   end
 
   assign drain_valid = entry_valid[read_pointer] & ports_enabled;

@@ -33,7 +33,6 @@ module fill_route (
   logic                        read_pointer;
   logic                        head_valid;
   logic [11:0]                 head_addr;
-  logic [255:0]                head_data;
   logic                        broadcast_taken;
   logic                        broadcast_free;
 
@@ -64,7 +63,6 @@ module fill_route (
   // gates spread along the strip, reach them.
   assign head_valid = entry_valid[read_pointer];
   assign head_addr = entry_addr[read_pointer];
-  assign head_data = entry_data[read_pointer];
   assign pop = head_valid & broadcast_free;
 
   for (genvar e = 0; e < 2; e++) begin : g_entry
@@ -114,15 +112,34 @@ module fill_route (
   // entry takes the head in every cycle, and its gate opens on the copy's write pointer alone. A pop to the column
   // moves the write pointer and a word taken by the pair moves the read pointer, so neither the port, the skid
   // buffer's state nor the tiles' ready outputs reach a gate across the strip.
+  // Each copy selects the head by select registers of its own, one-hot with the read pointer, so that no select
+  // fans out along the strip.
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
     logic         copy_write;
     logic         copy_read;
     logic         copy_push;
     logic         copy_taken;
     logic [1:0]   copy_clk;
+    logic [1:0]   head_select;
+    logic         copy_store;
+    logic [7:0]   copy_addr;
+    logic [264:0] copy_head;
     logic [1:0]   store;
     logic [1:0][7:0]   addr;
     logic [1:0][255:0] data;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        head_select <= 2'b01;
+      end else if (pop) begin
+        head_select <= {head_select[0], head_select[1]};
+      end
+    end
+
+    assign copy_head = ({265{head_select[0]}} & {entry_addr[0][8:0], entry_data[0]}) |
+                       ({265{head_select[1]}} & {entry_addr[1][8:0], entry_data[1]});
+    assign {copy_store, copy_addr} = copy_head[264:256];
 
     assign copy_push = pop & (head_addr[10:9] == c);
     assign copy_taken = |({tile_fill_valid[c + COLUMNS], tile_fill_valid[c]} &
@@ -147,9 +164,9 @@ module fill_route (
       );
 
       always_ff @(posedge copy_clk[e]) begin
-        store[e] <= head_addr[8];
-        addr[e] <= head_addr[7:0];
-        data[e] <= head_data;
+        store[e] <= copy_store;
+        addr[e] <= copy_addr;
+        data[e] <= copy_head[255:0];
       end
     end
 

@@ -9,6 +9,20 @@ dict for {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# CLOCK NET RULES
+# Incremental global routing stopped on a two-pin net of the tree under its non-default rule (GRT-0183, heap
+# underflow in 3D maze routing, on a gate clone and its leaf 0.5 um apart), so the tree's nets route under the
+# default rule
+set block [ord::get_db_block]
+set ruled 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ruled
+    }
+}
+puts "global_route: non-default rule taken off $ruled clock nets"
+
 # GLOBAL ROUTE
 pin_access
 global_route -congestion_report_file $build/congestion.rpt -verbose
