@@ -11,17 +11,34 @@ dict for {layer adjustment} $layer_adjustments {
 
 # CLOCK NET RULES
 # Incremental global routing stopped on a two-pin net of the tree under its non-default rule (GRT-0183, heap
-# underflow in 3D maze routing, on a gate clone and its leaf 0.5 um apart), so the tree's nets route under the
-# default rule
+# underflow in 3D maze routing), a gate clone and its first buffer 0.5 um apart. Nets of the tree whose pins lie
+# within short_clock_net um route under the default rule, where the wider spacing gains nothing. Taking the rule off
+# every net of the tree moved the tiles' clock pins 20 ps later against the top's registers at global route.
+set short_clock_net 5.0
 set block [ord::get_db_block]
 set ruled 0
 foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] -> x y
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - \
+        [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    if {$span < $short_clock_net} {
         $net setNonDefaultRule NULL
         incr ruled
     }
 }
-puts "global_route: non-default rule taken off $ruled clock nets"
+puts "global_route: non-default rule taken off $ruled short clock nets"
 
 # GLOBAL ROUTE
 pin_access
