@@ -174,3 +174,22 @@ here passes under sign-off on the current RTL. The top bench also has a ``long``
        bench of both under random traffic and resets ran 5.8 million cycles without a difference. Both were run again
        on the final form (enables on the write pointers, slice pointers): identical traces, and 40 million lockstep
        cycles without a difference. Neither harness is in the repository
+   * - DR-21
+     - The top's routed ECO at 751ecda missed setup by 20.7 ps from the fill skid buffer's one read pointer, whose
+       select reached the head multiplexer for all four column copies along the strip, and output setup by 16.6 ps
+       from a drain slice pointer through a buffer and a two-gate multiplexer to ``drain_data``. A review of the
+       change against the specification worked fills to one tile, one column pair and across columns, held tiles,
+       drain back-pressure, resets in mid-traffic and ``scan_en`` high through it and found no fault at any port.
+     - medium
+     - Each column copy selects the head by two select registers of its own, and each 32-bit drain slice by two
+       select registers beside its pins. Both pairs reset to 01 and swap with the read pointer, so they stay one-hot
+       with it, and every selected bit is one AND-OR gate of registers. No latency or rate changes.
+     - Top bench and its mutants and coverage (``make function-cta``), and the top's routed timing. For the review,
+       a miter of the frozen and the new module, with a latch-based clock-gate model, was proved by temporal
+       induction (Yosys ``sat -tempinduct``) for every input after three reset edges, for each module, with the
+       selects' one-hot relation to the pointer proved as part of the invariant. Without that invariant induction
+       stayed undecided at 8 steps. Four bad edits of the new RTL each failed the proof. A lockstep simulation of
+       the frozen and the new module ran 10 million random cycles each in Verilator and 1 million in Icarus without
+       a difference. The proof and the lockstep bench are not in the repository, and the ICG cell itself was
+       modelled, not simulated
+

@@ -58,7 +58,7 @@ afa1033 (the third clean build, `runs/clean_build.rst`), with `make handoff` aft
   ports only, every path across a tile boundary met.
 
 Closed:
-- Specification, interface, design review (DR-01 to DR-20) and a bit-exact reference model.
+- Specification, interface, design review (DR-01 to DR-21) and a bit-exact reference model.
 - Full RTL of both levels (frozen, changes in `doc/rtl_freeze.rst`). Both testbenches pass under `signoff` with
   mutants and 100% coverage, and every run passes at gate level from random starts.
 - Our own flow from synthesis to GDS at both levels by make, with ECO stages on the extracted routed databases of
