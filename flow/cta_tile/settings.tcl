@@ -42,9 +42,6 @@ set pe_fence_gap 1.0
 set control_regexp {^u_ctrl/bank_column\\?\[(\d)\\?\]\.}
 set control_fence_width 4.32
 set control_fence_height 2.16
-# Broadcast buffers: the row weights' nets get a buffer for each window column they reach, inside its PE's fence
-set broadcast_register_regexp {^row_weights}
-set broadcast_buffer BUFx2_ASAP7_75t_L
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 set setup_margin 0.0
 

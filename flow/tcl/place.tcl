@@ -13,11 +13,6 @@ if {[file exists $level/fences.tcl]} {
 global_placement -timing_driven -density $place_density
 write_db $build/place_global.odb
 
-# BROADCAST BUFFERS
-if {[file exists $level/broadcasts.tcl]} {
-    source $level/broadcasts.tcl
-}
-
 # REPAIR
 estimate_parasitics -placement
 buffer_ports
