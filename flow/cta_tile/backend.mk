@@ -30,16 +30,16 @@ route: cts
 # own, since it drops the router's patches from the database that it reads. The second round times the first
 # round's routing on its own extraction: in the first round's routing a 90 um row_weights net grew from 24.2 to
 # 32.4 fF, which no stage timed before sign-off (setup -36.2 ps, slew 0.384 ns).
-# tile_eco_round SOURCE, TARGET
+# tile_eco_round SOURCE, TARGET, LAST (1 for the last round)
 tile_eco_round = $(TILE_BACKEND_ENV) EXTRACT_SOURCE=$(1) $(TILE_BACKEND_ORFS) run RUN_SCRIPT=flow/tcl/extract.tcl \
 	    RUN_LOG_NAME_STEM=7_extract_$(1) && \
-	$(TILE_BACKEND_ENV) ECO_SOURCE=$(1) ECO_TARGET=$(2) $(TILE_BACKEND_ORFS) run RUN_SCRIPT=flow/tcl/eco.tcl \
-	    RUN_LOG_NAME_STEM=7_$(2)
+	$(TILE_BACKEND_ENV) ECO_SOURCE=$(1) ECO_TARGET=$(2) ECO_LAST_ROUND=$(3) $(TILE_BACKEND_ORFS) run \
+	    RUN_SCRIPT=flow/tcl/eco.tcl RUN_LOG_NAME_STEM=7_$(2)
 
 eco: route
 	$(call stage,eco,$(TILE_BACKEND)/routed.odb flow/tcl/extract.tcl flow/tcl/eco.tcl $(TILE_LEVEL)/eco.tcl \
 	$(TILE_BACKEND_TCL),$(TILE_BACKEND)/eco.odb,\
-	$(call tile_eco_round,routed,eco_1) && $(call tile_eco_round,eco_1,eco))
+	$(call tile_eco_round,routed,eco_1,0) && $(call tile_eco_round,eco_1,eco,1))
 
 final: eco
 	$(call stage,final,$(TILE_BACKEND)/eco.odb flow/tcl/final.tcl $(TILE_BACKEND_TCL),$(TILE_BACKEND)/final.odb,\

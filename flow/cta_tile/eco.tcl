@@ -24,3 +24,15 @@ set hold_passes 3
 
 # Detailed routes of the ECO: each after the first runs with the nets of DRT-1231's pins unrouted
 set eco_route_attempts 4
+
+# LAST ROUND
+# The last round repairs only what misses the limits on the first round's extracted wires. With the margins, the
+# third clean build's second round put 21 cells on paths that met them (7 nets within the slew margin, 12 hold
+# buffers where the worst hold was +6.1 ps), routed 319 nets again and took setup from +22.1 to -23.4 ps.
+if {$::env(ECO_LAST_ROUND)} {
+    set eco_slew_margin 0
+    set eco_max_wire_length 0
+    set eco_wire_slew 320.0
+    set repair_setup_margin 0.0
+    set hold_margin 0.0
+}
