@@ -433,3 +433,81 @@ setup -6.3 ps on 5 (``g_slice[2].slice_pointer`` to ``drain_data[88]``), hold me
 inputs (``fill_data[130]`` into ``u_fill_route/entry_data[130]``), electrical and clocks PASS. Hold at FF got worse
 rather than better, and setup lost 3.4 ps, so the loss is not one that a wider margin takes up evenly; the change
 was taken back, and ``signoff/pending`` keeps the figures of 751ecda.
+
+Changes of b94065d to c5237ab and their trials
+==============================================
+
+The changes were judged on copies of the third clean build's databases, each in a clone and build folder of its
+own, and then in a full chain.
+
+Top RTL (b94065d)
+-----------------
+
+Each fill column copy selects the skid buffer's head by two select registers of its own, one-hot with the read
+pointer, and each drain slice does the same for ``drain_data`` (review DR-21). ``make function-cta`` passed: bench
+14 of 14, 419 of 419 lines, 165 of 165 branches, mutants 30 of 30 and 18 of 20 (the known survivors 94 and 105).
+The top was built on the third build's routed tile views from synthesis in a trial clone.
+
+========================================  ==========  ==========  ==========  =====================================
+Global route                              WNS, ps     TNS, ps     Hold, ps    Note
+========================================  ==========  ==========  ==========  =====================================
+Third clean build, after repair           -37.4       -281.1      +1.5        ``drain_data`` behind slice pointers
+Trial, tree's rule kept                   -92.9                               before repair; stopped, GRT-0183
+Trial, rule off all 430 clock nets        -73.2       -552.5      -20.9       tiles 51.4 ps behind at FF
+Trial, rule off 304 nets under 5 um       -48.0       -389.8      -24.7       ``ports_enabled`` to the ports
+========================================  ==========  ==========  ==========  =====================================
+
+The first trial stopped in the incremental global route after repair::
+
+    [ERROR GRT-0183] Net u_fill_route/g_column\[2\].copy_clk\[1\]_clone3: heap underflow during 3D maze routing.
+
+That net joins a gate clone to its first buffer 0.5 um away under the tree's non-default rule. With the rule off
+every clock net (b94065d), the tiles' clock pins fell behind the top's registers (-12.7 ps at SS and -51.4 ps at FF,
+against +8.3 and -27.5 ps in the third build), and hold repair stopped. 7e92e40 takes the rule off the 304 nets whose
+pins lie within 5 um only, which brought the tiles' lead back (+13.0 and -26.7 ps). The read pointer's paths no
+longer show at global route. The worst paths are now ``u_reset_sync/clear_stage[1]`` through ``ports_enabled`` to
+``drain_valid`` and ``fill_ready`` (-48.0 ps), with a 150 ps wire segment over the south tiles, and the drain slices'
+selects to ``drain_data`` (-44.8 ps), whose select still goes through two ``BUFx3`` to 14 loads before its gate.
+Hold repair left -8.2 ps on a pair register's scan input, and the later long-wire repair (1,171 buffers) took it to
+-24.7 ps. The same top was then routed and given its ECO, see below.
+
+Tile broadcast buffers (b94065d, taken back at 8947d41)
+-------------------------------------------------------
+
+Every ``row_weights`` net got a buffer for each window column that it reaches, inside that PE's fence (1,323
+buffers on 592 of 971 nets), so that only buffer inputs would remain on the wire across the fences. Placement was
+unchanged (+34.8 ps), and the route stage's global route read -71.1 ps before repair (third build -82.1 ps). The
+fourth chain, ``make -j4 signoff SIGNOFF_RECORD=--record`` from an empty build folder at 7e92e40, started at 04:17,
+and the tile's detailed route did not converge: 25,999, 6,915, 6,444, 2,013, 1,396, 1,264, 1,113, 980, 782 and 732
+violations over ten passes, where the third build's had ended clean after five. 519 of the 1,264 violations of the
+fifth pass lay in one 10 um square of PE (3, 0)'s fence, among its own and the new buffers' nets. The chain was
+stopped at 05:28 and the buffers were taken back.
+
+Tile ECO's last round (c5237ab)
+-------------------------------
+
+The tile's setup miss came from the ECO's second round, not from the first round's routing. On the third build, the
+second round read the first round's extraction at +22.1 ps setup and +6.1 ps hold, then repaired to its margins: 7
+buffers on nets within the 20% slew margin and 12 hold buffers to reach a 10 ps hold margin. Those 21 cells sent 319
+nets to be routed again, and the final read -23.4 ps. c5237ab makes the last round repair only what misses the
+limits (slew margin 0, wire slew 320 ps, setup and hold margins 0). Rerun as the last round on the third build's
+first round, it found nothing to repair and kept the routing; ``signoff run signoff/cta_tile.toml --only
+slack,clocks,electrical`` on the final stage's result::
+
+    FAIL  slack        36 of 37 items passed, 211 s
+            fail pending/setup/func/SS: nothing fails under the pending row cta_tile:slack:setup/func/SS: remove the row
+    PASS  electrical   13 of 13 items passed, 211 s
+    OPEN  clocks       9 of 10 items passed, 387 s
+            fail port_skew/func/SS/clk: 0.052236 ns (at most 0.05), fill_word[127]$_DFF_P_/CLK at 0.2952, mean 0.243
+    figures: period_ns=1 setup_slack_ns=0.022115 hold_slack_ns=0.005993
+
+So the tile meets setup (+22.1 ps) and hold (+6.0 ps), and 9fb20e7 removes the setup row.
+
+Tile gate sizes for slew (b94065d)
+----------------------------------
+
+After the tree, a gate whose output slew on the tree's estimated wires is over 50 ps is sized up, up to ICGx5. On
+the tile's placement this sized up the six fill-word clones (``u_fill_gate/u_cell_part13``, 15, 17, 19 and 21 to
+ICGx5, 20 to ICGx4), which had read 61.6 to 81.8 ps. The first attempt estimated the wires inside the tree script,
+before the macro clock pins were connected again, and the next estimate stopped with EST-0104 (inconsistent
+parasitics state), so the step runs after the macro branch.
