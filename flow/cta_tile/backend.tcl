@@ -10,8 +10,6 @@ set clock_part_min 8
 set clock_cluster_size 16
 set clock_cluster_diameter 12.0
 set clock_gate_cells {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
-# ps at the slow corner, on placement estimates: a gate's output slew up to which it is not sized up
-set clock_gate_slew 50.0
 set trunk_fanout 12
 set trunk_buffer BUFx24_ASAP7_75t_L
 set trunk_span 40.0

@@ -157,27 +157,6 @@ dict for {name iterms} $macro_roots {
     incr branch
 }
 
-# GATE SLEW
-# A gate's size follows the leaves it drives, and grows further while the slew at its output, on the tree's
-# estimated wires, is over clock_gate_slew. It runs once the macro pins are back on the tree, since the estimator
-# fails on pins connected after an estimate. The fill word's registers spread over the tile, so its clones drive few
-# leaves far apart: one sized by its three leaves drove 17.1 fF at 77.2 ps of slew, and the leaf behind it clocked
-# a port register 52.0 ps after the registers' mean at sign-off.
-estimate_parasitics -placement
-set grown {}
-foreach net $group_nets {
-    set gate [[driver_of $net] getInst]
-    if {![regexp {^ICG} [[$gate getMaster] getName]]} continue
-    set index [lsearch -exact $clock_gate_cells [[$gate getMaster] getName]]
-    set output [get_pins "[$gate getName]/GCLK"]
-    while {$index < [llength $clock_gate_cells] - 1 && [get_property $output slew_max] > $clock_gate_slew} {
-        incr index
-        $gate swapMaster [[ord::get_db] findMaster [lindex $clock_gate_cells $index]]
-        dict set grown [$gate getName] [lindex $clock_gate_cells $index]
-    }
-}
-puts "cts: [dict size $grown] gates sized up for slew: $grown"
-
 join_fences
 detailed_placement
 
