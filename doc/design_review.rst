@@ -192,4 +192,22 @@ here passes under sign-off on the current RTL. The top bench also has a ``long``
        the frozen and the new module ran 10 million random cycles each in Verilator and 1 million in Icarus without
        a difference. The proof and the lockstep bench are not in the repository, and the ICG cell itself was
        modelled, not simulated
+   * - DR-22
+     - A trial top with DR-21's change, built to sign-off on the third clean build's tile views, missed setup by
+       38.6 ps on 100 endpoints from the drain's one column select (``next_tile``) through the 4:1 multiplexer of
+       all 256 bits into the output buffer's entries, which now spread along the strip with the slices that read
+       them. A review of the change against the specification worked beat order across columns and north and south
+       tiles, back-pressure, held and late tiles, resets in mid-traffic and ``scan_en`` high through it and found no
+       fault at any port. It found that the first form, an ``always_comb`` loop with a variable part-select, did not
+       compile in Icarus, which the four-state reset run uses.
+     - medium
+     - Each 32-bit slice selects its column by four select registers of its own, reset to 0001 and rotated with the
+       column, so they stay one-hot with ``next_tile[1:0]``. The masked terms are generate assigns, which Icarus
+       compiles. No latency or rate changes.
+     - Top bench and its mutants and coverage (``make function-cta``), ``make xcheck``, and the top's routed timing.
+       For the review, a miter of the earlier and the new module was proved by temporal induction for every input
+       after three reset edges, with the selects' relation to ``next_tile`` proved as part of the invariant; the
+       committed text was proved the same way. Two bad edits each failed the proof, and a Verilator lockstep bench
+       ran 10 million random cycles without a difference. The proof and the lockstep bench are not in the
+       repository
 

@@ -33,3 +33,10 @@ change needs a reason from a report, a review or a failing test, and is listed h
   ``runs/clean_build.rst``; review DR-21 in ``doc/design_review.rst``). No latency or rate changes. The top bench
   passes unchanged (14 of 14, ``products_per_cycle`` 224.58, ``step_cycles_max`` 5), with 419 of 419 lines, 165 of
   165 branches and mutants 30 of 30 and 18 of 20, the survivors being the known 94 and 105 (``make function-cta``).
+- At the top, each drain slice selects the column whose beat fills the output buffer by four select registers of its
+  own, one-hot with the column, in place of one column select for all 256 bits (reason: a trial top with the change
+  above, built to sign-off on the third clean build's tile views, missed setup by 38.6 ps on 100 endpoints from
+  ``next_tile`` into the buffer's entries, ``runs/clean_build.rst``; review DR-22 in ``doc/design_review.rst``). No
+  latency or rate changes. The top bench passes unchanged (14 of 14, ``products_per_cycle`` 224.58,
+  ``step_cycles_max`` 5), with 424 of 424 lines, 168 of 168 branches and mutants 30 of 30 and 18 of 20 (the known 94
+  and 105), and ``make xcheck`` passes (``make function-cta``, ``make xcheck``).

@@ -275,7 +275,8 @@ The port-level protocols are in the Tody-CTA interface, sections Fill and Drain 
   no port path.
 - Drain. ``drain_collect`` takes the beats in the fixed order of the interface. It selects first between the two
   tiles of a column pair (one above the strip and one below, at the same x) and then across the columns, toward the
-  output buffer, so that no 8 x 256-bit bundle runs the length of the strip. It must deliver one beat per cycle
+  output buffer, so that no 8 x 256-bit bundle runs the length of the strip. Each 32-bit slice selects the column by
+  select registers of its own, one-hot with the column. It must deliver one beat per cycle
   while ``drain_ready`` is high and the next tile's results are held, so that a block drains in 16 cycles. The
   output buffer is two entries in take order with a write and a read pointer, and the port shows the entry under
   the read pointer. The entry under the write pointer takes the selected beat in every cycle in which it is free,

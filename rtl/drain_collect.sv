@@ -90,7 +90,6 @@ module drain_collect (
   // ORDER
   assign next_column = next_tile[1:0];
   assign take = pair_valid[next_column] & entry_free;
-  assign take_data = pair_data[next_column];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -100,6 +99,28 @@ module drain_collect (
       next_tile <= next_tile + {2'd0, next_beat};
       next_beat <= ~next_beat;
     end
+  end
+
+  // Each slice of 32 bits selects its column by select registers of its own, one-hot with next_column, so that no
+  // select fans out along the strip.
+  for (genvar s = 0; s < SLICES; s++) begin : g_take
+    logic [COLUMNS-1:0]       column_select;
+    logic [COLUMNS-1:0][31:0] column_data;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        column_select <= 4'b0001;
+      end else if (take & next_beat) begin
+        column_select <= {column_select[COLUMNS-2:0], column_select[COLUMNS-1]};
+      end
+    end
+
+    for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+      assign column_data[c] = {32{column_select[c]}} & pair_data[c][32*s +: 32];
+    end
+
+    assign take_data[32*s +: 32] = column_data[0] | column_data[1] | column_data[2] | column_data[3];
   end
 
   // OUTPUT BUFFER

@@ -469,7 +469,41 @@ longer show at global route. The worst paths are now ``u_reset_sync/clear_stage[
 ``drain_valid`` and ``fill_ready`` (-48.0 ps), with a 150 ps wire segment over the south tiles, and the drain slices'
 selects to ``drain_data`` (-44.8 ps), whose select still goes through two ``BUFx3`` to 14 loads before its gate.
 Hold repair left -8.2 ps on a pair register's scan input, and the later long-wire repair (1,171 buffers) took it to
--24.7 ps. The same top was then routed and given its ECO, see below.
+-24.7 ps.
+
+The same trial top was then routed (two passes, 13,606 and 2,020 violations) and given its ECO. Extracted, it read
+-123.6 ps, and -50.1 ps with its 185 long nets on their M6 and M7 estimates (third build: 102 nets, -62.8 ps), hold
+-46.4 ps. Repair put 220 buffers on 223 slew misses and 572 hold buffers (153 in the third build), to +10.3 ps and
++3.1 ps on the estimate; 795 cells were added, and the route from the guides ended clean after seven passes (13,283,
+2,173, 1,546, 39, 3, 3, 0; 53 minutes with other runs beside it). ``signoff run signoff/cta.toml -D
+tile_views=build/cta_tile_backend/abstract --only slack,electrical,clocks`` on its final stage::
+
+    OPEN  slack   fail setup/func/SS: -0.038598 ns, u_drain_collect/next_tile[1]$_SDFFE_PN0P_/QN to
+                  u_drain_collect/entry_data[229]$_DFF_P_/D; 100 of 11691 endpoints miss, by 1.513 ns in all
+                  fail output_setup/func/SS: -0.009198 ns, u_drain_collect/g_slice[7].slice_select[0]$_SDFFE_PN1P_/QN
+                  to drain_data[235]; 5 of 290 endpoints miss, by 0.02943 ns in all
+                  fail hold/func/SS: -0.002633 ns, u_tile_6/drain_data[120] to g_pair[2].held_data[120]; 2 miss
+                  fail hold/func/FF: -0.003143 ns, u_fill_route/g_column[2].data[397] to g_pair[0].held_data[168]/SI
+    FAIL  electrical  fail slew/func/SS: 16 pins over; worst wire17659/A 0.3698 ns (at most 0.32)
+    FAIL  clocks  fail slew/func/TT: 325.12 ps (at most 60), u_drain_collect/g_pair[0].held_data[51]$_DFF_P_/CLK;
+                  24 of 4571 pins over
+
+=================  ======================================  ======================================
+Item               Third build, ECO of 751ecda             Trial at b94065d and 7e92e40
+=================  ======================================  ======================================
+Setup, SS          -20.7 ps, 6 endpoints (read pointer)    -38.6 ps, 100 endpoints (``next_tile``)
+Output setup, SS   -16.6 ps, 3 endpoints                   -9.2 ps, 5 endpoints
+Hold, SS / FF      -0.6 / -0.6 ps                          -2.6 / -3.1 ps
+Slew               met                                     0.370 ns, 16 pins
+Clock-pin slew     met                                     325.1 ps at TT, 24 pins
+=================  ======================================  ======================================
+
+The fill read pointer's class is gone and the output setup miss is smaller, but two new classes came up. The drain's
+column select (``next_tile``) still drives one 4:1 multiplexer for all 256 bits into the output buffer, and its
+entry registers now spread along the strip with the slices that read them. Placement drew pair registers of column
+0 up to x = 394 um, and the tree's leaf ``clknet_1_0_0_u_drain_collect/pair_clk[0]_clone6`` spans 178 to 394 um
+with 14 sinks, hence the clock-pin slew. The next change gives each 32-bit slice its own one-hot column select,
+which does not by itself keep the pair registers beside their column.
 
 Tile broadcast buffers (b94065d, taken back at 8947d41)
 -------------------------------------------------------
@@ -511,3 +545,28 @@ the tile's placement this sized up the six fill-word clones (``u_fill_gate/u_cel
 ICGx5, 20 to ICGx4), which had read 61.6 to 81.8 ps. The first attempt estimated the wires inside the tree script,
 before the macro clock pins were connected again, and the next estimate stopped with EST-0104 (inconsistent
 parasitics state), so the step runs after the macro branch.
+
+Column select per drain slice (DR-22)
+-------------------------------------
+
+The trial top with a column select per 32-bit drain slice, on the same tile views, met setup after global route's
+timing repair (+11.0 ps, no violating endpoint) and hold after its hold repair (+0.0 ps, 141 buffers). The long-wire
+repair that follows (1,191 buffers on 1,154 wires over 150 um) then took it to -60.6 ps (TNS -193.4 ps) on the
+estimate, from ``u_drain_collect/read_pointer`` to ``drain_tag[1]`` and from ``drain_ready``, with hold -8.6 ps; no
+timing repair runs after it at global route, and the ECO repairs on the extracted wires. Its route, ECO and sign-off
+were still running when this was written.
+
+The fourth chain's tile route did not converge with the broadcast buffers, above. The fifth chain, ``make -j4
+signoff SIGNOFF_RECORD=--record`` from an empty build folder at c5237ab (the clone pulled to 7f19f27 for
+``signoff/pending`` only), started at 06:04 and stopped in the tile's detailed route at 07:06::
+
+    [ERROR DRT-0206] checkConnectivity error.
+    Error: checkConnectivity break, net operand_weights\[10\]
+    Error: checkConnectivity break, net net6989
+
+The nets are a bank column's operand weight and a hold buffer's output, neither on the tree, but the only tile input
+that changed before the route stage was the gate sizing, and run 3's sizing by net length had stopped the router in
+the same way (GRT-0116, DRT-0206). The sizes for slew were taken back (b90eb15), and the port-skew row keeps the third
+build's tile figure under the new ECO (52.2 ps). Every later part of the chain failed for want of the tile's
+databases, so the chain gave no figure.
+

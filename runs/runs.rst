@@ -398,3 +398,57 @@ the standard-cell area with scan and taps over the core area.
      - 0
      -
      - make signoff from an empty build folder, third run
+   * - ``cta``
+     - global route, trial of b94065d's RTL on the third clean build's tile views, the tree's rule off nets under 5 um (7e92e40)
+     - -48.0
+     - -389.8
+     - -24.7
+     - 0
+     -
+     -
+     - changes of b94065d to c5237ab and their trials
+   * - ``cta``
+     - same trial, ECO and final stage, signoff run --only slack,electrical,clocks
+     - -38.6
+     - -1,513
+     - -3.1
+     - 0
+     - 0
+     -
+     - changes of b94065d to c5237ab and their trials
+   * - ``cta_tile``
+     - fourth chain at 7e92e40, detailed route with broadcast buffers in the PE fences, stopped after ten passes
+     -
+     -
+     -
+     - 0
+     - 732
+     -
+     - changes of b94065d to c5237ab and their trials
+   * - ``cta_tile``
+     - the ECO's last round of c5237ab on the third clean build's first round, sign-off
+     - +22.1
+     - 0
+     - +6.0
+     - 0
+     - 0
+     -
+     - changes of b94065d to c5237ab and their trials
+   * - ``cta_tile``
+     - fifth chain at c5237ab, detailed route with the gates sized up for slew, stopped on DRT-0206
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - changes of b94065d to c5237ab and their trials
+   * - ``cta``
+     - global route, trial with a column select per drain slice (DR-22) on the same tile views
+     - -60.6
+     - -193.4
+     - -8.6
+     - 0
+     -
+     -
+     - changes of b94065d to c5237ab and their trials

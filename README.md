@@ -17,9 +17,9 @@ abstract, so both are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock `clk` at SS | 1.0 GHz | tile -23.4 ps on 6 endpoints (a `row_weights` broadcast); top -20.7 ps on 6 endpoints (the skid read pointer's select to column 3) and -16.6 ps on 3 output pins (`drain_data`) | tile: `make signoff` from an empty build folder at afa1033 (third clean build, `runs/clean_build.rst`); top: top ECO at 751ecda on that build's routed top, `signoff run --only slack,electrical,clocks` |
+| Core clock `clk` at SS | 1.0 GHz | tile met, +22.1 ps; top -20.7 ps on 6 endpoints with the RTL before b94065d (the skid read pointer's select), -38.6 ps on 100 endpoints in the trial at b94065d's RTL (the drain column select), output setup -16.6 and -9.2 ps | tile: the third clean build's tile (afa1033) with the ECO of c5237ab, `signoff run`; top: the ECO of 751ecda on that build's routed top, and the trial top of b94065d and 7e92e40 on its tile views, `signoff run --only slack,electrical,clocks` (`runs/clean_build.rst`) |
 | Fabric clock `hclk` | 250 MHz | the setup misses are on `clk`, and the crossings from `hclk` keep 469 ps of their 1.0 ns bound | top `make signoff`, 6685985 |
-| Hold at SS and FF | 8 ps uncertainty | tile met (+7.4 ps); top -0.6 ps at SS and FF (tile drain outputs into the pair registers, fill inputs) | tile: `make signoff` from an empty build folder at afa1033 (third clean build, `runs/clean_build.rst`); top: top ECO at 751ecda on that build's routed top, `signoff run --only slack,electrical,clocks` |
+| Hold at SS and FF | 8 ps uncertainty | tile met (+6.0 ps); top -0.6 ps at SS and FF with the RTL before b94065d, -3.1 ps in the trial at b94065d's RTL | as for `clk` |
 | Throughput | at least 204.8 products a cycle | 224.58 | top bench `workload`, b3d6843 and 6685985 |
 | Cycles per step | at most 5 | 5.000 | top bench `workload`, b3d6843 and 6685985 |
 | Tile latency | at most 8 cycles | 6 | tile bench `latency`, 2fd912d |
@@ -36,29 +36,30 @@ abstract, so both are estimates.
 | Cells, top own | plan 13,000, sign-off bar 39,000 | 11,287 after synthesis, 20,950 placed; within the bar in sign-off's size check | top `make signoff`, 6685985 |
 | Routing layers | tile M1 to M5, top to M7, M8 and M9 power | held by sign-off's routing check at both levels | `signoff run` |
 | Withdrawn 256x128 shape | none in any netlist | none in either level's synthesized, placed and final netlists | `make signoff` (targets-cta_tile, targets-cta), `make cta-check-withdrawn` |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | `make function-cta_tile` and `make function-cta` on the RTL and benches of 6f42afe |
-| Mutants | 26 of 30, 14 of 20 in control | tile 30 and 20, top 30 and 18 (both survivors show at no port, `runs/coverage.rst`) | tile: `make function-cta_tile` at 6f42afe; top: the checks of `make function-cta` on the RTL of 5ed353b |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels (top 424 lines, 168 branches) | `make function-cta_tile` on the RTL and benches of 6f42afe; `make function-cta` on the RTL of DR-22's change |
+| Mutants | 26 of 30, 14 of 20 in control | tile 30 and 20, top 30 and 18 (both survivors show at no port, `runs/coverage.rst`) | tile: `make function-cta_tile` at 6f42afe; top: `make function-cta` on the RTL of DR-22's change |
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made. `make signoff` ran from an empty build folder at
-afa1033 (the third clean build, `runs/clean_build.rst`), with `make handoff` after it:
+The design is not signed off, and release 1.0 has not been made. The last full `make signoff` from an empty build
+folder is the third clean build at afa1033 (`runs/clean_build.rst`); both chains started since stopped in the tile's
+detailed route (`runs/clean_build.rst`, changes of b94065d to c5237ab), so the figures below come from runs on that
+build's databases:
 
-- Tile: SIGNOFF OPEN on its two pending rows, setup -23.4 ps and port skew 52.0 ps (the same tile as run 4; the
-  second clean build, on another machine, met setup from the same inputs). Its `signoff run --release` passes 27
-  groups, `lock` and `record` among them, and fails `slack` and `clocks` on those two items.
-- Top: SIGNOFF FAIL on two pending rows that nothing failed under any more (clock-pin slew and port skew are met),
-  open on setup -42.2 ps, output setup -16.0 ps, hold -1.0 ps, slew on 2 pins and `levels`. Its ECO now times the
-  long nets on their estimates (it had timed them without wires), and its route stage ends after two passes.
-- The top's ECO of 751ecda, which removes no buffer, rerun on that build's routed top: setup -20.7 ps, output setup
-  -16.6 ps, hold -0.6 ps, slew and clocks met (`signoff run --only slack,electrical,clocks`). Its other groups,
-  flat timing and the hand-off have not run on it.
+- Tile: with the ECO of c5237ab, whose last round repairs only what misses the limits, the third build's tile meets
+  setup (+22.1 ps) and hold (+6.0 ps) at sign-off, and `signoff run` on it is OPEN on port skew alone (52.2 ps at
+  SS against 50 ps). Its `equiv` and `gatesim` groups are not in that run (see the record).
+- Top: the RTL of b94065d (one-hot head selects in the fill copies and drain slices) removed the fill read
+  pointer's miss. A trial top on the third build's tile views read setup -38.6 ps on 100 endpoints from the drain's
+  one column select, output setup -9.2 ps, hold -3.1 ps, slew on 16 pins and clock-pin slew on 24 pins
+  (`signoff run --only slack,electrical,clocks`). The column select per slice (DR-22) is the next change; its trial
+  top met setup after global route's timing repair and read -60.6 ps after the long-wire repair that follows it, on
+  estimates.
 - Own checks of the third clean build: the four-state reset run, scan shift at both levels, the targets at both
-  levels (the top's `clk` port-register skew now 39.0 ps) and the hand-off read-backs PASS; flat timing FAIL at top
-  ports only, every path across a tile boundary met.
+  levels and the hand-off read-backs PASS; flat timing FAIL at top ports only, every path across a tile boundary met.
 
 Closed:
-- Specification, interface, design review (DR-01 to DR-21) and a bit-exact reference model.
+- Specification, interface, design review (DR-01 to DR-22) and a bit-exact reference model.
 - Full RTL of both levels (frozen, changes in `doc/rtl_freeze.rst`). Both testbenches pass under `signoff` with
   mutants and 100% coverage, and every run passes at gate level from random starts.
 - Our own flow from synthesis to GDS at both levels by make, with ECO stages on the extracted routed databases of
@@ -70,14 +71,11 @@ Closed:
   input.
 
 Open, each listed in `signoff/pending` with its figure and cause:
-- Tile setup -23.4 ps: a `row_weights` broadcast from a bank column to PEs of two window columns, buffered on
-  estimates that routing across the PE fences exceeds.
-- Tile port-register skew 52.0 ps at SS on one register (`fill_word[127]`), behind a gate clone of the fill word,
-  whose registers spread over the tile; TT and FF pass.
-- Top setup -20.7 ps: the skid buffer's one read pointer selects the head for every column copy along the strip; a
-  copy of the pointer per column is not built.
-- Top output setup -16.6 ps: the drain buffer's output mux behind a slice pointer.
-- Top hold -0.6 ps: the ECO's margin, taken by its full reroute.
+- Tile port-register skew 52.2 ps at SS on one register (`fill_word[127]`), behind a gate clone of the fill word,
+  whose registers spread over the tile; TT and FF pass. Sizing the gates up for slew stopped the tile's detailed
+  route (DRT-0206), as sizing them by net length had before.
+- Top setup, output setup, hold, slew and clock-pin slew, with the trial's figures above. The drain column select
+  is the setup class; the pair registers of column 0 drawn along the strip give the clock-pin slew.
 - Flat timing: misses at top ports (output setup -54.7 ps, fill input hold -38.7 ps at SS), which differ from the
   top's own run at the same ports; a likely cause, not checked, is the mean clock arrival that the port budgets
   count from.
