@@ -535,7 +535,11 @@ slack,clocks,electrical`` on the final stage's result::
             fail port_skew/func/SS/clk: 0.052236 ns (at most 0.05), fill_word[127]$_DFF_P_/CLK at 0.2952, mean 0.243
     figures: period_ns=1 setup_slack_ns=0.022115 hold_slack_ns=0.005993
 
-So the tile meets setup (+22.1 ps) and hold (+6.0 ps), and 9fb20e7 removes the setup row.
+So the tile meets setup (+22.1 ps) and hold (+6.0 ps), and 9fb20e7 removes the setup row. A full ``signoff run
+signoff/cta_tile.toml`` on that tile, after ``make gds abstract-final``, passed 24 groups and was open on ``clocks``
+(port skew alone). ``size``, ``equiv`` and ``gatesim`` stopped there on a missing ``synth.v``, which the trial's build
+folder lacked, and passed when run again with it (``--only size,equiv,gatesim``, gatesim 20 of 20). ``record``
+failed, since ``runs/signoff.csv`` holds the third build's setup figure (-23.44 ps) and that run did not record.
 
 Tile gate sizes for slew (b94065d)
 ----------------------------------
