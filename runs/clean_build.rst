@@ -557,8 +557,23 @@ The trial top with a column select per 32-bit drain slice, on the same tile view
 timing repair (+11.0 ps, no violating endpoint) and hold after its hold repair (+0.0 ps, 141 buffers). The long-wire
 repair that follows (1,191 buffers on 1,154 wires over 150 um) then took it to -60.6 ps (TNS -193.4 ps) on the
 estimate, from ``u_drain_collect/read_pointer`` to ``drain_tag[1]`` and from ``drain_ready``, with hold -8.6 ps; no
-timing repair runs after it at global route, and the ECO repairs on the extracted wires. Its route, ECO and sign-off
-were still running when this was written.
+timing repair runs after it at global route, and the ECO repairs on the extracted wires. Routed in two passes
+(10,875 and 1,718 violations) and extracted, with its 165 long nets on their M6 and M7 estimates, it read -13.0 ps
+(TNS -16.6 ps) before the ECO's repair, against -50.1 ps in b94065d's trial and -62.8 ps in the third build. The
+ECO repaired to +10.5 and +3.0 ps, and its route from the guides ended clean after seven passes. ``signoff run
+--only slack,electrical,clocks`` on the final stage::
+
+    FAIL  slack   fail output_setup/func/SS: -0.022877 ns, u_drain_collect/g_slice[1].slice_select[0]$_SDFFE_PN1P_/QN
+                  to drain_data[36]; 3 of 290 endpoints miss, by 0.04145 ns in all
+                  fail pending/setup/func/SS: nothing fails under the pending row cta:slack:setup/func/SS
+                  fail pending/hold/*: nothing fails under the pending row cta:slack:hold/*
+    FAIL  electrical  fail slew/func/SS: 2 pins over; worst wire17416/A 0.3982 ns (at most 0.32)
+    PASS  clocks  16 of 16 items passed
+    figures: period_ns=1 setup_slack_ns=-0.022877 hold_slack_ns=0.000475
+
+So setup between registers, hold (+0.5 ps) and the clock-pin slew are met, and the top misses on three drain
+outputs (-22.9 ps) and two slew pins. The setup, hold and clock-slew rows leave ``signoff/pending``, and the output
+and slew rows take these figures.
 
 The fourth chain's tile route did not converge with the broadcast buffers, above. The fifth chain, ``make -j4
 signoff SIGNOFF_RECORD=--record`` from an empty build folder at c5237ab (the clone pulled to 7f19f27 for

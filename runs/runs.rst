@@ -452,3 +452,12 @@ the standard-cell area with scan and taps over the core area.
      -
      -
      - changes of b94065d to c5237ab and their trials
+   * - ``cta``
+     - same trial, ECO and final stage, signoff run --only slack,electrical,clocks (output setup -22.9 ps; register setup met)
+     - -22.9
+     - -41.5
+     - +0.5
+     - 0
+     - 0
+     -
+     - changes of b94065d to c5237ab and their trials

@@ -17,9 +17,9 @@ abstract, so both are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock `clk` at SS | 1.0 GHz | tile met, +22.1 ps; top -20.7 ps on 6 endpoints with the RTL before b94065d (the skid read pointer's select), -38.6 ps on 100 endpoints in the trial at b94065d's RTL (the drain column select), output setup -16.6 and -9.2 ps | tile: the third clean build's tile (afa1033) with the ECO of c5237ab, `signoff run`; top: the ECO of 751ecda on that build's routed top, and the trial top of b94065d and 7e92e40 on its tile views, `signoff run --only slack,electrical,clocks` (`runs/clean_build.rst`) |
+| Core clock `clk` at SS | 1.0 GHz | tile met, +22.1 ps; top met between registers, output setup -22.9 ps on 3 `drain_data` pins | tile: the third clean build's tile (afa1033) with the ECO of c5237ab, `signoff run`; top: trial of 634b4b1's RTL on that build's tile views, `signoff run --only slack,electrical,clocks` (`runs/clean_build.rst`) |
 | Fabric clock `hclk` | 250 MHz | the setup misses are on `clk`, and the crossings from `hclk` keep 469 ps of their 1.0 ns bound | top `make signoff`, 6685985 |
-| Hold at SS and FF | 8 ps uncertainty | tile met (+6.0 ps); top -0.6 ps at SS and FF with the RTL before b94065d, -3.1 ps in the trial at b94065d's RTL | as for `clk` |
+| Hold at SS and FF | 8 ps uncertainty | tile met (+6.0 ps); top met (+0.5 ps) | as for `clk` |
 | Throughput | at least 204.8 products a cycle | 224.58 | top bench `workload`, b3d6843 and 6685985 |
 | Cycles per step | at most 5 | 5.000 | top bench `workload`, b3d6843 and 6685985 |
 | Tile latency | at most 8 cycles | 6 | tile bench `latency`, 2fd912d |
@@ -48,13 +48,13 @@ build's databases:
 
 - Tile: with the ECO of c5237ab, whose last round repairs only what misses the limits, the third build's tile meets
   setup (+22.1 ps) and hold (+6.0 ps) at sign-off, and `signoff run` on it is OPEN on port skew alone (52.2 ps at
-  SS against 50 ps). Its `equiv` and `gatesim` groups are not in that run (see the record).
+  SS against 50 ps); `size`, `equiv` and `gatesim` passed on a rerun with the synthesized netlist.
 - Top: the RTL of b94065d (one-hot head selects in the fill copies and drain slices) removed the fill read
   pointer's miss. A trial top on the third build's tile views read setup -38.6 ps on 100 endpoints from the drain's
-  one column select, output setup -9.2 ps, hold -3.1 ps, slew on 16 pins and clock-pin slew on 24 pins
-  (`signoff run --only slack,electrical,clocks`). The column select per slice (DR-22) is the next change; its trial
-  top met setup after global route's timing repair and read -60.6 ps after the long-wire repair that follows it, on
-  estimates.
+  one column select, output setup -9.2 ps, hold -3.1 ps, slew on 16 pins and clock-pin slew on 24 pins. With the
+  column select per slice (634b4b1, DR-22), the trial top meets setup between registers, hold (+0.5 ps) and
+  clock-pin slew, and misses output setup by 22.9 ps on 3 `drain_data` pins and slew on 2 pins (`signoff run --only
+  slack,electrical,clocks`).
 - Own checks of the third clean build: the four-state reset run, scan shift at both levels, the targets at both
   levels and the hand-off read-backs PASS; flat timing FAIL at top ports only, every path across a tile boundary met.
 
@@ -74,8 +74,8 @@ Open, each listed in `signoff/pending` with its figure and cause:
 - Tile port-register skew 52.2 ps at SS on one register (`fill_word[127]`), behind a gate clone of the fill word,
   whose registers spread over the tile; TT and FF pass. Sizing the gates up for slew stopped the tile's detailed
   route (DRT-0206), as sizing them by net length had before.
-- Top setup, output setup, hold, slew and clock-pin slew, with the trial's figures above. The drain column select
-  is the setup class; the pair registers of column 0 drawn along the strip give the clock-pin slew.
+- Top output setup -22.9 ps on 3 `drain_data` pins (a slice select to the pin over the south tiles) and slew on 2
+  pins, with the DR-22 trial's figures.
 - Flat timing: misses at top ports (output setup -54.7 ps, fill input hold -38.7 ps at SS), which differ from the
   top's own run at the same ports; a likely cause, not checked, is the mean clock arrival that the port budgets
   count from.
