@@ -89,8 +89,8 @@ the flow leaves it free. The repository has no capture mode for at-speed test.
 
 ``clk`` enters at the middle of the south edge, and ``hclk`` is the northmost pin of the west group. The port-register
 targets of the specification are 650 ps insertion and 100 ps skew on ``clk``, and 150 ps and 100 ps on ``hclk``.
-The own targets check on the top's third build (5ed353b) read 613.3 ps and 117.9 ps on ``clk``, whose skew misses,
-and 144.1 ps and 2.6 ps on ``hclk``, at SS (estimates).
+The own targets check of the fourth clean build (``make signoff`` from an empty build folder at ea34949) read
+617.3 ps and 64.4 ps on ``clk`` and 145.2 ps and 25.3 ps on ``hclk``, at SS (estimates, on the tile's abstract).
 
 Port budgets
 ------------
@@ -182,13 +182,13 @@ macro counts 2 mW.
 =========  ======  ========================================  ==================================================
 Level      Share   Measured                                  Run, commit
 =========  ======  ========================================  ==================================================
-cta_tile   0.8%    0.41% VDD, 0.44% VSS, fed only at the     tile sign-off of the third clean build, afa1033
+cta_tile   0.8%    0.41% VDD, 0.45% VSS, fed only at the     tile sign-off of the fourth clean build, ea34949
                    top's M6 crossings, 54.9 mW               (``runs/clean_build.rst``)
-cta        1.2%    0.60% VDD, 0.65% VSS, 449.8 mW with each  top sign-off of the same build
-                   tile at its own 54.87 mW
+cta        1.2%    0.51% VDD, 0.65% VSS, 451.0 mW with each  top sign-off of the same build
+                   tile at its own 54.88 mW
 =========  ======  ========================================  ==================================================
 
-Over both levels the drop adds to 1.005% on VDD and 1.094% on VSS, against 2% (``make check-targets-final-cta`` in
+Over both levels the drop adds to 0.916% on VDD and 1.102% on VSS, against 2% (``make check-targets-final-cta`` in
 the same ``make signoff``).
 
 Scan
@@ -263,30 +263,27 @@ way. File names are those of the manifest.
 Open items
 ==========
 
-The design is not signed off. ``make signoff`` from an empty build folder at afa1033 (the third clean build,
-``runs/clean_build.rst``) ended with the tile SIGNOFF OPEN once its setup row was back in ``signoff/pending``, and
-the top SIGNOFF FAIL on two pending rows that no longer matched a miss (clock-pin slew and port skew, both met). The
-top's ECO of 751ecda, rerun on that build's routed top, improved its setup and slew; the top's figures below are
-from that rerun, judged by ``signoff run --only slack,electrical,clocks``. Each item stands in ``signoff/pending``.
+The design is not signed off. ``make signoff`` from an empty build folder at ea34949 (the fourth clean build,
+``runs/clean_build.rst``) ended with the tile SIGNOFF OPEN and the top SIGNOFF FAIL, whose setup, hold and clock-pin
+slew misses had no row in ``signoff/pending`` then; 2a9703f lists them, and the release runs at that commit are in
+the README's section Release 1.0. Each item below stands in ``signoff/pending`` with its cause.
 
 =========================  ======================================  ==================================================
 Item                       Figure                                  Cause
 =========================  ======================================  ==================================================
-Tile setup, func SS        -23.4 ps, 6 endpoints                   a ``row_weights`` broadcast to two PE fences that
-                                                                   the ECO's second round routed longer
-Tile port-register skew    52.0 ps at SS on one register (limit    ``fill_word[127]`` behind a gate clone whose
-                           50 ps)                                  leaves spread over 78 um
-Top setup, func SS         -20.7 ps, 6 endpoints                   the skid buffer's read pointer selecting the head
-                                                                   for all column copies along the strip
-Top output setup           -16.6 ps on 3 ``drain_data`` pins       the drain buffer's output mux behind a slice
-                                                                   pointer
-Top hold                   -0.6 ps at SS and FF                    tile ``drain_data`` into the pair registers, fill
-                                                                   inputs into the skid entries; the ECO's margin
-                                                                   lost in its full reroute
-Flat timing of the top     setup -54.7 ps, hold -38.7 ps at SS,    every miss at a top port; every path across a
-with its tiles             on the third clean build's ECO          tile boundary passes
-Top levels                 fails while the tile is not passing     the tile's own items above
+Tile port-register skew    55.3 ps at SS on ``fill_word[127]``     a fill-word gate clone whose three leaves spread
+                           (limit 50 ps); TT and FF met            over the bank columns
+Top setup, func SS         -13.5 ps, 6 endpoints                   the reset synchronizer's timed stage to pair 3's
+                                                                   gate enables across the strip; ``fill_valid``
+Top output setup           -39.9 ps on 12 pins (``drain_data``,    a slice select through a ``BUFx3`` that drives
+                           ``drain_tag[3]``, ``fill_ready``)       the wire over the south tiles
+Top hold                   -2.7 ps at SS, -0.1 ps at FF            tile ``drain_data`` into the pair registers
+Top slew                   0.347 ns on 3 pins (limit 0.32 ns)      long strip nets after the ECO's reroute
+Top clock-pin slew         107.9 ps at TT on 5 pins (limit 60 ps)  a long leaf of pair 3's registers
+Flat timing of the top     setup -99.3 ps, hold -56.6 ps at SS     at the ports, budgets counted from a tile
+with its tiles             at ports; boundary setup -5.4 ps        register; ``next_tile`` into two tiles' drain
+                                                                   gate enables
+Top levels                 fails while the tile is not passing     the tile's own item above
 =========================  ======================================  ==================================================
 
-The top's clock-pin slew, port-register skew and own clock targets (``clk`` skew 39.0 ps at SS) pass in the third
-clean build, and its slew passes after the ECO of 751ecda.
+The top's port-register targets, its drop and its electrical limits other than slew pass in the same build.

@@ -286,3 +286,8 @@ Worst-case block period       20 and 25 cycles  20 and 25 cycles, as expected   
 The worst-case run checks each block's period from the second block on against the period that the bench expects
 at five cycles a step (20 cycles in its all-lanes case, 25 in its one-lane case), and passes at all four starts. Both gate-level checks passed (20 of 20 items at
 each level). The simulation has no cell delays, so these figures confirm the cycle counts after layout, not timing.
+
+In the fourth clean build (``make signoff`` from an empty build folder at ea34949) the logs of
+``build/signoff/cta_tile/gatesim/final`` and ``build/signoff/cta/gatesim/final`` print the same figures at each of
+the four starts: ``tile_latency_cycles 6``, ``products_per_cycle 224.58`` and ``step_cycles_max 5.000``. Both
+gate-level checks passed 20 of 20 items.

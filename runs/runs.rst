@@ -461,3 +461,39 @@ the standard-cell area with scan and taps over the core area.
      - 0
      -
      - changes of b94065d to c5237ab and their trials
+   * - ``cta_tile``
+     - fourth clean build at ea34949, make signoff from an empty build folder, sign-off (port skew 55.3 ps open)
+     - +12.8
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 7,111 um2 cells, 56.82% routed
+     - clean build, fourth
+   * - ``cta_tile``
+     - same tile's routed copy, ECO with port-register taps over 35 ps, stopped in its second round (no gain)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - clean build, fourth
+   * - ``cta``
+     - fourth clean build, global route after repair
+     - -34.4
+     - -115.3
+     - -2.0
+     - 0
+     -
+     -
+     - clean build, fourth
+   * - ``cta``
+     - fourth clean build, ECO and final stage, sign-off (FAIL: setup, hold, clock-pin slew without rows)
+     - -39.9
+     - -196.9
+     - -2.7
+     - 0
+     - 0
+     - 3,969 um2 cells, 82.02% routed
+     - clean build, fourth
