@@ -39,9 +39,17 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */cta
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */cta_tile}]
 
 # PORT BUDGETS
-# Budgets count from the mean clock arrival at the top's own registers
-set core_outside [at_mean_arrival clk]
-set fabric_outside [at_mean_arrival hclk]
+# Budgets count from the mean clock arrival at the top's own registers. A session that loads the tiles' netlists as
+# well (flat timing) would take their registers into the mean, so it names in port_reference_pins the register that
+# the top alone chooses, {clock pin} for each clock.
+proc port_outside {clock} {
+    if {[info exists ::port_reference_pins] && [dict exists $::port_reference_pins $clock]} {
+        return [list -clock $clock -reference_pin [get_pins [dict get $::port_reference_pins $clock]]]
+    }
+    return [at_mean_arrival $clock]
+}
+set core_outside [port_outside clk]
+set fabric_outside [port_outside hclk]
 
 proc port_budget {outside direction budget ports {add {}}} {
     set_${direction}_delay {*}$outside -max $budget {*}$add [get_ports $ports]

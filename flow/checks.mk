@@ -164,11 +164,20 @@ FLAT_SESSIONS := func-slow func-fast shift-slow shift-fast
 FLAT_LIBERTY_slow = $(filter-out %/cta_tile_SS.lib,$(call tile_flow_variable,SLOW_LIB_FILES))
 FLAT_LIBERTY_fast = $(filter-out %/cta_tile_FF.lib,$(call tile_flow_variable,FAST_LIB_FILES))
 
-# One sta session for each mode and corner, so that no corner's clock latency leaks into another's
-flat_timing_run = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBERTY="$(FLAT_LIBERTY_$(2))" \
+# The top alone reads the tile's timing view of the same corner, as its sign-off does
+FLAT_TILE_VIEWS ?= $(TILE_BACKEND)/abstract
+FLAT_TILE_LIBERTY_slow = $(FLAT_TILE_VIEWS)/cta_tile_SS.lib
+FLAT_TILE_LIBERTY_fast = $(FLAT_TILE_VIEWS)/cta_tile_FF.lib
+
+# One sta session for each mode and corner, so that no corner's clock latency leaks into another's, after a session
+# of the top alone that names the registers its port budgets count from
+flat_timing_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBERTY="$(FLAT_LIBERTY_$(2))" \
+	FLAT_TILE_LIBERTY=$(FLAT_TILE_LIBERTY_$(2)) \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TOP_SPEF=$(strip $(3)) \
-	FLAT_TILE_SPEF=$(FLAT_TILE_SPEF_$(2)) FLAT_SDC=constraints/cta.sdc FLAT_OUT=$(strip $(4)) \
-	sta -exit -no_init -no_splash -threads 1 scripts/flat_timing.tcl
+	FLAT_TILE_SPEF=$(FLAT_TILE_SPEF_$(2)) FLAT_SDC=constraints/cta.sdc FLAT_OUT=$(strip $(4))
+flat_timing_run = $(flat_timing_env) FLAT_STAGE=reference sta -exit -no_init -no_splash -threads 1 \
+	scripts/flat_timing.tcl && \
+	$(flat_timing_env) FLAT_STAGE=flat sta -exit -no_init -no_splash -threads 1 scripts/flat_timing.tcl
 
 flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS))
 	grep -h "FIGURE\|PASS$$\|FAIL" $(addprefix $(FLAT_TIMING)/,$(addsuffix .log,$(FLAT_SESSIONS)))
@@ -176,15 +185,15 @@ flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS))
 .PHONY: $(addprefix flat-timing-,$(FLAT_SESSIONS))
 $(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%: $(FLAT_TIMING_TARGETS)
 	mkdir -p $(FLAT_TIMING)
-	$(call flat_timing_run,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),\
-	    $(FLAT_TOP_SPEF_$(word 2,$(subst -, ,$*))),$(FLAT_TIMING)/$*) > $(FLAT_TIMING)/$*.log 2>&1 \
+	{ $(call flat_timing_run,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),\
+	    $(FLAT_TOP_SPEF_$(word 2,$(subst -, ,$*))),$(FLAT_TIMING)/$*); } > $(FLAT_TIMING)/$*.log 2>&1 \
 	    || { grep "FAIL" $(FLAT_TIMING)/$*.log; exit 1; }
 
 # The top's parasitics keep their first net and lose the rest, as if its SPEF were left out
 flat-timing-case: $(FLAT_TIMING_TARGETS)
 	mkdir -p $(FLAT_TIMING)
 	sed -f tests/cases/flat_spef_left_out.sed $(FLAT_TOP_SPEF_slow) > $(FLAT_TIMING)/case_top.spef
-	! $(call flat_timing_run,func,slow,$(FLAT_TIMING)/case_top.spef,$(FLAT_TIMING)/case) \
+	! { $(call flat_timing_run,func,slow,$(FLAT_TIMING)/case_top.spef,$(FLAT_TIMING)/case); } \
 	    | tee $(FLAT_TIMING)/case.log
 	grep -q "FAIL annotation:" $(FLAT_TIMING)/case.log
 

@@ -246,6 +246,46 @@ with a syntax error, which the script also fails on, but does not reach the anno
 
 The run on the real finals, both modes at both corners, is open until the top has a final database.
 
+Port reference of flat timing
+-----------------------------
+
+In the fourth clean build (``make signoff`` from an empty build folder at ea34949) flat timing read the top's ports
+59.3 ps worse than the top's own sign-off, since the session's mean clock arrival took in the tiles' 38,920 registers
+(486.2 ps at SS) with the top's 4,527 (551.6 ps): the budgets counted from a tile register
+(``runs/clean_build.rst``, section Fourth clean build). ``constraints/cta.sdc`` now takes the reference register of
+each clock from ``port_reference_pins`` where a session sets it, and ``at_mean_arrival`` otherwise, so the flow and
+sign-off are unchanged. Each flat session is preceded by a reference session of ``scripts/flat_timing.tcl``
+(``FLAT_STAGE=reference``): the top's final netlist and SPEF alone, with the tile's timing view of the same corner
+as the top's sign-off reads it, sources the same SDC and writes the register that ``at_mean_arrival`` chose for
+``clk`` and ``hclk`` to ``reference.tcl`` in the session's folder. The flat session sources that file before the SDC
+and stops if it is missing.
+
+We ran the changed check on the fourth clean build's sign-off netlists and parasitics, one session at a time outside
+make (the same inputs and environment as the make targets, with the outputs in a scratch folder):
+
+=======  ======  ===============================================  ===================  ===================
+Mode     Corner  Reference register of ``clk``                    Before (ea34949)     With the reference
+=======  ======  ===============================================  ===================  ===================
+func     slow    ``u_fill_route/entry_data[208]``                 setup -99.3 ps,      setup -41.8 ps,
+                                                                  hold -56.6 ps        hold +2.1 ps
+func     fast    ``u_fill_route/entry_data[469]``                 hold -11.2 ps        hold -0.2 ps
+shift    slow    ``u_drain_collect/g_take[4].column_select[2]``   hold -29.2 ps        PASS (hold +21.6 ps)
+shift    fast    ``u_fill_route/ready``                           hold -9.7 ps         hold -1.3 ps
+=======  ======  ===============================================  ===================  ===================
+
+The top's sign-off read -39.9 ps of output setup and -0.1 ps of hold at FF in both modes on the same files, so the
+flat figures now come within 2 ps of it (the shift FF miss is ``rst_n`` into ``u_reset_sync/clear_stage[1]``, which
+the top's sign-off passed); the boundary paths are unchanged (setup -5.4 ps into ``u_tile_7`` from
+``u_drain_collect/next_tile[1]``). The reference session picks ``u_fill_route/entry_data[208]``, where the top's
+sign-off picked ``u_fill_route/g_column[2].data[241]``: sign-off reads other Liberty files (its own copies of the
+sequential views, and the RVT views), so the two sessions' means differ slightly and another register lies nearest;
+the difference in their arrivals was not measured. The bad case, the top's parasitics left out, still fails on annotation::
+
+    flat_timing: func slow: reference: clk budgets count from u_drain_collect/entry_data[12]$_DFF_P_/CLK
+    flat_timing: func slow: reference PASS
+    flat_timing: func slow: FAIL annotation: 22782 loaded drivers not annotated and 3377 in part (592 without a load
+        set aside), in /var/cache/flatfix/out/func-slow/annotation.rpt
+
 Targets of the final databases
 ------------------------------
 

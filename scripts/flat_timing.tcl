@@ -7,6 +7,9 @@ set top_spef $::env(FLAT_TOP_SPEF)
 set tile_spef $::env(FLAT_TILE_SPEF)
 set sdc $::env(FLAT_SDC)
 set out $::env(FLAT_OUT)
+# reference: the top alone on the tile's timing view, which writes the registers that its port budgets count from;
+# flat: both netlists, with the port budgets counted from those registers
+set stage [expr {[info exists ::env(FLAT_STAGE)] ? $::env(FLAT_STAGE) : "flat"}]
 set label "flat_timing: $mode $corner:"
 set start [clock seconds]
 
@@ -17,8 +20,8 @@ proc picoseconds {seconds} {
 }
 
 
-if {$mode ni {func shift} || $corner ni {slow fast}} {
-    stop "no mode $mode or no corner $corner"
+if {$mode ni {func shift} || $corner ni {slow fast} || $stage ni {reference flat}} {
+    stop "no mode $mode, corner $corner or stage $stage"
 }
 if {[llength $liberty_files] == 0} {
     stop "no Liberty file given"
@@ -38,6 +41,53 @@ set unparsed [read_logged liberty {
         read_liberty $file
     }
 }]
+
+# PORT REFERENCE
+# The top's sign-off reads the tile as its timing view, so the mean clock arrival there is the top's own registers'.
+# With the tiles' netlists loaded, the mean would take in their registers too, which sit ahead of the top's: the
+# budgets would count from another register (a tile register 59.3 ps ahead of the top's in the fourth clean build).
+if {$stage eq "reference"} {
+    set tile_liberty $::env(FLAT_TILE_LIBERTY)
+    if {![file readable $tile_liberty] || [file size $tile_liberty] == 0} {
+        stop "cannot read $tile_liberty"
+    }
+    lappend unparsed {*}[read_logged reference {
+        read_liberty $tile_liberty
+        read_verilog $top_netlist
+        link_design cta
+        read_spef $top_spef
+        set ::clock_tree_built 1
+        set ::env(SIGNOFF_MODE) $mode
+        source $sdc
+        set_propagated_clock [all_clocks]
+    }]
+    foreach line $unparsed {
+        puts "$label reference: $line"
+    }
+    judge [expr {[llength $unparsed] == 0}] reference_inputs "[llength $unparsed] warnings or errors in reading the\
+        top alone on $tile_liberty"
+    set reference {}
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+        lassign [split $key ,] clock
+        dict set reference $clock [get_full_name $::clock_arrival::chosen($key)]
+    }
+    foreach clock {clk hclk} {
+        if {![dict exists $reference $clock]} {
+            stop "the top alone chose no reference register for $clock"
+        }
+        puts "$label reference: $clock budgets count from [dict get $reference $clock]"
+    }
+    set file [open $out/reference.tcl w]
+    puts $file "# Written by scripts/flat_timing.tcl (stage reference) from $top_netlist and $tile_liberty"
+    puts $file [list set ::port_reference_pins $reference]
+    close $file
+    if {$failures} {
+        puts "$label FAIL, $failures items"
+        exit 1
+    }
+    puts "$label reference PASS"
+    exit 0
+}
 
 # NETLISTS
 lappend unparsed {*}[read_logged netlist {
@@ -80,6 +130,13 @@ if {[llength $open_outputs]} {
 # CONSTRAINTS
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
+if {![file readable $out/reference.tcl]} {
+    stop "no $out/reference.tcl: the reference stage has not run"
+}
+source $out/reference.tcl
+dict for {clock pin} $::port_reference_pins {
+    puts "$label port budgets of $clock count from $pin, as for the top alone"
+}
 lappend unparsed {*}[read_logged constraints {
     source $sdc
     set_propagated_clock [all_clocks]

@@ -71,9 +71,11 @@ Open, each listed in `signoff/pending` with its figure and cause:
   -39.9 ps (a slice select through a weak driver on the wire over the south tiles), hold -2.7 ps (tile `drain_data`
   into the pair registers), slew on 3 pins and clock-pin slew on 5 pair-register pins. The DR-22 trial on the third
   build's tile met setup between registers, hold and clock-pin slew; this build's ECO started 61 ps worse.
-- Flat timing fails at the top ports, because with both netlists loaded the port budgets count from a tile register
-  (59.3 ps ahead of the top's reference, checked by query); two boundary setup paths into `u_tile_7` and `u_tile_3`
-  miss by 5.4 and 1.6 ps.
+- Flat timing: in the release build its port budgets counted from a tile register, 59.3 ps ahead of the top's
+  reference (checked by query). After the release, each flat session counts from the register that the top alone
+  chooses (`runs/own_checks.rst`); on the same files it then reads the top's own output miss (-41.8 ps), hold
+  -0.2 ps at FF and -1.3 ps in shift at FF, and two boundary setup paths into `u_tile_7` and `u_tile_3` that miss by
+  5.4 and 1.6 ps.
 - The top's `levels` check, until the tile passes.
 - The tile's `cmd_valid` reaches its queue through the write decode, 412.6 ps of the 420 ps the tile keeps (not
   measured again).
