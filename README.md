@@ -96,7 +96,9 @@ power and timing budgets, knowing the misses below.
   on port skew, 55.3 ps at SS against 50 ps.
 - `cta`: `make signoff` SIGNOFF FAIL (25 groups pass; setup, hold and clock-pin slew had no pending row at
   ea34949). At 2a9703f, `signoff run --only slack,clocks,electrical,levels` is OPEN on all four groups, every miss
-  under its row. `signoff run signoff/cta.toml --release` on the same build: not finished when this was written.
+  under its row. `signoff run signoff/cta.toml --release` on the same build: SIGNOFF FAIL, 26 groups pass (`lock`, `drc`,
+  `lvs`, `ir`, `goals` and `record` 17 of 17 among them); `slack`, `clocks`, `electrical` and `levels` fail on their
+  open items.
 - Own checks: the four-state reset run, scan shift at both levels (8 chains of 64 bits in the tile, 9 through the
   whole array) and the targets at both levels PASS, with the drop over both levels at 0.92% on VDD and 1.10% on VSS.
   Flat timing FAILs (see Open). `make handoff` passed every read-back at both levels, 12 files each.
