@@ -103,7 +103,10 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # CORE RESET
 if {$mode eq "func"} {
     # rst_n is asynchronous at its pin. It clears the two flops of its synchronizer and, through them, gates
-    # fill_ready and drain_valid, so it is held to one core period without clock latency.
+    # fill_ready, drain_valid, the fill skid buffer's push and the drain buffer's transfer, so it is held to one
+    # core period without clock latency. The kit models the clear to QN as a preset arc, which OpenSTA times only
+    # with preset and clear arcs enabled.
+    set ::sta_preset_clear_arcs_enabled 1
     set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
     # No hold or removal check on an asynchronous pin
     set_false_path -hold -from [get_ports rst_n]

@@ -12,6 +12,7 @@ module tile_ctrl
   input  logic                                      cmd_last,
   output logic                                      cmd_ready,
   input  logic [MAX_TERMS-1:1]                      next_longer,       // of the word now on rd_out
+  input  logic                                      next_two_terms,    // next_longer[1], early
   input  logic                                      fill_taken,        // a fill holds a store port
   output logic                                      read_spare,
   output logic [BANK_COLUMNS-1:0]                   read_enable,
@@ -176,9 +177,12 @@ module tile_ctrl
   end
 
   // FILL PORT SPARE CYCLES
-  // A read is spare when the running step has at least two more cycles after this edge, or nothing waits.
+  // A read is spare when the running step has at least two more cycles after this edge, or nothing waits. The
+  // look-ahead read of a load cycle is spare too when the step that loads lasts two cycles or more, since that
+  // step reads its successor again before it ends.
   assign issue_beyond = {2'b00, issue_longer};
-  assign read_spare = (issue_running && issue_beyond[issue_cycle + STEP_BITS'(2)]) || !head_present;
+  assign read_spare = (issue_running && issue_beyond[issue_cycle + STEP_BITS'(2)]) || !head_present
+                   || (operand_load[0] && next_two_terms);
 
   // STEP FLAGS
   always_ff @(posedge clk) begin
@@ -256,6 +260,10 @@ module tile_ctrl
     if (checks_armed && !reset && cmd_valid) begin
       assert (queue_count < (QUEUE_POINTER_BITS + 1)'(QUEUE_DEPTH))
         else $error("command without credit: queue full");
+    end
+    if (checks_armed && !reset && operand_load[0]) begin
+      assert (next_two_terms == next_longer[1])
+        else $error("two-term flag differs from the step length");
     end
     if (checks_armed && !reset && |idle_start[TILE_LATENCY-2:0]) begin
       assert (!accumulate_update)
