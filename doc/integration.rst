@@ -77,10 +77,11 @@ Clock       Mode   Period    Uncertainty, setup/hold   Drives
 ``hclk``    shift  10.0 ns   120 ps / 120 ps           chain 8
 ==========  =====  ========  ========================  ======================================================
 
-In func the two clocks are asynchronous, with no phase or ratio assumed. Every crossing ends at a two-flop
-synchronizer, or at configuration registers that load only after a synchronized start. The constraints hold each
-crossing to 1.0 ns without clock latency and check no hold across it (``constraints/cta.sdc``, section CROSSINGS),
-and ``signoff/cta.toml`` lists each crossing with its scheme.
+In func the two clocks are asynchronous, with no phase or ratio assumed. The interface's counts in ``hclk`` cycles
+hold at the rated 250 MHz and 1.0 GHz. Every crossing ends at a two-flop synchronizer, or at configuration registers
+that load only after a synchronized start. The constraints hold each crossing to 1.0 ns without clock latency and
+check no hold across it (``constraints/cta.sdc``, section CROSSINGS), and ``signoff/cta.toml`` lists each crossing
+with its scheme.
 
 In shift both clocks run at 100 MHz. The same crossing exceptions apply, and no chain mixes the clocks, so the
 repository sets no phase between them. Our scan shift simulation moves each clock's chains with the other clock

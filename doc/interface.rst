@@ -206,7 +206,8 @@ command with
 A command goes to all eight tiles in one cycle, when every tile holds a credit. Each tile then runs at its own pace.
 
 The layer is done when the last of its ``16 x (BLOCKS + 1)`` drain beats has been transferred at the array port. Only
-then do ``STATUS.BUSY`` fall and ``STATUS.DONE`` rise, within 8 ``hclk`` cycles of that transfer.
+then do ``STATUS.BUSY`` fall and ``STATUS.DONE`` rise, within 8 ``hclk`` cycles of that transfer (see Resets for a
+core reset just after it).
 
 Blocks of 4 steps or more run at the pace of their steps. A block drains in 16 beats, so blocks of fewer than 4 steps
 run at one block per 16 cycles while ``drain_ready`` stays high.
@@ -216,8 +217,9 @@ Fill
 
 ``fill_ready`` is registered and the fill path holds up to three words. Words are written in the order in which they
 were transferred. Words to different tiles can be taken one a cycle. A word to a tile waits until that tile takes it,
-and words behind it wait too. With ``drain_ready`` high, a word offered at the port is taken within 12 cycles
-when no other word waits ahead of it, whatever steps its tile runs. While the core is in reset (see Resets) ``fill_ready`` is low.
+and words behind it wait too. A word offered at the port is transferred within 12 cycles once no earlier word waits
+at the port, whatever ``drain_ready`` does and whatever steps the tiles run. While the core is in reset (see Resets)
+``fill_ready`` is low.
 
 Drain
 -----
@@ -250,9 +252,10 @@ Offset   Name          Access  Fields
 
 All registers reset to 0 on ``hresetn``. Writes to STATUS are ignored.
 
-- BUSY is 1 from a START write until the layer is done, and reads the true state of the core from the first cycle
-  after ``hresetn`` ends.
-- DONE is set when a layer is done, and cleared by writing 1 to IRQ_STATUS[0] or by a START write.
+- BUSY is 1 from a START write until the layer is done or its start is cancelled by a core reset (see Resets), and
+  reads the true state of the core from the first cycle after ``hresetn`` ends.
+- DONE is set when a layer is done, and cleared by writing 1 to IRQ_STATUS[0] or by a START write. A set and a
+  clear in the same cycle leave it set.
 - CORE_RESET is 1 while the core domain is in reset, as seen through a synchronizer (two to three ``hclk`` cycles late).
 - ``irq`` is IRQ_ENABLE[0] and DONE, registered.
 
@@ -263,6 +266,7 @@ Error responses
 - A write to CTRL while BUSY or CORE_RESET is 1, whatever its data, since the response is decided in the address
   phase.
 - A write to BLOCKS, STEPS, ACT_BASE, ACT_STRIDE, WGT_BASE or WGT_STRIDE while BUSY is 1.
+- A write to CTRL or to a configuration register whose address phase falls in the data phase of a START write.
 
 The configuration is copied into the core domain when the core takes the start request, and the running layer uses
 only that copy.
@@ -287,6 +291,8 @@ Both resets must be held asserted for at least 8 ``hclk`` cycles (32 ns).
   without a full refill.
 - On the fabric side, BUSY falls and DONE is not set for the abandoned layer. A start request that the core has not
   taken is cancelled when the fabric side sees CORE_RESET.
+- A layer whose last beat is transferred less than one ``hclk`` cycle before ``rst_n`` falls may end without DONE, as
+  an abandoned layer.
 - After release, ``fill_ready`` rises only when the tiles have left reset, so a fill word offered in the first cycle
   after release is kept, and written once the tiles are ready.
 
@@ -298,27 +304,29 @@ Both resets must be held asserted for at least 8 ``hclk`` cycles (32 ns).
 - A running layer continues with its copy of the configuration and completes. Its DONE is set once the fabric side is
   out of reset.
 - BUSY stays 1 after the reset while the core still runs the layer, so a START is refused until the layer ends.
-- A layer that ends within a few ``hclk`` cycles before ``hresetn`` may have its DONE set again after the reset.
+- A layer that ends within a few ``hclk`` cycles before ``hresetn`` may have its DONE set again after the reset, at
+  the latest as BUSY first reads 0, so a START written after it clears it.
 - Software must not assert ``hresetn`` within 4 ``hclk`` cycles after a START write. The core may then copy the
   configuration while the reset clears it, and the layer's configuration is undefined.
 
 Requests that meet
 ==================
 
-================================================  ====================================================================
-Case                                              Outcome
-================================================  ====================================================================
-Fill and compute on one store                     Compute first, fill after at most 4 cycles of waiting (tile Fill)
-Fill of a word that an issued step reads          Order free. Old or new word
-Drain backpressure                                Tiles stall once their results are held, nothing lost
-AHB access while the layer runs                   Reads and IRQ writes served. START and configuration writes give ERROR
-AHB access during ``hresetn``                     Not taken. ``hreadyout`` 1, ``hresp`` OKAY
-AHB access while the core is in reset             Served. START gives ERROR
-Configuration write during a layer                ERROR, the layer keeps its copy
-START while running                               ERROR, no effect (any CTRL write while BUSY)
-Fill to a tile in reset                           Not taken. ``fill_ready`` is low at the array port
-Command to a tile in reset                        Not sent. The sequencer is in the same reset
-================================================  ====================================================================
+====================================================================================  ====================================================================
+Case                                                                                  Outcome
+====================================================================================  ====================================================================
+Fill and compute on one store                                                         Compute first, fill after at most 4 cycles of waiting (tile Fill)
+Fill of a word that an issued step reads                                              Order free. Old or new word
+Fill of a word transferred less than 2 ``clk`` cycles before a START write completes  Order free. The layer reads the old or the new word
+Drain backpressure                                                                    Tiles stall once their results are held, nothing lost
+AHB access while the layer runs                                                       Reads and IRQ writes served. START and configuration writes give ERROR
+AHB access during ``hresetn``                                                         Not taken. ``hreadyout`` 1, ``hresp`` OKAY
+AHB access while the core is in reset                                                 Served. START gives ERROR
+Configuration write during a layer                                                    ERROR, the layer keeps its copy
+START while running                                                                   ERROR, no effect (any CTRL write while BUSY)
+Fill to a tile in reset                                                               Not taken. ``fill_ready`` is low at the array port
+Command to a tile in reset                                                            Not sent. The sequencer is in the same reset
+====================================================================================  ====================================================================
 
 South edge pin order
 ====================

@@ -322,9 +322,11 @@ assertion time.
 
 - ``rst_n`` is asynchronous at the pin. Its synchronizer (two flops with asynchronous clear) asserts at once and
   releases after two ``clk`` edges.
-- The synchronizer's output is used only to gate ``fill_ready`` and ``drain_valid`` at the array port, so no transfer
-  completes at an edge at which ``rst_n`` is sampled low. This is the design's only path from an input pin to an
-  output pin, and the 1.0 ns bound on ``rst_n`` covers it.
+- The synchronizer's output gates ``fill_ready`` and ``drain_valid`` at the array port, so no transfer completes at an
+  edge at which ``rst_n`` is sampled low. It also gates the fill skid buffer's push and the drain output buffer's
+  transfer, so that a word or a beat counts on both sides of the port or on neither. The port gates are the design's
+  only path from an input pin to an output pin, and the 1.0 ns bound on ``rst_n`` covers them and the two registers'
+  paths.
 - Two plain flops after the synchronizer drive every synchronous reset and clock-gate enable of the strip, and the
   tiles' ``rst_n``. Each tile registers it once more at its port. The reset tree is timed as an ordinary single-cycle
   path from these flops.
