@@ -2,7 +2,7 @@ OWN_CHECKS := build/own_checks
 TARGETS_ENV = KIT=$(KIT) PYTHON_EXE=$(PYTHON_EXE)
 OWN_OPENROAD = openroad -exit -no_init -no_splash
 
-.PHONY: eco-parasitics-case xcheck xcheck-case scan-shift-cta_tile scan-shift-cta scan-shift-case check-targets-cta_tile check-targets-case \
+.PHONY: cta-check-reset-paths cta-check-reset-paths-case eco-parasitics-case xcheck xcheck-case scan-shift-cta_tile scan-shift-cta scan-shift-case check-targets-cta_tile check-targets-case \
 	flat-timing flat-timing-case
 
 # FOUR-STATE RESET RUN
@@ -56,6 +56,35 @@ eco-parasitics-case: place
 	    RUN_LOG_NAME_STEM=eco_parasitics_case 2>&1 | tee $(TILE)/eco_parasitics_case.log
 	grep -q "^case: good input passed" $(TILE)/eco_parasitics_case.log
 	grep -q "^case: bad input stopped: eco: long net .* has no wire" $(TILE)/eco_parasitics_case.log
+
+# RESET PATHS OF THE TOP
+# rst_n must be timed to the port gates and to the registers behind them, in the flow's reading of the constraints
+# and in sign-off's, on the synthesized top and the tile's slow view
+reset_paths = RESET_LIBERTY="$(FLAT_LIBERTY_slow) $(CTA_TILE_VIEWS)/cta_tile_SS.lib" RESET_NETLIST=$(CTA)/synth.v \
+	RESET_SDC="$(2)" RESET_READING=$(1) RESET_OUT=$(3) sta -exit -no_init -no_splash -threads 1 \
+	scripts/check_reset_paths.tcl
+RESET_SDC_flow = constraints/cta.sdc $(CTA_LEVEL)/flow.sdc
+RESET_SDC_signoff = constraints/cta.sdc
+
+cta-check-reset-paths: cta-synth
+	mkdir -p $(OWN_CHECKS)
+	$(call reset_paths,flow,$(RESET_SDC_flow),$(OWN_CHECKS)/reset_paths_flow) | tee $(OWN_CHECKS)/reset_paths_flow.log
+	$(call reset_paths,signoff,$(RESET_SDC_signoff),$(OWN_CHECKS)/reset_paths_signoff) \
+	    | tee $(OWN_CHECKS)/reset_paths_signoff.log
+
+# The constraints before the clear arc was timed: preset and clear arcs off, and in the flow a false path from rst_n
+# to the outputs
+RESET_SDC_case = tests/cases/reset_arcs_off.sdc tests/cases/reset_outputs_false.sdc
+cta-check-reset-paths-case: cta-synth
+	mkdir -p $(OWN_CHECKS)
+	! $(call reset_paths,flow,$(RESET_SDC_flow) $(RESET_SDC_case),$(OWN_CHECKS)/reset_case_flow) \
+	    | tee $(OWN_CHECKS)/reset_case_flow.log
+	! $(call reset_paths,signoff,$(RESET_SDC_signoff) tests/cases/reset_arcs_off.sdc,$(OWN_CHECKS)/reset_case_signoff) \
+	    | tee $(OWN_CHECKS)/reset_case_signoff.log
+	grep -q "FAIL flow/fill_ready:" $(OWN_CHECKS)/reset_case_flow.log
+	grep -q "FAIL flow/drain_valid:" $(OWN_CHECKS)/reset_case_flow.log
+	grep -q "FAIL signoff/fill_ready:" $(OWN_CHECKS)/reset_case_signoff.log
+	grep -q "FAIL signoff/u_fill_route:" $(OWN_CHECKS)/reset_case_signoff.log
 
 # TARGETS
 check-targets-cta_tile: place

@@ -286,6 +286,32 @@ the difference in their arrivals was not measured. The bad case, the top's paras
     flat_timing: func slow: FAIL annotation: 22782 loaded drivers not annotated and 3377 in part (592 without a load
         set aside), in /var/cache/flatfix/out/func-slow/annotation.rpt
 
+Reset paths of the top
+----------------------
+
+``rst_n`` gates ``fill_ready``, ``drain_valid``, the fill skid buffer's push and the drain buffer's transfer through
+the asynchronous clear of ``u_reset_sync/clear_stage[1]``, whose arc to QN the kit models as a preset arc. OpenSTA
+times such arcs only with ``sta_preset_clear_arcs_enabled`` set, which ``constraints/cta.sdc`` now does in func.
+``make cta-check-reset-paths`` runs ``scripts/check_reset_paths.tcl`` in sta on the synthesized top with the tile's
+SS view, once in the flow's reading of the constraints (``scan_en`` free, ``flow/cta/flow.sdc`` on top) and once in
+sign-off's (func, ``scan_en`` held low). Each reading must find a timed path from ``rst_n`` to both port gates and
+to registers of ``u_fill_route`` and ``u_drain_collect``. ``make cta-check-reset-paths-case`` reads the constraints
+as they were before the change (``tests/cases/reset_arcs_off.sdc`` and, in the flow's reading,
+``tests/cases/reset_outputs_false.sdc``) and must fail on both port gates.
+
+On the synthesized top at 57757e5, built on the placed tile's views, the check passed in both readings with slack
++374.2 ps to ``fill_ready``, +377.0 ps to ``drain_valid`` and +713.6 ps into the registers (no wire load). The bad
+case failed as intended::
+
+    check_reset_paths: FAIL flow/fill_ready: 0 timed paths from rst_n to fill_ready
+    check_reset_paths: FAIL flow/drain_valid: 0 timed paths from rst_n to drain_valid
+    check_reset_paths: PASS flow/u_fill_route: 4 timed paths from rst_n into u_fill_route, worst slack 786.7 ps
+    check_reset_paths: FAIL signoff/fill_ready: 0 timed paths from rst_n to fill_ready
+    check_reset_paths: FAIL signoff/u_fill_route: 0 timed paths from rst_n into u_fill_route
+
+In the flow's reading of the old constraints the registers stay timed through the synchronizer's shift bypass,
+which ``scan_en`` left free opens, so only the port gates fail there.
+
 Targets of the final databases
 ------------------------------
 
