@@ -131,6 +131,84 @@ therefore changes no expected result. We have not run the bench against such a s
 fill route of commit b3d6843, and it holds each word's wait at the port to the 12 cycles of the Tody-CTA interface,
 section Fill under Array behaviour.
 
+Fill at every step phase
+========================
+
+The ``fillphase`` run holds the rule of the Tody-CTA specification, section Contention rules, that a fill may take a
+store's port in any cycle in which no operand load from that store is due two edges later. With steps of two cycles
+the last cycle of every step is then free, and a single fill costs no step cycle (the Tody-CTA interface, section
+Steps and latency). Every tile's activation words 0 to 19 hold activations of at most two terms, with one of exactly
+two terms in each word, and the weights are random. A layer of six blocks of 20 such steps has a block period of 40
+cycles. For each delay k from 0 to 7 one layer is run with a single word offered to tile 0 at word 200 (``fill_addr``
+0x0C8), from k cycles after the edge of block 1's first beat, and a second set of layers does the same in the weight
+store (0x1C8). No layer reads that word. The run checks that the word is taken at the first edge, that every block
+period is exactly 40 cycles, and every beat against the reference model.
+
+The same run checks the other cases of those sections, in layers of eleven blocks with a fill after each of blocks 1
+to 8 at delays 0 to 7, in both stores. Steps of three, four or five cycles must keep every period at exactly 20
+times the step length. One-cycle steps leave the port no free cycle, so each fill costs one cycle, and eight of the
+ten periods must be 21 cycles and the other two 20. Two blocks follow the last fill, because a fill also finds the
+port free once no step is queued.
+
+On the RTL of commit 78401ca the run fails at every even delay in both stores, and every other case passes::
+
+    BENCH FAIL fillphase: cycle 1366, 1365.837 ns: fillphase two-cycle steps, activation fill 0 cycles after block 1:
+        block 1 period 41 cycles, expected 40
+    BENCH FAIL fillphase: cycle 4121, 4120.589 ns: fillphase two-cycle steps, weight fill 0 cycles after block 1:
+        block 1 period 41 cycles, expected 40
+    BENCH FAIL fillphase: 8 errors
+
+That RTL finds no spare read in a two-cycle step, so the fill waits its 4 cycles and then takes the port in whatever
+cycle it meets, which at every other phase is the cycle whose read the next step needs. With the fill port change of
+57757e5 in ``cta_tile.sv``, ``step_length.sv`` and ``tile_ctrl.sv`` (a two-term flag from the step length that marks
+the look-ahead read of a load cycle spare), all 11 runs pass and ``fillphase`` reads 40 cycles in every period.
+
+Done timing
+===========
+
+The Tody-CTA interface, section Sequencer, has ``STATUS.BUSY`` fall and ``STATUS.DONE`` rise within 8 ``hclk`` cycles
+of the last beat's transfer. The bench used to allow 16 ``hclk`` cycles from its first STATUS read after the last beat,
+with one read every two cycles, and so passed a DONE up to about 18 cycles late. ``wait_layer_done`` now reads STATUS
+at every ``hclk`` edge and counts the ``hclk`` edges from the ``clk`` edge of the last transfer to the address phase of
+the first read that shows DONE. A read that shows DONE shows a register set at or before its address phase, so the
+count cannot pass a late DONE. The count must be 8 or less, and that read must show DONE alone. Every read before it
+must show BUSY alone, and a read without DONE at edge 9 fails at once. On the RTL of 78401ca every layer of every run
+reads DONE at edge 3 or 4.
+
+The bad input ``tests/cases/done_late.patch`` holds the done request in ``cdc_handshake.sv`` until 24 ``clk`` cycles
+(6 ``hclk`` cycles) after the layer ends, and is applied to a run-time copy of the RTL with ``patch -p1``. DONE then
+reads at edge 9 or later, and every run fails, for example::
+
+    BENCH FAIL ahb: cycle 1066, 1065.537 ns: STATUS.DONE first read at hclk edge 9 after the last beat, limit 8
+    BENCH FAIL backpressure: cycle 1594, 1594.065 ns: STATUS.DONE low at hclk edge 9 after the last beat, limit 8
+
+The bench of 78401ca passes all 10 of its runs on the same copy, with DONE read 38 to 46 ns after the last beat.
+
+Runs
+----
+
+We built the bench with Verilator 5.046 (``--binary --timing``) outside signoff, with a run-time copy of the kit's
+SRAM model whose write replaces the word and our latch model of the clock gate cell (``tb/xcheck_icg.v``), and ran
+every entry of ``designs/cta.json`` with ``+period_ns=1``. Times are for one thread.
+
+==================================================  ====================  ======================  =============
+RTL                                                 Bench                 Runs passed             ``fillphase``
+==================================================  ====================  ======================  =============
+78401ca                                             this bench            10 of 11                FAIL, 2.0 s
+78401ca with the fill port change                   this bench            11 of 11                PASS, 1.9 s
+78401ca with ``done_late.patch``                    this bench            0 of 11                 FAIL
+78401ca with ``done_late.patch``                    bench of 78401ca      10 of 10                not in it
+==================================================  ====================  ======================  =============
+
+Signoff's own bench check agrees. ``signoff run signoff/cta.toml --only function`` on 78401ca failed the bench on
+``fillphase`` alone (14 of 15 items), and coverage and mutants stopped on that run, since both need every run to
+pass. Its gate-level check could not run, because that folder had no ``build/cta/synth.v`` or ``final.odb``. On a
+copy with the fill port change, ``--only design,bench`` passed 15 of 15 items in 93 s. ``make function-cta`` at
+57757e5 with this bench passed lock, design, bench (15 of 15), coverage and mutants (2 of 2 items), with 224.58
+products a cycle and 5 cycles a step at most. Its survivors were the known 94 and 106 (106 is the output buffer
+mutant of the section below under a new number) and three mutants of the two-term flag in tiles 2, 6 and 7
+(26, 27, 100), whose fills the run does not reach, since it fills tile 0 alone.
+
 Run time
 ========
 

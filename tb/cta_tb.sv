@@ -36,7 +36,7 @@ module cta_tb;
   localparam int TILES = 8;
   localparam int HOLD_CYCLES = 1000;
   localparam int FILL_WAIT_LIMIT = 12;
-  localparam int DONE_WAIT_LIMIT = 16;  // hclk cycles from the last beat to STATUS.DONE
+  localparam int DONE_EDGE_LIMIT = 8;  // hclk edges from the last beat's transfer to STATUS.DONE
 
   // The simulator runs the test thread's assignments as blocking, so the thread drives inputs this long after
   // the edge that woke it, never at the edge itself.
@@ -157,6 +157,7 @@ module cta_tb;
   int beats_done = 0;
   int block_edge [$];
   realtime last_beat_time = 0;
+  int unsigned last_beat_hcycle = 0;
   logic drain_stalled = 1'b0;
   logic [3:0] held_tag = '0;
   logic [255:0] held_data = '0;
@@ -172,6 +173,8 @@ module cta_tb;
   int fill_wait_max = 0;
   int fill_words = 0;
   int unsigned fill_last_cycle = 0;
+  int fill_after_block = -1;  // hold the queue until this block's first beat, plus fill_after_delay cycles
+  int fill_after_delay = 0;
 
   ahb_op_t ahb_pending [$];
   ahb_op_t phase_op;
@@ -183,6 +186,8 @@ module cta_tb;
   int ahb_completed = 0;
   logic [31:0] ahb_read_data [int];
   logic ahb_read_resp [int];
+  int unsigned ahb_address_hcycle [int];
+  int ahb_address_beats [int];
 
   int unsigned irq_quiet_from = '1;  // irq must stay low from this fabric cycle while beats are outstanding
   realtime irq_rise_time = 0;
@@ -310,6 +315,21 @@ module cta_tb;
       return word;
     endfunction
 
+    // Every activation of at most `cycles` terms and one of exactly `cycles`, so that the step lasts that long
+    function logic [255:0] step_word(int cycles);
+      logic [255:0] word;
+      logic [7:0] value;
+      for (int i = 0; i < 32; i++) begin
+        value = 8'(random_next());
+        while (naf_terms(value) > cycles) value = 8'(random_next());
+        word[8 * i +: 8] = value;
+      end
+      value = 8'(random_next());
+      while (naf_terms(value) != cycles) value = 8'(random_next());
+      word[8 * (random_next() % 32) +: 8] = value;
+      return word;
+    endfunction
+
     function logic [255:0] weight_word();
       logic [255:0] word;
       for (int i = 0; i < 8; i++) word[32 * i +: 32] = random_next();
@@ -389,6 +409,7 @@ module cta_tb;
     if (want.tag == 0) block_edge.push_back(int'(cycle));
     beats_done++;
     last_beat_time = $realtime;
+    last_beat_hcycle = hcycle;
     if (beats_done == hold_at_beat) begin
       drain_hold_left = HOLD_CYCLES;
       hold_start_cycle = cycle;
@@ -400,6 +421,11 @@ module cta_tb;
     fill_words++;
     fill_last_cycle = cycle;
     if (fill_wait > fill_wait_max) fill_wait_max = fill_wait;
+  endfunction
+
+  function automatic logic fill_released();
+    if (fill_after_block < 0) return 1'b1;
+    return block_edge.size() > fill_after_block && cycle >= block_edge[fill_after_block] + fill_after_delay;
   endfunction
 
   function automatic logic next_drain_ready();
@@ -440,7 +466,7 @@ module cta_tb;
         fill_wait++;
       end
     end
-    if (!fill_busy && fill_queue.size() > 0) begin
+    if (!fill_busy && fill_queue.size() > 0 && fill_released()) begin
       fill_current = fill_queue.pop_front();
       fill_busy = 1'b1;
       fill_wait = 0;
@@ -548,6 +574,8 @@ module cta_tb;
         phase_cycles = 0;
         phase_error_first = 1'b0;
         ahb_accepted++;
+        ahb_address_hcycle[ahb_accepted] = hcycle;
+        ahb_address_beats[ahb_accepted] = beats_done;
       end
     end
   end
@@ -682,38 +710,49 @@ module cta_tb;
     ahb_expect(STATUS, STATUS_BUSY);
   endtask
 
-  // STATUS reads BUSY alone until the last beat, and DONE alone soon after it.
+  // STATUS is polled at every hclk edge. It reads BUSY alone until the last beat's transfer, and DONE alone from
+  // at most DONE_EDGE_LIMIT hclk edges after it. A read that shows DONE shows a register set at or before the edge
+  // of its address phase, so counting the edges up to that one never passes a late rise.
   task automatic wait_layer_done(input int limit_cycles);
     logic [31:0] status;
     int unsigned start_cycle = cycle;
-    int unsigned end_hcycle = 0;
-    realtime done_delay = 0;
+    int id;
+    int poll = 0;
+    int edges = 0;
     forever begin
-      ahb_read(STATUS, status);
-      if (layer_running()) begin
-        if (status !== STATUS_BUSY)
-          fail($sformatf("STATUS 0x%0h with %0d beats outstanding", status, layer_beats - beats_done));
-      end
-      else begin
-        if (end_hcycle == 0) end_hcycle = hcycle;
-        if (status === STATUS_DONE) begin
-          done_delay = $realtime - last_beat_time;
+      ahb_issue(ahb_op(1'b0, STATUS, '0), id);
+      if (poll != 0) begin
+        status = ahb_read_data[poll];
+        edges = int'(ahb_address_hcycle[poll] - last_beat_hcycle);
+        if (ahb_address_beats[poll] < layer_beats) begin
+          if (status !== STATUS_BUSY)
+            fail($sformatf("STATUS 0x%0h with %0d beats outstanding", status, layer_beats - ahb_address_beats[poll]));
+        end
+        else if (status === STATUS_DONE) begin
+          if (edges > DONE_EDGE_LIMIT)
+            fail($sformatf("STATUS.DONE first read at hclk edge %0d after the last beat, limit %0d", edges,
+                           DONE_EDGE_LIMIT));
           break;
         end
-        if (status !== STATUS_BUSY) fail($sformatf("STATUS 0x%0h after the last beat", status));
-        if (hcycle - end_hcycle > DONE_WAIT_LIMIT) begin
-          fail("STATUS.DONE late after the last beat");
-          break;
+        else begin
+          if (status !== STATUS_BUSY) fail($sformatf("STATUS 0x%0h after the last beat", status));
+          if (edges > DONE_EDGE_LIMIT) begin
+            fail($sformatf("STATUS.DONE low at hclk edge %0d after the last beat, limit %0d", edges,
+                           DONE_EDGE_LIMIT));
+            break;
+          end
         end
       end
+      poll = id;
       if (cycle - start_cycle > limit_cycles) begin
         fail($sformatf("layer not done after %0d cycles, %0d of %0d beats", limit_cycles, beats_done, layer_beats));
         break;
       end
     end
+    ahb_sync(id);
     if (expected.size() != 0) fail($sformatf("%0d beats missing at DONE", expected.size()));
-    $display("%s: %0d beats in %0d cycles, DONE read %0.1f ns after the last beat", test_name, layer_beats,
-             cycle - start_cycle, done_delay);
+    $display("%s: %0d beats in %0d cycles, DONE read at hclk edge %0d after the last beat", test_name, layer_beats,
+             cycle - start_cycle, edges);
   endtask
 
   task automatic run_layer(input layer_t layer, input int limit_cycles);
@@ -972,6 +1011,77 @@ module cta_tb;
     // the words filled under the stalls
     drain_ready_percent = 100;
     run_layer(readback, 2000);
+  endtask
+
+  // TEST: FILL AT EVERY STEP PHASE
+  // One word goes to tile 0 at word 200, which no layer reads. It is offered at the port from `delay` cycles after
+  // the edge of the block's first beat, and must be taken at the first edge.
+  task automatic fill_after_beat(input int block, input int delay, input int store);
+    fill_after_block = block;
+    fill_after_delay = delay;
+    fill_word(0, store, 200, store ? model.weight_word() : model.step_word(2));
+    wait_fill_idle();
+    fill_after_block = -1;
+    if (fill_last_cycle != block_edge[block] + delay + 1)
+      fail($sformatf("fill to 0x%03h offered %0d cycles after block %0d's first beat taken %0d cycles after it",
+                     {3'd0, 1'(store), 8'd200}, delay, block, fill_last_cycle - block_edge[block]));
+  endtask
+
+  // Activation words of each step length: two cycles at 0 to 19, one at 20 to 39, three to five from 40 on
+  function automatic int step_words(int cycles);
+    return cycles == 2 ? 0 : cycles == 1 ? 20 : 20 * (cycles - 1);
+  endfunction
+
+  task automatic test_fillphase();
+    string store_name [2] = '{"activation", "weight"};
+    layer_t two_cycle = '{blocks: 6, steps: 20, act_base: 0, act_stride: 0, wgt_base: 0, wgt_stride: 0};
+    layer_t layer;
+
+    fill_weights(0, TILES - 1, 0, 20);
+    for (int cycles = 1; cycles <= 5; cycles++)
+      for (int word = step_words(cycles); word < step_words(cycles) + 20; word++)
+        for (int tile = 0; tile < TILES; tile++) fill_word(tile, 0, word, model.step_word(cycles));
+    wait_fill_idle();
+
+    // two-cycle steps, one fill a layer at each delay
+    for (int store = 0; store < 2; store++)
+      for (int delay = 0; delay < 8; delay++) begin
+        start_layer(two_cycle);
+        fill_after_beat(1, delay, store);
+        wait_layer_done(1000);
+        check_periods($sformatf("fillphase two-cycle steps, %s fill %0d cycles after block 1", store_name[store],
+                                delay), 0, 40);
+      end
+
+    // steps of one, three, four and five cycles, a fill after each of blocks 1 to 8 at delays 0 to 7, with two
+    // blocks behind the last so that its step still has a queued successor
+    for (int cycles = 1; cycles <= 5; cycles++) begin
+      if (cycles == 2) continue;
+      for (int store = 0; store < 2; store++) begin
+        string what = $sformatf("fillphase %0d-cycle steps, %s fills", cycles, store_name[store]);
+        int slow = 0;
+        layer = '{blocks: 11, steps: 20, act_base: step_words(cycles), act_stride: 0, wgt_base: 0, wgt_stride: 0};
+        start_layer(layer);
+        for (int block = 1; block <= 8; block++) fill_after_beat(block, block - 1, store);
+        wait_layer_done(2000);
+        if (cycles > 1) begin
+          check_periods(what, 0, 20 * cycles);
+          continue;
+        end
+
+        // A one-cycle step leaves the port no spare cycle, so each fill holds the tile for one cycle.
+        for (int k = 0; k + 1 < block_edge.size(); k++) begin
+          int period = block_edge[k + 1] - block_edge[k];
+          if (period == 21) slow++;
+          else if (period != 20) fail($sformatf("%s: block %0d period %0d cycles, expected 20 or 21", what, k,
+                                                period));
+        end
+        if (block_edge.size() != layer.blocks || slow != 8)
+          fail($sformatf("%s: %0d blocks, %0d periods of 21 cycles, expected %0d and 8", what, block_edge.size(),
+                         slow, layer.blocks));
+        $display("%s: %0d of %0d block periods at 21 cycles, the rest at 20", what, slow, block_edge.size() - 1);
+      end
+    end
   endtask
 
   // TEST: DRAIN BACKPRESSURE
@@ -1362,6 +1472,10 @@ module cta_tb;
       "fillcontend": begin
         power_up();
         test_fillcontend();
+      end
+      "fillphase": begin
+        power_up();
+        test_fillphase();
       end
       "backpressure": begin
         power_up();
