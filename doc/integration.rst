@@ -85,8 +85,8 @@ with its scheme.
 
 In shift both clocks run at 100 MHz. The same crossing exceptions apply, and no chain mixes the clocks, so the
 repository sets no phase between them. Our scan shift simulation moves each clock's chains with the other clock
-stopped (``runs/own_checks.rst``). Sign-off holds ``scan_en`` by case analysis at 0 in func and 1 in shift, while
-the flow leaves it free. The repository has no capture mode for at-speed test.
+stopped (``runs/own_checks.rst``). Sign-off and the hand-off SDC hold ``scan_en`` by case analysis at 0 in func and 1
+in shift, while the flow leaves it free. The repository has no capture mode for at-speed test.
 
 ``clk`` enters at the middle of the south edge, and ``hclk`` is the northmost pin of the west group. The port-register
 targets of the specification are 650 ps insertion and 100 ps skew on ``clk``, and 150 ps and 100 ps on ``hclk``.
@@ -97,9 +97,10 @@ Port budgets
 ------------
 
 A budget is the latest arrival allowed at an input, or the time by which an output is due, counted from the mean
-clock arrival at the block's own registers. The earliest is 0 on every port. Every input is driven by
-``BUFx4_ASAP7_75t_L`` and every output loaded with 10 fF. The figures are the specification's, in
-``constraints/cta.sdc`` and ``constraints/cta_tile.sdc``.
+clock arrival at the block's own registers. The hand-off SDC counts it from one named register, the one nearest that
+mean at all three corners. The earliest is 0 on every port. Every input is driven by ``BUFx4_ASAP7_75t_L`` and every
+output loaded with 10 fF. The figures are the specification's, in ``constraints/cta.sdc`` and
+``constraints/cta_tile.sdc``.
 
 =========================================  =====  =======  =======  ===================================
 Ports                                      Clock  Input    Output   Mode
@@ -226,9 +227,18 @@ signed off.
 - Liberty timing views at SS, TT and FF.
 - The final netlist twice, with and without the physical-only cells (such as fill, taps and end caps).
 - SPEF, one file a corner.
-- SDC, one file a mode (func and shift), as sign-off reads it. The source ``constraints/cta.sdc`` takes its mode
-  from ``SIGNOFF_MODE`` and sources sign-off's own SDC procedures, so the chip should read the written copies.
+- SDC, one file a mode (func and shift). OpenSTA's ``write_sdc`` writes it after reading ``constraints/cta.sdc``
+  (``constraints/cta_tile.sdc`` for the tile) on the final netlist with its parasitics at SS, TT and FF. It holds
+  plain values and sources nothing: clocks, uncertainty, propagated latency, case analysis, drivers, loads,
+  derates, exceptions, and each port budget as a delay from a named register's clock pin (``-reference_pin``).
 - A manifest that lists every file with the flow stage and the commit it comes from.
+
+The top's func SDC also sets the OpenSTA variable ``sta_preset_clear_arcs_enabled``. The kit models the
+synchronizer's clear to QN as a preset arc, and ``rst_n``'s path through it is timed only with that variable set,
+so another timer must enable preset and clear arcs by its own setting. Sign-off picks the budgets' register at each
+corner alone, so at one corner it may count from another register than the file names. The read-back reads each
+SDC in an empty folder without sign-off's procedures, and fails unless it gives the slacks of its source on every
+port, macro and path group.
 
 A chip database in OpenROAD takes the block as a macro from its abstract LEF, read after the kit's technology and
 cell LEF. To load the block itself, read the SRAM's LEF and, for the top, the tile's abstract LEF, and then the

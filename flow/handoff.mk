@@ -42,9 +42,18 @@ handoff_views = HANDOFF_VIEW=$(2) HANDOFF_DESIGN=$(1) HANDOFF_DIR=$(HANDOFF)/$(1
 handoff_layout = HANDOFF_READ=layout HANDOFF_DESIGN=$(1) HANDOFF_DIR=$(2) HANDOFF_OUT=$(3) \
 	HANDOFF_LEFS="$(HANDOFF_KIT_LEFS) $(HANDOFF_MACRO_LEFS_$(1))" $(HANDOFF_OPENROAD) scripts/handoff_readback.tcl
 
+# The repository's SDC in one mode on every corner at once, written back resolved with the slacks that it gives
+# handoff_sdc LEVEL, MODE
+handoff_figures = $(HANDOFF_LOGS)/$(strip $(1))/sdc_$(strip $(2)).figures
+handoff_sdc = HANDOFF_SDC=constraints/$(1).sdc HANDOFF_FIGURES=$(call handoff_figures,$(1),$(2)) \
+	HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(foreach corner,$(HANDOFF_CORNERS),\
+	    HANDOFF_LIBERTY_$(corner)="$(call handoff_kit_liberty,$(corner)) $(call handoff_macro_liberty_$(1),$(corner))") \
+	$(call handoff_views,$(1),sdc_$(2))
+
 # handoff_timing LEVEL, CORNER, MODE, VIEWS FOLDER, OUT
 handoff_timing = HANDOFF_READ=timing HANDOFF_DESIGN=$(strip $(1)) HANDOFF_CORNER=$(strip $(2)) \
 	HANDOFF_MODE=$(strip $(3)) HANDOFF_DIR=$(strip $(4)) HANDOFF_OUT=$(strip $(5)) \
+	HANDOFF_FIGURES=$(call handoff_figures,$(1),$(3)) \
 	HANDOFF_LIBERTY="$(call handoff_kit_liberty,$(strip $(2))) $(call handoff_macro_liberty_$(strip $(1)),$(strip $(2)))" \
 	$(HANDOFF_STA) scripts/handoff_readback.tcl
 
@@ -63,24 +72,17 @@ define handoff_read
 	fi
 endef
 
-# Sign-off reads the committed SDC from the repository's root, with the mode in SIGNOFF_MODE and on a built tree
-# handoff_mode_sdc LEVEL
-handoff_mode_sdc = for mode in $(HANDOFF_MODES); do \
-	    printf '%s\n' "\# Mode $$mode of constraints/$(1).sdc, read from the repository's root (make handoff)" \
-	        "set ::env(SIGNOFF_MODE) $$mode" "set ::clock_tree_built 1" "source constraints/$(1).sdc" \
-	        > $(HANDOFF)/$(1)/$(1)_$$mode.sdc; \
-	done
-
 # handoff_start LEVEL
 handoff_start = rm -rf $(HANDOFF)/$(1) $(HANDOFF_LOGS)/$(1) $(HANDOFF)/orfs/$(1) && \
-	mkdir -p $(HANDOFF)/$(1) $(HANDOFF_LOGS)/$(1) && \
-	$(call handoff_mode_sdc,$(1))
+	mkdir -p $(HANDOFF)/$(1) $(HANDOFF_LOGS)/$(1)
 
 HANDOFF_LEVELS := cta_tile cta
 HANDOFF_NETLISTS := $(addprefix handoff-netlist-,$(HANDOFF_LEVELS))
 HANDOFF_SPEF_cta_tile := $(addprefix handoff-spef-cta_tile-,$(HANDOFF_CORNERS))
 HANDOFF_SPEF_cta := $(addprefix handoff-spef-cta-,$(HANDOFF_CORNERS))
 HANDOFF_LIBERTY_cta := $(addprefix handoff-liberty-cta-,$(HANDOFF_CORNERS))
+HANDOFF_SDC_cta_tile := $(addprefix handoff-sdc-cta_tile-,$(HANDOFF_MODES))
+HANDOFF_SDC_cta := $(addprefix handoff-sdc-cta-,$(HANDOFF_MODES))
 HANDOFF_TIMING_cta_tile := $(addprefix handoff-timing-cta_tile-,$(HANDOFF_SESSIONS))
 HANDOFF_TIMING_cta := $(addprefix handoff-timing-cta-,$(HANDOFF_SESSIONS))
 HANDOFF_READS_cta_tile := handoff-layout-cta_tile handoff-gds-cta_tile $(HANDOFF_TIMING_cta_tile)
@@ -88,7 +90,8 @@ HANDOFF_READS_cta := handoff-layout-cta handoff-gds-cta $(HANDOFF_TIMING_cta)
 
 .PHONY: handoff handoff-cta_tile handoff-cta handoff-top handoff-top-alone handoff-case \
 	$(addprefix handoff-start-,$(HANDOFF_LEVELS)) $(HANDOFF_NETLISTS) $(HANDOFF_SPEF_cta_tile) $(HANDOFF_SPEF_cta) \
-	handoff-lef-cta $(HANDOFF_LIBERTY_cta) $(HANDOFF_READS_cta_tile) $(HANDOFF_READS_cta)
+	handoff-lef-cta $(HANDOFF_LIBERTY_cta) $(HANDOFF_SDC_cta_tile) $(HANDOFF_SDC_cta) $(HANDOFF_READS_cta_tile) \
+	$(HANDOFF_READS_cta)
 
 handoff: handoff-cta_tile handoff-cta
 
@@ -143,8 +146,9 @@ handoff-top: $(HANDOFF_READS_cta)
 	        "$(CTA)/final.odb (cta-final) and cta_$(corner).spef" "sta $(corner) func") \
 	    $(call handoff_manifest_common,cta,cta-final)
 
-# NETLISTS AND PARASITICS
-# Both netlists and each corner's parasitics, written from the final database in sessions of their own
+# NETLISTS, PARASITICS AND CONSTRAINTS
+# Both netlists, each corner's parasitics and each mode's SDC, written from the final database in sessions of their
+# own. The SDC is written on the parasitics, which place the register that the port budgets count from.
 handoff-netlist-cta_tile $(HANDOFF_SPEF_cta_tile): handoff-start-cta_tile
 handoff-netlist-cta $(HANDOFF_SPEF_cta): handoff-start-cta
 
@@ -154,6 +158,11 @@ $(HANDOFF_NETLISTS): handoff-netlist-%:
 $(HANDOFF_SPEF_cta_tile) $(HANDOFF_SPEF_cta): handoff-spef-%:
 	$(call handoff_views,$(word 1,$(subst -, ,$*)),spef_$(word 2,$(subst -, ,$*)))
 
+$(HANDOFF_SDC_cta_tile): $(HANDOFF_SPEF_cta_tile)
+$(HANDOFF_SDC_cta): $(HANDOFF_SPEF_cta)
+$(HANDOFF_SDC_cta_tile) $(HANDOFF_SDC_cta): handoff-sdc-%:
+	$(call handoff_sdc,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
+
 # handoff_manifest_common LEVEL, STAGE OF THE FINAL DATABASE
 handoff_manifest_common = \
 	--entry $(1).v $(HANDOFF_TARGET_$(1)) "$(HANDOFF_DB_$(1)) ($(2))" "sta each corner and mode" \
@@ -161,7 +170,7 @@ handoff_manifest_common = \
 	$(foreach corner,$(HANDOFF_CORNERS),--entry $(1)_$(corner).spef $(HANDOFF_TARGET_$(1)) \
 	    "$(HANDOFF_DB_$(1)) ($(2)) and the kit's extraction rules" "sta $(corner) func and shift") \
 	$(foreach mode,$(HANDOFF_MODES),--entry $(1)_$(mode).sdc $(HANDOFF_TARGET_$(1)) \
-	    "constraints/$(1).sdc" "sta $(mode) at each corner")
+	    "constraints/$(1).sdc on $(HANDOFF_DB_$(1)) ($(2)) and its SPEF" "sta $(mode) at each corner")
 
 # READ-BACK
 handoff-layout-cta_tile: handoff-netlist-cta_tile
@@ -181,34 +190,39 @@ handoff_session = $(HANDOFF_LOGS)/$(call handoff_word,1,$(1))/read_$(call handof
 handoff_timing_session = $(call handoff_timing,$(call handoff_word,1,$(1)),$(call handoff_word,2,$(1)),\
 	$(call handoff_word,3,$(1)),$(HANDOFF)/$(call handoff_word,1,$(1)),$(call handoff_session,$(1)))
 
-$(HANDOFF_TIMING_cta_tile): handoff-netlist-cta_tile $(HANDOFF_SPEF_cta_tile)
-$(HANDOFF_TIMING_cta): handoff-netlist-cta $(HANDOFF_SPEF_cta) $(HANDOFF_LIBERTY_cta)
+$(HANDOFF_TIMING_cta_tile): handoff-netlist-cta_tile $(HANDOFF_SPEF_cta_tile) $(HANDOFF_SDC_cta_tile)
+$(HANDOFF_TIMING_cta): handoff-netlist-cta $(HANDOFF_SPEF_cta) $(HANDOFF_SDC_cta) $(HANDOFF_LIBERTY_cta)
 $(HANDOFF_TIMING_cta_tile) $(HANDOFF_TIMING_cta): handoff-timing-%:
 	$(call handoff_read,$(call handoff_session,$*).log,$(call handoff_timing_session,$*))
 
 # BAD INPUTS
-# The tile's views with one net taken out of the SS parasitics, a port that the tile lacks in the func constraints,
-# and one pin taken out of the LEF, whose width is also cut. Each read-back must fail on its own item.
+# The tile's views with one net taken out of the SS parasitics, one pin taken out of the LEF, whose width is also cut,
+# and three faults in the func constraints: a port that the tile lacks, a source line for sign-off's procedures and
+# one output's delay 10 ps off. The constraints are read once more at TT, whose parasitics are intact, so that the
+# timing there differs through the constraints alone. Each read-back must fail on its own items.
 HANDOFF_CASE := $(HANDOFF)/case
 
 handoff-case: handoff-cta_tile
 	rm -rf $(HANDOFF_CASE) $(HANDOFF_LOGS)/case
 	mkdir -p $(HANDOFF_CASE) $(HANDOFF_LOGS)/case
 	ln -s ../cta_tile/cta_tile.v ../cta_tile/cta_tile_physical.v ../cta_tile/cta_tile.gds ../cta_tile/cta_tile_SS.lib \
-	    $(HANDOFF_CASE)/
+	    ../cta_tile/cta_tile_TT.lib ../cta_tile/cta_tile_TT.spef $(HANDOFF_CASE)/
 	sed -f tests/cases/handoff_spef_net_removed.sed $(HANDOFF)/cta_tile/cta_tile_SS.spef > $(HANDOFF_CASE)/cta_tile_SS.spef
-	sed -f tests/cases/handoff_sdc_port_missing.sed $(HANDOFF)/cta_tile/cta_tile_func.sdc > $(HANDOFF_CASE)/cta_tile_func.sdc
+	sed -f tests/cases/handoff_sdc_port_missing.sed -f tests/cases/handoff_sdc_sources.sed \
+	    -f tests/cases/handoff_sdc_budget_changed.sed $(HANDOFF)/cta_tile/cta_tile_func.sdc \
+	    > $(HANDOFF_CASE)/cta_tile_func.sdc
 	sed -f tests/cases/handoff_lef_pin_removed.sed $(HANDOFF)/cta_tile/cta_tile.lef > $(HANDOFF_CASE)/cta_tile.lef
 	for view in cta_tile_SS.spef cta_tile_func.sdc cta_tile.lef; do \
 	    ! cmp -s $(HANDOFF)/cta_tile/$$view $(HANDOFF_CASE)/$$view || { echo "handoff-case: $$view unchanged"; exit 1; }; \
 	done
 	! $(call handoff_timing,cta_tile,SS,func,$(HANDOFF_CASE),$(HANDOFF_LOGS)/case/timing) \
 	    > $(HANDOFF_LOGS)/case/timing.log 2>&1
+	! $(call handoff_timing,cta_tile,TT,func,$(HANDOFF_CASE),$(HANDOFF_LOGS)/case/sdc) > $(HANDOFF_LOGS)/case/sdc.log 2>&1
 	! $(call handoff_layout,cta_tile,$(HANDOFF_CASE),$(HANDOFF_LOGS)/case/layout) > $(HANDOFF_LOGS)/case/layout.log 2>&1
 	! $(call handoff_gds,cta_tile,$(HANDOFF_CASE)) > $(HANDOFF_LOGS)/case/gds.log 2>&1
-	grep -h "FAIL" $(HANDOFF_LOGS)/case/timing.log $(HANDOFF_LOGS)/case/layout.log $(HANDOFF_LOGS)/case/gds.log
+	grep -h "FAIL" $(addprefix $(HANDOFF_LOGS)/case/,timing.log sdc.log layout.log gds.log)
 	grep -q "port 'scan_enable' not found" $(HANDOFF_LOGS)/case/timing.log
-	for item in timing:inputs timing:annotation layout:pins gds:outline; do \
+	for item in timing:inputs timing:annotation sdc:sdc_text sdc:sdc_sourced sdc:sdc_timing layout:pins gds:outline; do \
 	    grep -q "FAIL $${item#*:}:" $(HANDOFF_LOGS)/case/$${item%%:*}.log \
 	        || { echo "handoff-case: the $${item%%:*} read-back missed the bad $${item#*:}"; exit 1; }; \
 	done

@@ -3,7 +3,7 @@ set design $::env(HANDOFF_DESIGN)
 set views $::env(HANDOFF_DIR)
 set out $::env(HANDOFF_OUT)
 if {$read eq "timing"} {
-    # The constraints run at global level and set mode, among others, so the session keeps names of its own
+    # The constraints run at global level, so the session keeps names of its own
     set read_corner $::env(HANDOFF_CORNER)
     set read_mode $::env(HANDOFF_MODE)
     set label "handoff: $design $read_corner $read_mode:"
@@ -11,7 +11,22 @@ if {$read eq "timing"} {
     set label "handoff: $design $read:"
 }
 set start [clock seconds]
-source [file join [file dirname [info script]] check_common.tcl]
+
+# Every file that the session sources or includes, so that the timing read can show that it needs none of sign-off's
+set sourced {}
+proc record_source {command operation} {
+    lappend ::sourced [lrange $command 0 end]
+}
+set traced {}
+foreach command {::source ::sta::include_file} {
+    if {[info commands $command] ne ""} {
+        trace add execution $command enter record_source
+        lappend traced $command
+    }
+}
+
+set scripts [file normalize [file dirname [info script]]]
+source [file join $scripts check_common.tcl]
 
 
 proc require {files} {
@@ -127,7 +142,13 @@ if {$read eq "layout"} {
     if {$in_openroad} {
         stop "the timing views are read in sta"
     }
-    set liberty_files $::env(HANDOFF_LIBERTY)
+    if {[llength $traced] != 2} {
+        stop "only $traced could be traced, not ::source and ::sta::include_file"
+    }
+    set liberty_files [lmap file $::env(HANDOFF_LIBERTY) {file normalize $file}]
+    set views [file normalize $views]
+    set out [file normalize $out]
+    set figures [file normalize $::env(HANDOFF_FIGURES)]
     set netlist $views/$design.v
     set spef $views/${design}_$read_corner.spef
     set sdc $views/${design}_$read_mode.sdc
@@ -135,7 +156,34 @@ if {$read eq "layout"} {
     if {![llength $liberty_files]} {
         stop "no Liberty file given"
     }
-    require [concat $liberty_files [list $netlist $spef $sdc $block_liberty]]
+    require [concat $liberty_files [list $netlist $spef $sdc $block_liberty $figures]]
+    source [file join $scripts handoff_figures.tcl]
+
+    # The chip reads the SDC in a folder of its own, so the session runs in an empty one, where a path relative to
+    # the repository's root finds nothing
+    set session $out/session
+    file delete -force $session
+    file mkdir $session
+    cd $session
+
+    # SELF-CONTAINED SDC
+    # The file must name no sign-off installation and source nothing
+    set file [open $sdc]
+    set number 0
+    set named {}
+    foreach line [split [read $file] "\n"] {
+        incr number
+        if {[string match "*/opt/signoff*" $line] || [regexp {(^|[\[;\x7b])\s*(source|include_file|read_sdc|load)\s} \
+                [string trim $line]]} {
+            lappend named "line $number: [string range [string trim $line] 0 79]"
+        }
+    }
+    close $file
+    foreach line [lrange $named 0 9] {
+        puts "$label $line"
+    }
+    judge [expr {![llength $named]}] sdc_text "[llength $named] lines in [file tail $sdc] that source a file or\
+        name /opt/signoff"
 
     # The kit's Liberty has timing groups on some output pins, which the reader drops with warning 1212
     suppress_msg 1212
@@ -151,11 +199,35 @@ if {$read eq "layout"} {
     lappend unparsed {*}[read_logged parasitics {
         read_spef $spef
     }]
+    set before [llength $sourced]
     lappend unparsed {*}[read_logged constraints {
         read_sdc $sdc
     }]
     judge_inputs $unparsed
     puts "$label clocks [join [lsort [lmap clock [all_clocks] {get_name $clock}]] {, }]"
+
+    # Reading the constraints includes the SDC itself and nothing else, and sign-off's procedures stay undefined
+    set extra {}
+    foreach command [lrange $sourced $before end] {
+        if {![string match *include_file [lindex $command 0]] || [lindex $command 1] ne $sdc} {
+            lappend extra $command
+        }
+    }
+    foreach command $sourced {
+        if {[string match "*/opt/signoff*" $command]} {
+            lappend extra $command
+        }
+    }
+    foreach name {::at_mean_arrival ::mean_clock_arrival} {
+        if {[info commands $name] ne ""} {
+            lappend extra "$name defined"
+        }
+    }
+    foreach command [lrange [lsort -unique $extra] 0 9] {
+        puts "$label sourced: $command"
+    }
+    judge [expr {![llength $extra]}] sdc_sourced "[llength [lsort -unique $extra]] files sourced beside\
+        [file tail $sdc] or sign-off procedures defined"
 
     # ANNOTATION
     # A driver whose net has no load (an unread input port) needs no parasitics: such drivers are listed apart
@@ -193,6 +265,50 @@ if {$read eq "layout"} {
     }
     judge [expr {![llength $missing]}] annotation "[llength $missing] drivers not annotated or in part, from\
         [file tail $spef] ([llength $unloaded] without a load set aside)"
+
+    # TIMING AGAINST THE REPOSITORY'S SDC
+    # The figures that the writer's session took with constraints/LEVEL.sdc at this corner, against this session's
+    # with the written file. A slack may differ by 0.01 ps at most.
+    set expected {}
+    set file [open $figures]
+    foreach line [split [read $file] "\n"] {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        if {[catch {lassign $line corner key value}] || [llength $line] != 3 || [llength $key] < 3} {
+            stop "unparsed line in $figures: $line"
+        }
+        if {$corner eq $read_corner} {
+            dict set expected $key $value
+        }
+    }
+    close $file
+    if {![dict size $expected]} {
+        stop "no figures for $read_corner in $figures"
+    }
+    set found [constraint_figures [lindex [sta::scenes] 0]]
+    set differ {}
+    dict for {key value} $expected {
+        if {![dict exists $found $key]} {
+            lappend differ "$key: $value, none here"
+            continue
+        }
+        set here [dict get $found $key]
+        if {[string is double -strict $value] && [string is double -strict $here]
+                ? abs($value - $here) > 0.01 : $value ne $here} {
+            lappend differ "$key: $value, here $here"
+        }
+    }
+    dict for {key value} $found {
+        if {![dict exists $expected $key]} {
+            lappend differ "$key: none, here $value"
+        }
+    }
+    foreach line [lrange $differ 0 19] {
+        puts "$label differs from the repository's SDC: $line"
+    }
+    judge [expr {![llength $differ]}] sdc_timing "[llength $differ] of [dict size $expected] slacks differ from\
+        those of the repository's SDC at $read_corner"
 
     # BLOCK LIBERTY
     # The parent reads the corner's view of this level once, so it is checked in the first mode alone

@@ -1,0 +1,1 @@
+1i source /opt/signoff/sdc.tcl
