@@ -52,7 +52,6 @@ module cta_tile
   logic [BANK_COLUMNS-1:0] weight_enable;
   logic [BANK_COLUMNS-1:0] row_enable;
   logic [MAX_TERMS-1:1] next_longer;
-  logic next_two_terms;
   logic pair_enable;
   logic sum_enable;
   logic pair_first;
@@ -151,7 +150,6 @@ module cta_tile
     .cmd_last          (cmd_last),
     .cmd_ready         (cmd_ready),
     .next_longer       (next_longer),
-    .next_two_terms    (next_two_terms),
     .fill_taken        (fill_taken),
     .read_spare        (read_spare),
     .read_enable       (read_enable),
@@ -239,10 +237,8 @@ module cta_tile
 
   // STEP LENGTH
   step_length u_step_length (
-    .values      (act_word),
     .terms_above (terms_above),
-    .longer      (next_longer),
-    .two_terms   (next_two_terms)
+    .longer      (next_longer)
   );
 
   // PROCESSING ELEMENTS

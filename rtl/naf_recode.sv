@@ -45,7 +45,22 @@ module naf_recode
     return table_bits;
   endfunction
 
-  for (genvar threshold = 1; threshold < MAX_TERMS; threshold++) begin : count_threshold
+  // The first threshold gates the fill grant in the bank-read cycle, ahead of the macros' address and enables. A
+  // byte has a single term exactly when it is a power of two, so it is two set bits, which is shorter than the table.
+  logic [VALUE_BITS/2-1:0] pair_any;
+  logic [VALUE_BITS/2-1:0] pair_both;
+
+  for (genvar pair = 0; pair < VALUE_BITS / 2; pair++) begin : bit_pair
+    assign pair_any[pair] = value[2*pair] | value[2*pair+1];
+    assign pair_both[pair] = value[2*pair] & value[2*pair+1];
+  end
+
+  assign terms_above[1] = |pair_both
+                       || (pair_any[0] && (pair_any[1] || pair_any[2] || pair_any[3]))
+                       || (pair_any[1] && (pair_any[2] || pair_any[3]))
+                       || (pair_any[2] && pair_any[3]);
+
+  for (genvar threshold = 2; threshold < MAX_TERMS; threshold++) begin : count_threshold
     localparam logic [VALUES-1:0] ABOVE = above_table(threshold);
 
     assign terms_above[threshold] = ABOVE[value];

@@ -12,7 +12,6 @@ module tile_ctrl
   input  logic                                      cmd_last,
   output logic                                      cmd_ready,
   input  logic [MAX_TERMS-1:1]                      next_longer,       // of the word now on rd_out
-  input  logic                                      next_two_terms,    // next_longer[1], early
   input  logic                                      fill_taken,        // a fill holds a store port
   output logic                                      read_spare,
   output logic [BANK_COLUMNS-1:0]                   read_enable,
@@ -182,7 +181,7 @@ module tile_ctrl
   // step reads its successor again before it ends.
   assign issue_beyond = {2'b00, issue_longer};
   assign read_spare = (issue_running && issue_beyond[issue_cycle + STEP_BITS'(2)]) || !head_present
-                   || (operand_load[0] && next_two_terms);
+                   || (operand_load[0] && next_longer[1]);
 
   // STEP FLAGS
   always_ff @(posedge clk) begin
@@ -260,10 +259,6 @@ module tile_ctrl
     if (checks_armed && !reset && cmd_valid) begin
       assert (queue_count < (QUEUE_POINTER_BITS + 1)'(QUEUE_DEPTH))
         else $error("command without credit: queue full");
-    end
-    if (checks_armed && !reset && operand_load[0]) begin
-      assert (next_two_terms == next_longer[1])
-        else $error("two-term flag differs from the step length");
     end
     if (checks_armed && !reset && |idle_start[TILE_LATENCY-2:0]) begin
       assert (!accumulate_update)
