@@ -10,8 +10,8 @@
   "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
   "bench": {"top": "cta_tb", "files": ["tb/cta_tb.sv"], "inc": [], "data": [], "seconds": 40,
             "plusargs": ["+test=workload", "+test=worstcase", "+test=short", "+test=long", "+test=slowtile",
-                         "+test=fillcontend", "+test=fillphase", "+test=backpressure", "+test=rstcore",
-                         "+test=rstfabric", "+test=ahb"]},
+                         "+test=fillcontend", "+test=fillphase", "+test=fillterms", "+test=backpressure",
+                         "+test=rstcore", "+test=rstfabric", "+test=ahb"]},
   "spec": "doc/spec.rst",
   "model": "model/cta_model.py",
   "macros": ["fakeram_256x64", "cta_tile"],

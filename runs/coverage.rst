@@ -134,15 +134,21 @@ section Fill under Array behaviour.
 Fill at every step phase
 ========================
 
-The ``fillphase`` run holds the rule of the Tody-CTA specification, section Contention rules, that a fill may take a
-store's port in any cycle in which no operand load from that store is due two edges later. With steps of two cycles
-the last cycle of every step is then free, and a single fill costs no step cycle (the Tody-CTA interface, section
-Steps and latency). Every tile's activation words 0 to 19 hold activations of at most two terms, with one of exactly
-two terms in each word, and the weights are random. A layer of six blocks of 20 such steps has a block period of 40
-cycles. For each delay k from 0 to 7 one layer is run with a single word offered to tile 0 at word 200 (``fill_addr``
-0x0C8), from k cycles after the edge of block 1's first beat, and a second set of layers does the same in the weight
-store (0x1C8). No layer reads that word. The run checks that the word is taken at the first edge, that every block
-period is exactly 40 cycles, and every beat against the reference model.
+The ``fillphase`` and ``fillterms`` runs hold the rule of the Tody-CTA specification, section Contention rules, that a
+fill may take a store's port in any cycle in which no operand load from that store is due two edges later. With steps
+of two cycles the last cycle of every step is then free, and a single fill costs no step cycle (the Tody-CTA
+interface, section Steps and latency). With steps of one cycle no cycle is free while steps are queued, so each fill
+waits its 4 cycles and costs one.
+
+Every tile's activation words 0 to 19 hold activations of at most two terms, with one of exactly two terms in each word,
+and the weights are random. A layer of six blocks of 20 such steps has a block period of 40 cycles. For each delay k
+from 0 to 7 one layer is run with a single word offered to tile 0 at word 200 (``fill_addr`` 0x0C8), from k cycles after
+the edge of block 1's first beat, and a second set of layers does the same in the weight store (0x1C8). No layer reads
+that word. The run checks that the word is taken at the first edge, that every block period is exactly 40 cycles, and
+every beat against the reference model. These fills go to tile 0 alone, because its first beat marks the block. A later
+tile that loses a cycle falls behind unseen, because tile 0's queue of eight steps covers the delay and the later tile's
+beats have a later slot in the drain order. On a run-time copy with the flag inverted in tile 2 and this sweep moved to
+tile 2, every period still read 40 cycles.
 
 The same run checks the other cases of those sections, in layers of eleven blocks with a fill after each of blocks 1
 to 8 at delays 0 to 7, in both stores. Steps of three, four or five cycles must keep every period at exactly 20
@@ -162,6 +168,84 @@ That RTL finds no spare read in a two-cycle step, so the fill waits its 4 cycles
 cycle it meets, which at every other phase is the cycle whose read the next step needs. With the fill port change of
 57757e5 in ``cta_tile.sv``, ``step_length.sv`` and ``tile_ctrl.sv`` (a two-term flag from the step length that marks
 the look-ahead read of a load cycle spare), all 11 runs pass and ``fillphase`` reads 40 cycles in every period.
+
+Port pace
+---------
+
+A tile's fill writes show at the array port as the pace of a burst of words to that tile. Once the fill path holds its
+three words (the Tody-CTA interface, section Fill under Array behaviour), the port takes a word each time the tile takes
+one, and the tile takes the next word in the cycle after it has written the last, since its ``fill_ready`` is
+registered. A word written in the first cycle that it meets gives a pace of 2 cycles, and one that waits its 4 cycles a
+pace of 6. ``check_fill_pace`` judges the interval before each word of a burst from word 5 on, counting from 0 as its
+messages do. The first four intervals are left out, because they depend on the path's latency and on the step cycle that
+meets the first word, which the documents do not fix. On the current RTL the port takes the first four words in
+consecutive cycles.
+
+- ``fillphase`` ends with one layer of six blocks of 20 one-cycle steps for each tile in turn and a burst of 12 words
+  to that tile from the edge of block 0's first beat, at words 220 to 255 of both stores. The pace must be exactly 6
+  cycles, so a word written before it has waited 4 cycles fails. Each tile has a layer of its own, because a tile
+  that has lost cycles holds the others back through the credits, and their queues then run short and free cycles.
+- ``fillterms`` does the same in two-cycle steps, where the pace must be exactly 2 cycles and every block period 40.
+  Each pattern step holds one byte of two set bits in one lane and zero or one set bit in the other 31, so that this
+  byte alone makes the step last two cycles. The bit pairs are the adjacent pairs (0,1), (2,3), (4,5) and (6,7), and
+  (0,2), (1,4), (0,7), (3,5), (2,6) and (4,7), in which every bit stands alone in its adjacent pair at least once
+  and every two adjacent pairs meet. The 32 lanes and ten pairs give 320 patterns, written 160 at a time to words
+  40 to 199 of every tile, behind 40 words of random two-cycle steps and ahead of 20 more. For each half and each
+  tile, a layer of eleven blocks reads words 0 to 219 while a burst of 187 words goes to that tile from block 0's
+  first beat, so that a word waits at the look-ahead read of every pattern step. The run fails if the burst does not
+  span the pattern steps with steps still queued behind it, which a run-time copy of the bench with a burst of 150
+  words showed.
+
+A flag that is wrongly 0 for one pattern takes that look-ahead read away, and the waiting word is written at the next
+step's, two cycles later. The pace shows one interval of 4 cycles, but no step cycle is lost and the block period
+stays 40. A flag wrongly 1 in one-cycle steps lets a word take a load cycle's look-ahead read, which the next step
+needs, before it has waited. The cycle is lost either way, and only the pace of 2 cycles shows it.
+
+``fillphase`` takes 14,975 cycles and ``fillterms`` 11,980. In signoff's bench check they ran in 2.2 s and 1.5 s, and
+all 12 runs together in 6.6 s.
+
+Two-term flag mutants
+---------------------
+
+``make function-cta`` at 57757e5 with the bench that filled tile 0 alone left three survivors of the two-term flag,
+26 (in tile 6, lane 14's pair (0,1) stuck at 0), 27 (in tile 7, bit 7 of lane 1 inverted in the pair (6,7)) and 100
+(the flag inverted in tile 2). We applied each to a run-time copy of the RTL in which the named tile instantiates
+renamed copies of ``cta_tile`` and ``step_length`` that hold the change, and the other tiles are unchanged. The
+copies leave out the two-term assertion of ``tile_ctrl.sv``, because mutants run without assertions. Two more copies
+put a fault on the first and on the last pattern word of a half, at the edges of the burst. They hold lane 0's pair
+(0,1) stuck at 0 in tile 3, and lane 31's term for pairs (4,5) and (6,7) stuck at 0 in tile 5.
+
+==========================================  =============  =============
+Fault                                       ``fillphase``  ``fillterms``
+==========================================  =============  =============
+26, tile 6                                  pass           FAIL
+27, tile 7                                  FAIL           FAIL
+100, tile 2                                 FAIL           FAIL
+100, every tile                             FAIL           FAIL
+lane 0, pair (0,1), tile 3                  pass           FAIL
+lane 31, pairs (4,5) and (6,7), tile 5      pass           FAIL
+==========================================  =============  =============
+
+The first failing lines of the three survivors::
+
+    BENCH FAIL fillterms: cycle 5794, 5794.500 ns: fillterms bit pairs 0 to 4, burst to tile 6: word 32 taken 4
+        cycles after word 31, expected 2
+    BENCH FAIL fillphase: cycle 14971, 14971.500 ns: fillphase one-cycle steps, burst to tile 7: word 6 taken 2 cycles
+        after word 5, expected 6
+    BENCH FAIL fillterms: cycle 6339, 6339.500 ns: fillterms bit pairs 0 to 4, burst to tile 7: word 115 taken 4
+        cycles after word 114, expected 2
+    BENCH FAIL fillphase: cycle 13810, 13810.500 ns: fillphase one-cycle steps, burst to tile 2: word 5 taken 2 cycles
+        after word 4, expected 6
+    BENCH FAIL fillterms: cycle 3811, 3811.500 ns: fillterms bit pairs 0 to 4, burst to tile 2: word 5 taken 6 cycles
+        after word 4, expected 2
+
+Mutant 27 fails ``fillphase`` too, because lane 1 with bit 6 alone then sets the flag in a one-cycle step.
+
+``make function-cta FUNCTION_JOBS=3`` on the RTL of 57757e5 with this bench (clone of 0473451) passed design (14 of
+14 items), bench (16 of 16, 173 s), coverage (3 of 3) and mutants (2 of 2, 840 s), with 224.58 products a cycle and
+5 cycles a step at most. The draw is unchanged, and all 30 mutants and 18 of the 20 in control logic were caught, 26,
+27 and 100 by ``fillterms``. The known 94 and 106 are the only survivors. The lock check had nothing to compare in
+that clone, and gate-level simulation was not part of the target.
 
 Done timing
 ===========

@@ -36,6 +36,8 @@ module cta_tb;
   localparam int TILES = 8;
   localparam int HOLD_CYCLES = 1000;
   localparam int FILL_WAIT_LIMIT = 12;
+  localparam int FILL_WAIT_CYCLES = 4;  // a tile's fill that has waited this long takes the next store cycle
+  localparam int FILL_PATH_WORDS = 3;   // fill words the array holds ahead of a tile
   localparam int DONE_EDGE_LIMIT = 8;  // hclk edges from the last beat's transfer to STATUS.DONE
 
   // The simulator runs the test thread's assignments as blocking, so the thread drives inputs this long after
@@ -173,6 +175,7 @@ module cta_tb;
   int fill_wait_max = 0;
   int fill_words = 0;
   int unsigned fill_last_cycle = 0;
+  int unsigned fill_edges [$];
   int fill_after_block = -1;  // hold the queue until this block's first beat, plus fill_after_delay cycles
   int fill_after_delay = 0;
 
@@ -330,6 +333,14 @@ module cta_tb;
       return word;
     endfunction
 
+    // Zero or one set bit in every lane but one, which holds bits `low` and `high`, so that the step lasts two cycles
+    function logic [255:0] two_bit_word(int lane, int low, int high);
+      logic [255:0] word;
+      for (int i = 0; i < 32; i++) word[8 * i +: 8] = activation(KIND_FAST);
+      word[8 * lane +: 8] = 8'((1 << low) | (1 << high));
+      return word;
+    endfunction
+
     function logic [255:0] weight_word();
       logic [255:0] word;
       for (int i = 0; i < 8; i++) word[32 * i +: 32] = random_next();
@@ -420,6 +431,7 @@ module cta_tb;
     model.write(fill_addr, fill_data);
     fill_words++;
     fill_last_cycle = cycle;
+    fill_edges.push_back(cycle);
     if (fill_wait > fill_wait_max) fill_wait_max = fill_wait;
   endfunction
 
@@ -500,6 +512,44 @@ module cta_tb;
     do @(posedge clk);
     while (fill_queue.size() != 0 || fill_busy);
   endtask
+
+  // FILL BURSTS
+  // Words to one tile, offered back to back from the edge of a block's first beat, in both stores at words 220 to 255.
+  // The caller waits for the layer and then for the queue, so that a burst slower than expected shows as a wrong pace
+  // rather than as a late DONE.
+  function automatic void queue_burst(int tile, int words, int block);
+    fill_edges.delete();
+    fill_after_block = block;
+    fill_after_delay = 0;
+    for (int k = 0; k < words; k++)
+      fill_word(tile, k % 2, 220 + k / 2 % 36, k % 2 ? model.weight_word() : model.activation_word(KIND_RELU));
+  endfunction
+
+  task automatic finish_burst();
+    wait_fill_idle();
+    fill_after_block = -1;
+  endtask
+
+  // Once the path holds FILL_PATH_WORDS words, the port takes one word each time the tile has written one. The tile
+  // writes a word in its first free store cycle, or in the cycle after it has waited FILL_WAIT_CYCLES, and its
+  // registered fill_ready takes the next word in the cycle after the write. The port's pace is then two cycles
+  // plus the cycles that each word waits. The first FILL_PATH_WORDS + 1 intervals are not judged, because they depend
+  // on the path's latency and on the store cycle that meets the tile's first word.
+  function automatic void check_fill_pace(string what, int pace);
+    int wrong = 0;
+    int interval;
+    for (int k = FILL_PATH_WORDS + 2; k < fill_edges.size(); k++) begin
+      interval = int'(fill_edges[k] - fill_edges[k - 1]);
+      if (interval == pace) continue;
+      if (wrong == 0)
+        fail($sformatf("%s: word %0d taken %0d cycles after word %0d, expected %0d", what, k, interval, k - 1, pace));
+      wrong++;
+    end
+    if (wrong > 1) fail($sformatf("%s: %0d of %0d intervals wrong", what, wrong,
+                                  fill_edges.size() - FILL_PATH_WORDS - 2));
+    $display("%s: %0d words, from word %0d on one every %0d cycles", what, fill_edges.size(), FILL_PATH_WORDS + 1,
+             pace);
+  endfunction
 
   // FABRIC SIDE MONITOR
   function automatic void complete_phase(logic [31:0] data, logic response);
@@ -1082,6 +1132,68 @@ module cta_tb;
         $display("%s: %0d of %0d block periods at 21 cycles, the rest at 20", what, slow, block_edge.size() - 1);
       end
     end
+
+    // One-cycle steps, a burst to each tile in turn. Each tile has a layer of its own, so that it has steps queued
+    // throughout its burst. A tile behind the others holds them back, and their queues run short.
+    layer = '{blocks: 6, steps: 20, act_base: step_words(1), act_stride: 0, wgt_base: 0, wgt_stride: 0};
+    for (int tile = 0; tile < TILES; tile++) begin
+      string what = $sformatf("fillphase one-cycle steps, burst to tile %0d", tile);
+      start_layer(layer);
+      queue_burst(tile, 12, 0);
+      wait_layer_done(2000);
+      finish_burst();
+      check_fill_pace(what, 2 + FILL_WAIT_CYCLES);
+      if (block_edge.size() == layer.blocks && fill_edges[$] + 20 > block_edge[layer.blocks - 1])
+        fail($sformatf("%s: the burst ended %0d cycles before the last block's first beat, too late", what,
+                       block_edge[layer.blocks - 1] - int'(fill_edges[$])));
+    end
+  endtask
+
+  // TEST: FILL AGAINST TWO-TERM STEPS
+  // In each pattern step one lane holds a byte of two set bits, and the others zero or one set bit. The bit pairs are
+  // the four adjacent pairs (0,1) to (6,7) and six across them, which together put every bit alone in its adjacent
+  // pair at least once and join every two adjacent pairs. Each of the 320 lane and pair patterns meets a fill to
+  // every tile in a two-cycle step, whose look-ahead read is then the only free cycle. Words 40 to 199 hold half
+  // of the patterns at a time, behind two blocks of two-cycle steps and ahead of one more.
+  task automatic test_fillterms();
+    int low [10] = '{0, 2, 4, 6, 0, 1, 0, 3, 2, 4};
+    int high [10] = '{1, 3, 5, 7, 2, 4, 7, 5, 6, 7};
+    layer_t sweep = '{blocks: 11, steps: 20, act_base: 0, act_stride: 20, wgt_base: 0, wgt_stride: 0};
+    int half_patterns = 160;
+    int burst_words = 187;
+
+    fill_weights(0, TILES - 1, 0, 20);
+    for (int word = 0; word < 40; word++)
+      for (int tile = 0; tile < TILES; tile++) fill_word(tile, 0, word, model.step_word(2));
+    for (int word = 200; word < 220; word++)
+      for (int tile = 0; tile < TILES; tile++) fill_word(tile, 0, word, model.step_word(2));
+
+    for (int half = 0; half < 2; half++) begin
+      for (int n = 0; n < half_patterns; n++) begin
+        int pattern = half * half_patterns + n;
+        int pair = pattern / 32;
+        for (int tile = 0; tile < TILES; tile++)
+          fill_word(tile, 0, 40 + n, model.two_bit_word(pattern % 32, low[pair], high[pair]));
+      end
+      wait_fill_idle();
+
+      // The burst starts at block 0's first beat and must last from before the first pattern step to after the
+      // last, while steps are still queued.
+      for (int tile = 0; tile < TILES; tile++) begin
+        string what = $sformatf("fillterms bit pairs %0d to %0d, burst to tile %0d", half * 5, half * 5 + 4, tile);
+        start_layer(sweep);
+        queue_burst(tile, burst_words, 0);
+        wait_layer_done(2000);
+        finish_burst();
+        check_periods(what, 0, 40);
+        check_fill_pace(what, 2);
+        if (block_edge.size() == sweep.blocks
+            && (fill_edges[FILL_PATH_WORDS + 1] + 20 > block_edge[1] || fill_edges[$] < block_edge[sweep.blocks - 2]
+                || fill_edges[$] + 20 > block_edge[sweep.blocks - 1]))
+          fail($sformatf("%s: burst from %0d to %0d cycles after block 1's first beat misses pattern steps", what,
+                         int'(fill_edges[0]) - block_edge[1], int'(fill_edges[$]) - block_edge[1]));
+      end
+    end
   endtask
 
   // TEST: DRAIN BACKPRESSURE
@@ -1476,6 +1588,10 @@ module cta_tb;
       "fillphase": begin
         power_up();
         test_fillphase();
+      end
+      "fillterms": begin
+        power_up();
+        test_fillterms();
       end
       "backpressure": begin
         power_up();
