@@ -219,9 +219,11 @@ nine chains of the final top with its tiles' final netlist (PASS, ``runs/own_che
 Hand-off views
 ==============
 
-``make handoff`` writes one folder a level, ``build/handoff/cta_tile/`` and ``build/handoff/cta/``. The target is
-new, and no view described here has yet been built or checked. The views are those of a design that is not
-signed off.
+``make handoff`` writes one folder a level, ``build/handoff/cta_tile/`` and ``build/handoff/cta/``, and reads each
+view back with the tool that uses it. On the fourth clean build it wrote 12 files a level and passed every read-back
+(``runs/clean_build.rst``, section Fourth clean build), with the SDC as it was written then. The resolved SDC below
+has run on the placed and clock-tree tile and on a synthesized top, not on final views. The views are those of a
+design that is not signed off.
 
 - GDS of the final layout, and an abstract LEF for placement.
 - Liberty timing views at SS, TT and FF.
@@ -277,7 +279,9 @@ Open items
 The design is not signed off. ``make signoff`` from an empty build folder at ea34949 (the fourth clean build,
 ``runs/clean_build.rst``) ended with the tile SIGNOFF OPEN and the top SIGNOFF FAIL, whose setup, hold and clock-pin
 slew misses had no row in ``signoff/pending`` then; 2a9703f lists them, and the release runs at that commit are in
-the README's section Release 1.0. Each item below stands in ``signoff/pending`` with its cause.
+the README's section Release 1.0. Each item below stands in ``signoff/pending`` with its cause. The flat-timing
+figures are those of the check with the top's own port reference, rerun on that build's files
+(``runs/own_checks.rst``, section Port reference of flat timing).
 
 =========================  ======================================  ==================================================
 Item                       Figure                                  Cause
@@ -291,9 +295,10 @@ Top output setup           -39.9 ps on 12 pins (``drain_data``,    a slice selec
 Top hold                   -2.7 ps at SS, -0.1 ps at FF            tile ``drain_data`` into the pair registers
 Top slew                   0.347 ns on 3 pins (limit 0.32 ns)      long strip nets after the ECO's reroute
 Top clock-pin slew         107.9 ps at TT on 5 pins (limit 60 ps)  a long leaf of pair 3's registers
-Flat timing of the top     setup -99.3 ps, hold -56.6 ps at SS     at the ports, budgets counted from a tile
-with its tiles             at ports; boundary setup -5.4 ps        register; ``next_tile`` into two tiles' drain
-                                                                   gate enables
+Flat timing of the top     setup -41.8 ps at SS (the top's own     the top's own output miss; ``next_tile`` into
+with its tiles             output miss); hold -0.2 ps at FF in     two tiles' drain gate enables; ``fill_data`` and
+                           func, -1.3 ps at FF in shift;           ``rst_n`` at FF, which the top's sign-off met
+                           boundary setup -5.4 and -1.6 ps
 Top levels                 fails while the tile is not passing     the tile's own item above
 =========================  ======================================  ==================================================
 
