@@ -247,6 +247,12 @@ Mutant 27 fails ``fillphase`` too, because lane 1 with bit 6 alone then sets the
 27 and 100 by ``fillterms``. The known 94 and 106 are the only survivors. The lock check had nothing to compare in
 that clone, and gate-level simulation was not part of the target.
 
+At bed2e76 the flag is the recode's first threshold in every lane (two set bits of the byte), with no separate
+flag module, so the draw changed. ``make function-cta FUNCTION_JOBS=3`` there with this bench passed design, bench
+(16 of 16, 183 s), coverage (100% of lines and branches) and mutants (797 s): all 30 mutants and 18 of the 20 in
+control logic caught, the survivors the known 94 and 105 (the output buffer mutant below under its earlier number).
+``make function-cta_tile`` at bed2e76 caught all 30 and 20 of 20 with 100% coverage.
+
 Done timing
 ===========
 
