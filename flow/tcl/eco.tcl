@@ -112,7 +112,17 @@ proc legalize_changed {block before} {
             lappend locked $inst
         }
     }
-    detailed_placement
+    if {[catch {detailed_placement} message]} {
+        # A new cell that joined a full fence finds no site in it, so new cells leave their fences and legalize again
+        set freed 0
+        foreach inst [$block getInsts] {
+            if {[dict exists $before [$inst getName]] || [$inst getGroup] eq "NULL"} continue
+            [$inst getGroup] removeInst $inst
+            incr freed
+        }
+        puts "eco: detailed placement failed ($message), $freed new cells taken out of their fences"
+        detailed_placement
+    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
