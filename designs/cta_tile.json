@@ -8,7 +8,8 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {"top": "cta_tile_tb", "files": ["tb/cta_tile_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
             "plusargs": ["+test=latency", "+test=dr01", "+test=b2b", "+test=worst", "+test=fill", "+test=drain",
-                         "+test=reset", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]},
+                         "+test=reset", "+test=fillphase",
+                         "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]},
   "spec": "doc/spec.rst",
   "model": "model/cta_model.py",
   "macros": ["fakeram_256x64"],

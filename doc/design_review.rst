@@ -4,15 +4,16 @@ Tody-CTA design review
 
 The architecture was reviewed before design work, from the requirements and the architecture alone, by working
 concrete cases through it. Each row gives a failing case, its severity, the fix or the reason for none, and the test
-or run that covers it. DR-15 to DR-19 are further failing cases against the same architecture. The specification and
+or run that covers it. DR-15 to DR-19 are further failing cases against the same architecture, and DR-23 and DR-24 faults found in the
+laid-out design against the specification. The specification and
 the Tody-CTA interface carry every fix.
 
-The covering runs are those of the tile bench (``latency``, ``dr01``, ``b2b``, ``worst``, ``fill``, ``drain``,
-``reset``, ``random``), of the top bench (``workload``, ``worstcase``, ``short``, ``slowtile``,
-``fillcontend``, ``backpressure``, ``rstcore``, ``rstfabric``, ``ahb``) and of the flow. Every bench run named
-here passes under sign-off on the current RTL. The top bench also has a ``long`` run of
+The covering runs are those of the tile bench (``latency``, ``dr01``, ``b2b``, ``worst``, ``fill``, ``fillphase``,
+``drain``, ``reset``, ``random``), of the top bench (``workload``, ``worstcase``, ``short``, ``slowtile``,
+``fillcontend``, ``fillphase``, ``fillterms``, ``backpressure``, ``rstcore``, ``rstfabric``, ``ahb``) and of the
+flow. Every bench run named here passes under sign-off on the current RTL. The top bench also has a ``long`` run of
 256-step blocks. DR-04's four-state run is ``make xcheck``. The runs on the layout
-(DR-10's floorplan check, DR-11's early drop) are recorded in runs/, and sign-off's own ir check has not run yet.
+(DR-10's floorplan check, DR-11's early drop) are recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -210,4 +211,32 @@ here passes under sign-off on the current RTL. The top bench also has a ``long``
        committed text was proved the same way. Two bad edits each failed the proof, and a Verilator lockstep bench
        ran 10 million random cycles without a difference. The proof and the lockstep bench are not in the
        repository
-
+   * - DR-23
+     - Blocks of two-cycle steps (every activation word with one activation of exactly two NAF terms and none with
+       more), ``BLOCKS`` = 5, ``STEPS`` = 19, and one fill word to tile 0 offered 0 to 7 cycles after block 1's first
+       beat, to either store. At every other phase the next block's first beat came 41 cycles after the previous
+       block's in place of 40. The look-ahead read of a load cycle counted as needed even when the step that loads
+       lasts two cycles, so no cycle of such a step was spare, and the fill waited its 4 cycles and then took a read
+       that the next step needed.
+     - medium
+     - The look-ahead read counts as spare when the step that loads lasts two cycles or more, read from the step
+       length's first bit. Each lane's recode gives that bit as two set bits of the byte, since a byte has one term
+       exactly when it is a power of two, so that it reaches the fill grant ahead of the macros' address and enables
+       at SS.
+     - Top bench, ``fillphase`` (two-cycle steps at every phase and both stores, block period held to 40 cycles,
+       steps of 1 and 3 to 5 cycles, and each tile's fill pace in one-cycle steps) and ``fillterms`` (each tile's
+       fill pace in two-cycle steps over every lane and bit pair). Tile bench, ``fillphase`` (each fill's grant and
+       each block's beat 0 against the rule, for steps of 1 to 5 cycles), and the tile's routed timing. The tile
+       keeps a fill one cycle longer than the rule in the load cycle of a one-cycle step with no step queued behind
+       it, which costs no step cycle (a listed miss, ``runs/coverage.rst``)
+   * - DR-24
+     - The constraints bound ``rst_n`` to 1.0 ns in func, but no tool timed its path to ``fill_ready`` and
+       ``drain_valid``. The path runs through the synchronizer's asynchronous clear to QN, which the kit models as a
+       preset arc that OpenSTA follows only with preset and clear arcs enabled, and the flow cut ``rst_n`` to every
+       output with a false path. ``report_checks -from rst_n -to fill_ready`` printed "No paths found", on a top
+       whose ``rst_n`` pin is on the west edge and the port pins on the south edge.
+     - medium
+     - ``constraints/cta.sdc`` enables preset and clear arcs in func, so that the flow and sign-off time these paths
+       and the registers behind ``ports_enabled`` in the fill path and the drain buffer, and the flow's false path
+       is removed.
+     - ``make cta-check-reset-paths`` and its bad case, in CI, and the top's routed sign-off

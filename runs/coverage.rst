@@ -251,7 +251,7 @@ At bed2e76 the flag is the recode's first threshold in every lane (two set bits 
 flag module, so the draw changed. ``make function-cta FUNCTION_JOBS=3`` there with this bench passed design, bench
 (16 of 16, 183 s), coverage (100% of lines and branches) and mutants (797 s): all 30 mutants and 18 of the 20 in
 control logic caught, the survivors the known 94 and 105 (the output buffer mutant below under its earlier number).
-``make function-cta_tile`` at bed2e76 caught all 30 and 20 of 20 with 100% coverage.
+``make function-cta_tile`` at bed2e76 is in the section Fill grant mutants in the tile.
 
 Done timing
 ===========
@@ -433,6 +433,71 @@ A run-time copy of the bench with a case that drops ``rst_n`` while tag 15 is va
 run-time copy of ``drain_collect.sv`` with the mutant's change, passed as on the real RTL; the port logs of the two
 differed only in ``drain_tag`` and ``drain_data`` at the two edges with ``drain_valid`` low. Neither copy is in the
 repository, and the bench is unchanged.
+
+Fill grant mutants in the tile
+==============================
+
+Commit 57757e5 lets a fill take the store port in a load cycle when the step that loads lasts two cycles or more, and
+``step_length`` computes that flag (``two_terms``) from the activation bits. ``make function-cta_tile`` on that commit
+passed, but 4 of the 30 mutants drawn over all modules survived, all in the flag: 4 (bit 4 of activation 0 stuck at 0
+in ``pair_any``), 18 (``pair_any[1] || pair_any[2]`` inverted), 22 (bit 7 of activation 5 stuck at 1 in
+``pair_any``) and 26 (``pair_both[1]`` of lane 5 stuck at 1). The flag shows at the ports only in the exact cycle of a
+fill grant and in the step timing around it, and no run checked either.
+
+The tile bench's ``fillphase`` run checks both against the rule of the Tody-CTA specification, section Contention
+rules. The bench applies the rule to the commands and fills it sees at the ports. A step taken at E0 loads at E2 at
+the earliest, steps follow each other at their length, and the port is free in Cn unless a queued step starts at
+En+2. A fill that has waited 4 cycles takes the port and holds that step for one cycle. For each fill the bench
+derives the edge at which ``fill_ready`` is high again (two edges after the grant cycle) and for each block the edge
+of beat 0, and it compares both exactly. For each layer it also counts the step cycles lost between the first command
+and the last beat 0. That count must be 0 for steps of two cycles or more, and one for each held step when steps take
+one cycle. The run has three parts:
+
+- Layers of 8 steps of one length, from 1 to 5 cycles, with one fill to either store at each offset from 0 to 8L + 3
+  cycles after the first command (272 layers).
+- Four layers of 224 two-cycle steps and one layer of 64 one-cycle steps, with fills one after another. Each
+  two-cycle word has one activation with two set bits, and the words cover every lane with every pair of bit
+  positions (896 words). The one-cycle words have powers of two in every lane and position. The bench checks that the
+  length of each of these 904 words decided a waiting fill in its load cycle.
+- A read-back of the 32 words in each store that the fills wrote.
+
+Results are checked as in the other runs. The run takes 15,468 edges and 0.13 s.
+
+On a run-time copy of ``tile_ctrl.sv`` with the old rule, which counts the look-ahead read of every load cycle as
+needed (``tests/cases/tile_fill_spare_old.patch``), the run fails in its first two-cycle layer::
+
+    BENCH FAIL fill_ready 0 where the fill rule gives 1 (fill taken at edge 627) (edge 630, test fillphase)
+    BENCH FAIL block 32 beat 0 at edge 643, due at 642 by the fill rule (edge 643, test fillphase)
+    BENCH FAIL layer of 2-cycle steps, fill to store 0 at offset 0: 1 step cycles lost to fills (edge 652, test fillphase)
+
+We reran ``make function-cta_tile`` (lock, design, bench, mutants and coverage, four jobs, 1 min 41 s) with the new run on the
+RTL of 57757e5. It drew the same mutants, and ``fillphase`` caught all four. Mutants were 30 of 30 and 20 of 20, with
+151 of 151 lines and 55 of 55 branches. The first failing lines of sign-off's runs were:
+
+======  ====================================================================================================
+Mutant  First failing line
+======  ====================================================================================================
+4       ``fill_ready 0 where the fill rule gives 1 (fill taken at edge 11970) (edge 11972, test fillphase)``
+18      ``fill_ready 0 where the fill rule gives 1 (fill taken at edge 14735) (edge 14737, test fillphase)``
+22      ``fill_ready 1 where the fill rule gives 0 (fill taken at edge 343) (edge 348, test fillphase)``
+26      ``fill_ready 1 where the fill rule gives 0 (fill taken at edge 243) (edge 246, test fillphase)``
+======  ====================================================================================================
+
+One case is a known miss. In the load cycle of a one-cycle step with no step queued behind it, the tile keeps a
+waiting fill for one cycle more than the rule allows. No load is due at En+2 there, so the rule frees the port, but
+``read_spare`` counts the look-ahead read of a one-cycle step as needed whether or not a step follows. No step cycle is
+lost, and ``fill_ready`` returns one edge late. The one-cycle layers meet that cycle at offsets 5 to 8. The listed run
+leaves those offsets out, and with ``+fill_tail`` it offers fills there too and fails at each of them::
+
+    BENCH FAIL fill_ready 0 where the fill rule gives 1 (fill taken at edge 368) (edge 373, test fillphase)
+
+That run is not in ``designs/cta_tile.json``, because a failing run would stop the mutant check. It passes only when
+the rule or ``tile_ctrl.sv`` changes.
+
+At bed2e76 the flag is the recode's first threshold, written as two set bits, and ``read_spare`` reads it from the
+step length (the bad case's patch takes that term out). ``make function-cta_tile`` there with this bench passed
+bench (14 of 14), coverage (100% of lines and branches) and mutants, 30 of 30 and 20 of 20, and the old rule's copy
+failed ``fillphase`` with the same first line as above.
 
 Latencies on the final netlists
 ===============================

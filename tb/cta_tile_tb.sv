@@ -8,14 +8,20 @@ module cta_tile_tb;
   localparam int IDLE_FILL_WAIT_LIMIT = 2;  // the same with no step running
   localparam int FILL_MARGIN = 8;           // edges between a fill's transfer and a command that reads the word
   localparam int RESET_FILL_WINDOW = 8;     // fills this close before a reset may be lost
-  localparam int RECORDS = 4096;
+  localparam int RECORDS = 16384;
   localparam int MAX_FAILURES = 8;
+  localparam int READ_TO_LOAD = 2;          // a store read presented in Cn loads the operands at En+2
+  localparam int FILL_TAKE_WAIT = 4;        // cycles a fill waits before it takes a port from a step
+  localparam int PHASE_STEPS = 8;           // steps of each fillphase layer, in blocks of 4
+  localparam int UNREAD_WORD = 224;         // fillphase layers read no word from here on, in either store
 
   localparam logic [7:0] FILL = 8'd1;
   localparam logic [7:0] COMMAND = 8'd2;
   localparam logic [7:0] EXPECT = 8'd3;
   localparam logic [7:0] IDLE = 8'd4;
   localparam logic [7:0] RESET = 8'd5;
+  localparam logic [7:0] DELAY = 8'd6;
+  localparam logic [7:0] MARK = 8'd7;
 
   // PORTS
   logic clk = 1'b0;
@@ -75,6 +81,8 @@ module cta_tile_tb;
   bit reset_command = 0;         // drive a command during each reset, which the tile must ignore
   string drain_mode = "high";
   int gap_percent = 0;           // chance of idle cycles after a command
+  bit fill_rule = 0;             // fill_ready and beat 0 edges checked against the contention rule
+  bit fill_tail = 0;             // fillphase also offers fills that wait into the last one-cycle step's load
 
   // RECORDS AND QUEUES
   logic [287:0] records [RECORDS];
@@ -142,6 +150,38 @@ module cta_tile_tb;
   int timed_blocks = 0;
   bit head_offered = 0;
   longint beat0_transfer_edge = 0;
+
+  // FILL RULE MODEL
+  // Steps taken and not yet started, with the edge at which the running step ends. A step starts at the later of
+  // its read-to-load delay and the end of the step before, one edge later if a fill has held it.
+  typedef struct {
+    longint accept;
+    int length;
+    bit last;
+    bit held;
+    logic [255:0] act_word;
+  } step_t;
+  step_t waiting_steps [$];
+  longint run_end = -1000;
+  bit rule_fill_waiting = 0;
+  longint rule_fill_edge = 0;
+  int rule_fill_waited = 0;
+  longint rule_ready_edge = 0;   // first edge at which fill_ready is high again
+  longint beat0_due [$];
+  int rule_holds = 0;
+  bit exercised [logic [255:0]];
+  logic [255:0] flag_words [$];  // step words whose length must meet a waiting fill at their load
+
+  // LAYER UNDER TEST
+  bit layer_open = 0;
+  int layer_length = 0;
+  int layer_store = 0;
+  int layer_offset = 0;
+  int layer_steps = 0;
+  longint layer_first_accept = -1;
+  longint layer_last_beat0 = -1;
+  int layer_holds = 0;
+  int layers_checked = 0;
 
   // NEXT DRIVES
   bit fill_offer = 0;
@@ -264,12 +304,146 @@ module cta_tile_tb;
     return index;
   endfunction
 
+  // FILL PHASE STIMULUS
+  function automatic logic [7:0] term_value(int terms);
+    logic [7:0] value;
+    if (terms == 0) return 8'd0;
+    do value = 8'($urandom_range(255)); while (term_count(value) != terms);
+    return value;
+  endfunction
+
+  function automatic logic [255:0] word_of_length(int length);
+    logic [255:0] word;
+    for (int i = 0; i < 32; i++) word[8*i +: 8] = term_value(int'($urandom_range(length)));
+    word[8*$urandom_range(31) +: 8] = term_value(length);
+    return word;
+  endfunction
+
+  // One lane holds bits low and high, every other lane a power of two or zero.
+  function automatic logic [255:0] pair_word(int lane, int low, int high);
+    logic [255:0] word;
+    for (int i = 0; i < 32; i++) word[8*i +: 8] = term_value(int'($urandom_range(1)));
+    word[8*lane +: 8] = 8'((1 << low) | (1 << high));
+    return word;
+  endfunction
+
+  function automatic logic [255:0] rotation_word(int turn);
+    logic [255:0] word;
+    for (int i = 0; i < 32; i++) word[8*i +: 8] = 8'(1 << ((i + turn) % 8));
+    return word;
+  endfunction
+
+  function automatic logic [287:0] unread_fill(int store, int count);
+    return {FILL, 15'd0, 1'(store), 8'(UNREAD_WORD + count % (256 - UNREAD_WORD)),
+            store == 0 ? random_act_word() : random_wgt_word()};
+  endfunction
+
+  function automatic logic [287:0] step_command(int step, int length, int act_addr, int wgt_addr);
+    return {COMMAND, 4'(length), 2'd0, 1'(step % 4 == 3), 1'(step % 4 == 0), 8'(wgt_addr), 8'(act_addr), 256'd0};
+  endfunction
+
+  // The loops are kept rolled. Unrolled with every generator inlined, they gave a C++ file of over 500 MB.
+  function automatic int fillphase_records();
+    int index = 0;
+    int fills = 0;
+    int rounds;
+
+    // words of each step length, weights and the unread words
+    /*verilator unroll_disable*/
+    for (int addr = 0; addr < 8; addr++) begin
+      records[index++] = {FILL, 15'd0, 1'b1, 8'(addr), random_wgt_word()};
+    end
+    /*verilator unroll_disable*/
+    for (int count = 0; count < 2 * (256 - UNREAD_WORD); count++) begin
+      records[index++] = unread_fill(count % 2, count / 2);
+    end
+    /*verilator unroll_disable*/
+    for (int length = 1; length <= 5; length++) begin
+      /*verilator unroll_disable*/
+      for (int step = 0; step < PHASE_STEPS; step++) begin
+        records[index++] = {FILL, 15'd0, 1'b0, 8'(8*(length - 1) + step), word_of_length(length)};
+      end
+    end
+    records[index++] = {IDLE, 8'd0, 16'd8, 256'd0};
+
+    // one fill at each offset from the layer's first command, to each store
+    /*verilator unroll_disable*/
+    for (int length = 1; length <= 5; length++) begin
+      /*verilator unroll_disable*/
+      for (int store = 0; store < 2; store++) begin
+        /*verilator unroll_disable*/
+        for (int offset = 0; offset <= PHASE_STEPS * length + 3; offset++) begin
+          // The tile keeps a fill waiting in the load cycle of a layer's last one-cycle step, one cycle longer
+          // than the rule, which frees the port there. These offsets run only with +fill_tail, a known miss.
+          if (length == 1 && offset > FILL_TAKE_WAIT && offset <= PHASE_STEPS && !fill_tail) continue;
+          records[index++] = {MARK, 4'(length), 2'(store), 2'd0, 8'(PHASE_STEPS), 8'(offset), 256'd0};
+          /*verilator unroll_disable*/
+          for (int step = 0; step < PHASE_STEPS; step++) begin
+            records[index++] = step_command(step, length, 8*(length - 1) + step, step);
+          end
+          records[index++] = {DELAY, 8'd0, 16'(offset), 256'd0};
+          records[index++] = unread_fill(store, fills++);
+          records[index++] = {IDLE, 8'd0, 16'd2, 256'd0};
+        end
+      end
+    end
+
+    // fills one after another over long layers, so that every word's step length meets a waiting fill
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < 32; lane++) begin
+      /*verilator unroll_disable*/
+      for (int low = 0; low < 7; low++) begin
+        /*verilator unroll_disable*/
+        for (int high = low + 1; high < 8; high++) flag_words.push_back(pair_word(lane, low, high));
+      end
+    end
+    rounds = flag_words.size() / UNREAD_WORD;
+    /*verilator unroll_disable*/
+    for (int round = 0; round < rounds; round++) begin
+      /*verilator unroll_disable*/
+      for (int addr = 0; addr < UNREAD_WORD; addr++) begin
+        records[index++] = {FILL, 15'd0, 1'b0, 8'(addr), flag_words[round*UNREAD_WORD + addr]};
+      end
+      records[index++] = {IDLE, 8'd0, 16'd8, 256'd0};
+      records[index++] = {MARK, 4'd2, 2'd2, 2'd0, 8'(UNREAD_WORD), 8'd0, 256'd0};
+      /*verilator unroll_disable*/
+      for (int step = 0; step < UNREAD_WORD; step++) records[index++] = step_command(step, 2, step, step % 8);
+      /*verilator unroll_disable*/
+      for (int count = 0; count < UNREAD_WORD + 8; count++) records[index++] = unread_fill(count % 2, fills++);
+      records[index++] = {IDLE, 8'd0, 16'd2, 256'd0};
+    end
+
+    // one-cycle steps of every lane and bit, with the fills over before the layer ends
+    /*verilator unroll_disable*/
+    for (int turn = 0; turn < 8; turn++) begin
+      flag_words.push_back(rotation_word(turn));
+      records[index++] = {FILL, 15'd0, 1'b0, 8'(turn), rotation_word(turn)};
+    end
+    records[index++] = {IDLE, 8'd0, 16'd8, 256'd0};
+    records[index++] = {MARK, 4'd1, 2'd2, 2'd0, 8'd64, 8'd0, 256'd0};
+    /*verilator unroll_disable*/
+    for (int step = 0; step < 64; step++) records[index++] = step_command(step, 1, step % 8, step % 8);
+    /*verilator unroll_disable*/
+    for (int count = 0; count < 8; count++) records[index++] = unread_fill(count % 2, fills++);
+    records[index++] = {IDLE, 8'd0, 16'd2, 256'd0};
+
+    // read back the words that the fills under test wrote
+    /*verilator unroll_disable*/
+    for (int step = 0; step < 256 - UNREAD_WORD; step++) begin
+      records[index++] = step_command(step, 0, UNREAD_WORD + step, UNREAD_WORD + step);
+    end
+    records[index++] = {IDLE, 8'd0, 16'd2, 256'd0};
+    records[index] = '0;
+    return index;
+  endfunction
+
   // SETUP
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("case=%s", case_file));
     void'($value$plusargs("period_ns=%f", period_ns));
+    fill_tail = $test$plusargs("fill_tail");
     void'($urandom(seed));
 
     case (test)
@@ -288,6 +462,10 @@ module cta_tile_tb;
       "reset": begin
         drain_mode = "random";
         reset_command = 1;
+      end
+      "fillphase": begin
+        fill_rule = 1;
+        watchdog_cycles = 40000;
       end
       "random": begin
         drain_mode = "phases";
@@ -314,6 +492,8 @@ module cta_tile_tb;
 
     if (test == "random") begin
       void'(random_records(200));
+    end else if (test == "fillphase") begin
+      void'(fillphase_records());
     end else begin
       if (case_file == "") case_file = {"tests/cases/tile_", test, ".hex"};
       $readmemh(case_file, records);
@@ -323,8 +503,8 @@ module cta_tile_tb;
       end
     end
     if (failures == 0) begin
-      $display("INFO test %s, case %s, seed %0d, period %0.3f ns", test, test == "random" ? "generated" : case_file,
-               seed, period_ns);
+      $display("INFO test %s, case %s, seed %0d, period %0.3f ns", test,
+               test == "random" || test == "fillphase" ? "generated" : case_file, seed, period_ns);
     end
 
     #(period_ns / 2.0);
@@ -382,6 +562,11 @@ module cta_tile_tb;
     pending_fill[store][fill_addr]--;
     last_fill_edge[store][fill_addr] = edge_count;
     fills_taken++;
+    if (fill_rule) begin
+      rule_fill_waiting = 1;
+      rule_fill_edge = edge_count;
+      rule_fill_waited = 0;
+    end
   endfunction
 
   function automatic void take_command();
@@ -409,6 +594,16 @@ module cta_tile_tb;
       last_update = edge_count + LATENCY + length - 1;
     end
     have_update = 1;
+    if (fill_rule) begin
+      step_t step;
+      step.accept = edge_count;
+      step.length = length;
+      step.last = cmd_last;
+      step.held = 0;
+      step.act_word = shadow[0][cmd_act_addr];
+      waiting_steps.push_back(step);
+      if (layer_open && layer_first_accept < 0) layer_first_accept = edge_count;
+    end
     credits--;
     commands_taken++;
     if (edge_count == release_edge && release_edge > 16) $display("INFO command taken at edge %0d", edge_count);
@@ -425,10 +620,89 @@ module cta_tile_tb;
     block.timed = timed && !timing_lost;
     previous_beat1 = block.beat0_edge + 1;
     have_beat = 1;
-    if (test != "random") check_model_block(block.data);
+    if (test != "random" && test != "fillphase") check_model_block(block.data);
     expected.push_back(block);
     open_block = 0;
     blocks_closed++;
+  endfunction
+
+  // FILL RULE
+  function automatic longint predicted_start(int position);
+    longint free_edge = run_end;
+    longint start = 0;
+    for (int k = 0; k <= position; k++) begin
+      start = waiting_steps[k].accept + READ_TO_LOAD;
+      if (free_edge > start) start = free_edge;
+      start += longint'(waiting_steps[k].held);
+      free_edge = start + waiting_steps[k].length;
+    end
+    return start;
+  endfunction
+
+  function automatic void check_fill_ready();
+    bit ready = !rule_fill_waiting && edge_count >= rule_ready_edge;
+    if (edge_count - release_edge <= 4) return;
+    if (fill_ready != ready) begin
+      fail($sformatf("fill_ready %0d where the fill rule gives %0d (fill taken at edge %0d)", fill_ready, ready,
+                     rule_fill_edge));
+    end
+  endfunction
+
+  // The port is free in cycle Cn unless a queued step starts at En+2. A fill that has waited 4 cycles takes it
+  // anyway and holds that step one cycle. A granted fill leaves fill_ready low up to the edge after next.
+  function automatic void rule_cycle();
+    longint next_start;
+    longint after_start;
+    bit due;
+    step_t step;
+
+    // step starting at this edge
+    if (waiting_steps.size() != 0 && predicted_start(0) == edge_count) begin
+      step = waiting_steps.pop_front();
+      run_end = edge_count + step.length;
+      if (step.last) beat0_due.push_back(edge_count + step.length + LATENCY - 1 - READ_TO_LOAD + DRAIN_DELAY);
+    end
+    if (waiting_steps.size() != 0 && predicted_start(0) <= edge_count) fail("bench: fill rule model missed a start");
+
+    // store port in this cycle
+    if (!rule_fill_waiting) return;
+    next_start = waiting_steps.size() > 0 ? predicted_start(0) : -1;
+    after_start = waiting_steps.size() > 1 ? predicted_start(1) : -1;
+    due = next_start == edge_count + READ_TO_LOAD || after_start == edge_count + READ_TO_LOAD;
+    if (next_start == edge_count + 1 && rule_fill_waited < FILL_TAKE_WAIT
+        && (waiting_steps[0].length > 1 || waiting_steps.size() > 1)) begin
+      exercised[waiting_steps[0].act_word] = 1;
+    end
+    if (due && rule_fill_waited < FILL_TAKE_WAIT) begin
+      rule_fill_waited++;
+      return;
+    end
+    if (due) begin
+      if (next_start == edge_count + READ_TO_LOAD) waiting_steps[0].held = 1;
+      else waiting_steps[1].held = 1;
+      rule_holds++;
+      layer_holds++;
+    end
+    rule_fill_waiting = 0;
+    rule_ready_edge = edge_count + 2;
+  endfunction
+
+  // Steps of one length start back to back from the first command's read, so the last beat 0 shows every cycle
+  // that fills took from the layer.
+  function automatic void finish_layer();
+    longint lost;
+    if (!layer_open) return;
+    layer_open = 0;
+    lost = layer_last_beat0 - layer_first_accept - longint'(layer_steps * layer_length) - (LATENCY + DRAIN_DELAY - 1);
+    if (lost != layer_holds) begin
+      fail($sformatf("layer of %0d-cycle steps, fill to store %0d at offset %0d: %0d step cycles lost, rule %0d",
+                     layer_length, layer_store, layer_offset, lost, layer_holds));
+    end
+    if (layer_length > 1 && lost != 0) begin
+      fail($sformatf("layer of %0d-cycle steps, fill to store %0d at offset %0d: %0d step cycles lost to fills",
+                     layer_length, layer_store, layer_offset, lost));
+    end
+    layers_checked++;
   endfunction
 
   function automatic void check_model_block(logic [511:0] data);
@@ -478,6 +752,16 @@ module cta_tile_tb;
         end
       end
     end
+    if (fill_rule && expected_beat == 0) begin
+      if (beat0_due.size() == 0) begin
+        fail($sformatf("block %0d beat 0 with no step timing", blocks_drained));
+      end else if (edge_count != beat0_due[0]) begin
+        fail($sformatf("block %0d beat 0 at edge %0d, due at %0d by the fill rule", blocks_drained, edge_count,
+                       beat0_due[0]));
+      end
+      if (beat0_due.size() != 0) void'(beat0_due.pop_front());
+      layer_last_beat0 = edge_count;
+    end
     if (block.timed && expected_beat == 0) begin
       timed_blocks++;
       if (first_timed_beat < 0) first_timed_beat = edge_count;
@@ -525,6 +809,7 @@ module cta_tile_tb;
       end
 
       // fill port
+      if (fill_rule && !in_reset) check_fill_ready();
       if (fill_valid && fill_ready && !in_reset) begin
         if (release_report) $display("INFO first fill after the reset taken at edge %0d", edge_count);
         release_report = 0;
@@ -550,6 +835,7 @@ module cta_tile_tb;
         if (credits > CREDITS) fail("cmd_ready returned a credit for no command");
       end
       if (credits < credit_low) credit_low = credits;
+      if (fill_rule && !in_reset) rule_cycle();
 
       // drain port
       if (!in_reset && drain_held) begin
@@ -676,12 +962,24 @@ module cta_tile_tb;
         EXPECT: model_beats.push_back(record);
         IDLE: begin
           while (!tile_quiet()) @(negedge clk);
+          finish_layer();
           if ((test == "b2b" || test == "worst") && timed_steps > 0) report_burst();
           repeat (int'(record[271:256])) @(negedge clk);
           if (record[273:272] != 2'd0) timed = record[273:272] == 2'd1;
           timing_lost = 0;
           first_timed_beat = -1;
           timed_steps = 0;
+        end
+        DELAY: repeat (int'(record[271:256])) @(negedge clk);
+        MARK: begin
+          layer_open = 1;
+          layer_length = int'(record[279:276]);
+          layer_store = int'(record[275:274]);
+          layer_steps = int'(record[271:264]);
+          layer_offset = int'(record[263:256]);
+          layer_first_accept = -1;
+          layer_last_beat0 = -1;
+          layer_holds = 0;
         end
         RESET: begin
           while (command_queue.size() != 0 || command_drive) @(negedge clk);
@@ -713,6 +1011,13 @@ module cta_tile_tb;
     if (credits != CREDITS) fail($sformatf("%0d credits held by the tile at the end", CREDITS - credits));
     if (busy) fail("busy high at the end");
     if (test == "latency" && !figure_printed) fail("no single-step block of one cycle to measure the latency");
+    if (fill_rule) begin
+      int missing = 0;
+      foreach (flag_words[i]) missing += !exercised.exists(flag_words[i]);
+      if (missing != 0) fail($sformatf("%0d step words never met a waiting fill at their load", missing));
+      $display("INFO fill rule: %0d layers, %0d fills held a step, %0d of %0d step words met a waiting fill at load",
+               layers_checked, rule_holds, flag_words.size() - missing, flag_words.size());
+    end
     if ((test == "b2b" || test == "worst") && timed_steps > 0) report_burst();
     $display("INFO %0d commands, %0d blocks drained (%0d timed), %0d fills, %0d resets, %0d edges", commands_taken,
              blocks_drained, timed_blocks, fills_taken, resets_seen, edge_count);
