@@ -121,7 +121,15 @@ proc legalize_changed {block before} {
             incr freed
         }
         puts "eco: detailed placement failed ($message), $freed new cells taken out of their fences"
-        detailed_placement
+        if {[catch {detailed_placement} message]} {
+            # Still no free site within reach, so the cells around may move too, and their nets are routed again
+            foreach inst $locked {
+                $inst setPlacementStatus PLACED
+            }
+            set locked {}
+            puts "eco: detailed placement failed again ($message), every placed cell may move"
+            detailed_placement
+        }
     }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
