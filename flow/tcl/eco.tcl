@@ -122,12 +122,35 @@ proc legalize_changed {block before} {
         }
         puts "eco: detailed placement failed ($message), $freed new cells taken out of their fences"
         if {[catch {detailed_placement} message]} {
-            # Still no free site within reach, so the cells around may move too, and their nets are routed again
-            foreach inst $locked {
-                $inst setPlacementStatus PLACED
+            # Still no free site within reach, so the cells within 5 um of a new cell may move too, and their nets
+            # are routed again. Unlocking every cell moved too many: the tile's datapath lost 158 ps.
+            set boxes {}
+            foreach inst [$block getInsts] {
+                if {[dict exists $before [$inst getName]]} continue
+                lassign [$inst getLocation] x y
+                lappend boxes [list [expr {$x - 5000}] [expr {$y - 5000}] [expr {$x + 5000}] [expr {$y + 5000}]]
             }
-            set locked {}
-            puts "eco: detailed placement failed again ($message), every placed cell may move"
+            set kept {}
+            set freed 0
+            foreach inst $locked {
+                lassign [$inst getLocation] x y
+                set near 0
+                foreach box $boxes {
+                    lassign $box left bottom right top
+                    if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+                        set near 1
+                        break
+                    }
+                }
+                if {$near} {
+                    $inst setPlacementStatus PLACED
+                    incr freed
+                } else {
+                    lappend kept $inst
+                }
+            }
+            set locked $kept
+            puts "eco: detailed placement failed again ($message), $freed cells near the new ones may move"
             detailed_placement
         }
     }
