@@ -281,7 +281,9 @@ The design is not signed off. ``make signoff`` from an empty build folder at ea3
 slew misses had no row in ``signoff/pending`` then; 2a9703f lists them, and the release runs at that commit are in
 the README's section Release 1.0. Each item below stands in ``signoff/pending`` with its cause. The flat-timing
 figures are those of the check with the top's own port reference, rerun on that build's files
-(``runs/own_checks.rst``, section Port reference of flat timing).
+(``runs/own_checks.rst``, section Port reference of flat timing). The tile's fill grant (bed2e76) and the top's
+reset constraints (57757e5) changed after that build, and the fifth clean build on them has not reached sign-off
+(``runs/clean_build.rst``, section Fifth clean build), so the figures below are those of the earlier layout.
 
 =========================  ======================================  ==================================================
 Item                       Figure                                  Cause

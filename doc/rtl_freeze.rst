@@ -40,3 +40,12 @@ change needs a reason from a report, a review or a failing test, and is listed h
   latency or rate changes. The top bench passes unchanged (14 of 14, ``products_per_cycle`` 224.58,
   ``step_cycles_max`` 5), with 424 of 424 lines, 168 of 168 branches and mutants 30 of 30 and 18 of 20 (the known 94
   and 105), and ``make xcheck`` passes (``make function-cta``, ``make xcheck``).
+- 57757e5 and bed2e76, in the tile: the look-ahead read of a load cycle counts as spare for a fill when the step
+  that loads lasts two cycles or more, from the step length's first bit, whose threshold in ``naf_recode`` is now
+  two set bits of the byte in place of the table lookup (reason: the top bench's ``fillphase`` run lost one cycle at
+  every other fill phase in blocks of two-cycle steps, against the specification's contention rule; review DR-23 in
+  ``doc/design_review.rst``). 57757e5 took a separate flag from all 256 activation bits to one OR tree, whose wires
+  detoured around the macros and missed setup by 666 ps after repair at the tile's global route, so bed2e76 keeps
+  the test inside each lane. The tile latency and the step timing are unchanged. Both benches pass with their
+  mutants and coverage (``make function-cta_tile``, ``make function-cta``), and the tile's routed timing is in
+  ``runs/clean_build.rst``, section Fifth clean build.

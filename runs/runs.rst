@@ -497,3 +497,48 @@ the standard-cell area with scan and taps over the core area.
      - 0
      - 3,969 um2 cells, 82.02% routed
      - clean build, fourth
+   * - ``cta_tile``
+     - fifth clean build at 57757e5 (flag from all activation bits), global route after setup repair; stopped
+     - -666.2
+     -
+     -
+     - 0
+     - 
+     - 
+     - clean build, fifth
+   * - ``cta_tile``
+     - trial at 78401ca (RTL before the mend), global route before repair, 6 threads
+     - -82.1
+     - 
+     - -14.4
+     - 0
+     - 
+     - 
+     - clean build, fifth
+   * - ``cta_tile``
+     - fifth clean build at 118873d (bed2e76's flag), global route after repair
+     - -50.4
+     - -888.9
+     - -1.9
+     - 0
+     - 
+     - 
+     - clean build, fifth
+   * - ``cta_tile``
+     - same, routed and extracted before the ECO
+     - -30.0
+     - -383.7
+     - -1.8
+     - 0
+     - 
+     - 
+     - clean build, fifth
+   * - ``cta_tile``
+     - same, ECO with every cell unlocked after DPL-0036 (f6b780c), final stage
+     - -158.4
+     - -7,267.9
+     - 
+     - 
+     - 
+     - 
+     - clean build, fifth

@@ -11,7 +11,9 @@ sequencer, an AHB-Lite register port on the 250 MHz fabric clock, a 256-bit fill
 ## Targets and results
 
 Figures are from the fourth clean build: `make signoff` from an empty build folder at ea34949 (`runs/clean_build.rst`,
-section Fourth clean build), whose sign-off runs wrote `runs/signoff.csv`. Timing after routing is `signoff run` on
+section Fourth clean build), whose sign-off runs wrote `runs/signoff.csv`. That build predates the tile's fill-grant
+mend (bed2e76) and the top's reset-path constraints (57757e5), so its layout is not that of the current RTL and
+constraints; the fifth clean build, on the current inputs, has not reached sign-off (see Status). Timing after routing is `signoff run` on
 the extracted layout at SS (0.63 V, 100 C) for setup and at every corner for hold, with 5% OCV and the
 specification's uncertainties. Figures on SRAM paths rest on its typical-only view, and the top's rest on the routed
 tile's abstract, so both are estimates.
@@ -52,8 +54,25 @@ The design is not signed off. `make signoff` from an empty build folder at ea349
 pending row then). 2a9703f lists every miss in `signoff/pending` with its figure and cause, and changes no input of
 any stage. See Release 1.0 for the runs at that commit.
 
+Since then the RTL and constraints have changed, and the layouts of both levels must be built again:
+- A fill now takes the look-ahead read of a load cycle when the step that loads lasts two cycles or more, as the
+  specification's contention rule allows, so a fill no longer costs a step cycle in blocks of two-cycle steps
+  (bed2e76, review DR-23). Both benches check it at every phase (`fillphase`, `fillterms`).
+- `rst_n`'s path through the synchronizer's clear to `fill_ready`, `drain_valid` and the registers behind them is
+  timed in func, and the flow no longer cuts it (57757e5, review DR-24). `make cta-check-reset-paths` fails when it
+  is not.
+- The hand-off SDC is written resolved by OpenSTA and read back outside the repository (9b74324), so far only on
+  placed and clock-tree copies.
+- The fifth clean build, on these inputs, has not reached sign-off. Its tile read -50.4 ps after repair at global
+  route and -30.0 ps routed and extracted before the ECO, on the new path from the activation banks through the
+  fill grant to the macros' address. The ECO's legalization stopped on a cell it could not place (DPL-0036), and the
+  fallbacks are recorded in `runs/clean_build.rst`, section Fifth clean build. The top was not built on it.
+- The tile keeps a fill one cycle longer than the rule in the load cycle of a one-cycle step with no step queued
+  behind it (no step cycle is lost). The tile bench shows it with `+fill_tail`, outside the listed runs
+  (`runs/coverage.rst`).
+
 Closed:
-- Specification, interface, design review (DR-01 to DR-22) and a bit-exact reference model.
+- Specification, interface, design review (DR-01 to DR-24) and a bit-exact reference model.
 - Full RTL of both levels (frozen, changes in `doc/rtl_freeze.rst`). Both testbenches pass under `signoff` with
   mutants and 100% coverage, and every run passes at gate level from random starts.
 - Our own flow from synthesis to GDS at both levels by make, with ECO stages on the extracted routed databases of
@@ -63,7 +82,7 @@ Closed:
 - Own checks: four-state reset run, scan shift at both levels, targets, the flow's constraint check, the ECO's
   parasitics, the hand-off read-backs and the drop sum over both levels pass. Each is shown failing on a bad input.
 
-Open, each listed in `signoff/pending` with its figure and cause:
+Open in the fourth clean build, each listed in `signoff/pending` with its figure and cause:
 - Tile port-register skew 55.3 ps at SS on `fill_word[127]` (limit 50 ps), behind a gate clone whose three leaves
   spread over the bank columns. Three attempts missed: gate sizing by net length and for slew (both stopped the
   tile's router) and port-register taps in the ECO (no tap above the gate).
@@ -125,8 +144,9 @@ The project needs the installed tools below, and `.ci/run` installs the rest fro
 
 This runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, both levels' flows through placement
 with their floorplan, flow, withdrawn-shape, target and scan-shift checks (each also shown failing on a bad input
-from `tests/cases/`), the four-state reset run, the top ECO's parasitics procedures on the placed tile, and `signoff run --early` on both placed levels and on the top's
-synthesized netlist. `.ci/run` calls it with `make -j3`; a clean-clone run at 4c5702a took 23 minutes.
+from `tests/cases/`), the four-state reset run, the top ECO's parasitics procedures on the placed tile, the top's
+reset-path check on its synthesized netlist, and `signoff run --early` on both placed levels and on the top's
+synthesized netlist. `.ci/run` calls it with `make -j3`; a clean-clone run at 15ca0bc took 18 minutes, beside a layout run.
 
 ## Sign-off and hand-off
 
@@ -138,7 +158,8 @@ our own checks on the final layouts (scan shift, the four-state run, flat timing
 part logs to `build/signoff/parts/`, and a summary ends the run. From an empty build folder the tile's part took 37
 minutes and the top's build 92 minutes in the fourth clean build (`runs/clean_build.rst`). The second writes each level's hand-off views
 into `build/handoff/` (GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF at each corner, the SDC of each
-mode, and a manifest) and reads each one back. `make rebanking` writes the rebanking note's table from the final
+mode written with resolved values by OpenSTA, and a manifest) and reads each one back, the SDC in an empty folder
+outside the repository. `make rebanking` writes the rebanking note's table from the final
 tile. None of these runs in CI, and stages whose inputs are unchanged are kept.
 
 ## Repository
