@@ -542,3 +542,12 @@ the standard-cell area with scan and taps over the core area.
      - 
      - 
      - clean build, fifth
+   * - ``cta_tile``
+     - same, ECO with cells within 5 um unlocked (8e4ea5d), first round routed and extracted
+     - -122.6
+     - -5,076.6
+     - +2.7
+     -
+     - 750
+     -
+     - clean build, fifth
