@@ -112,47 +112,24 @@ proc legalize_changed {block before} {
             lappend locked $inst
         }
     }
-    if {[catch {detailed_placement} message]} {
-        # A new cell that joined a full fence finds no site in it, so new cells leave their fences and legalize again
-        set freed 0
-        foreach inst [$block getInsts] {
-            if {[dict exists $before [$inst getName]] || [$inst getGroup] eq "NULL"} continue
-            [$inst getGroup] removeInst $inst
-            incr freed
+    # A new buffer that finds no free site within reach is taken out again, so that no placed cell has to move.
+    # Freeing the cells around one instead moved the tile's PE datapath, and the reroute lost over 120 ps.
+    utl::teeStringBegin
+    set failed [catch {detailed_placement} message]
+    set text [utl::teeStringEnd]
+    if {$failed} {
+        set removed {}
+        foreach {match name} [regexp -all -inline {DPL-0035\]\s+(\S+)} $text] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [dict exists $before $name] || ![string match BUF* [[$inst getMaster] getName]]} continue
+            lappend removed $name
         }
-        puts "eco: detailed placement failed ($message), $freed new cells taken out of their fences"
-        if {[catch {detailed_placement} message]} {
-            # Still no free site within reach, so the cells within 5 um of a new cell may move too, and their nets
-            # are routed again. Unlocking every cell moved too many: the tile's datapath lost 158 ps.
-            set boxes {}
-            foreach inst [$block getInsts] {
-                if {[dict exists $before [$inst getName]]} continue
-                lassign [$inst getLocation] x y
-                lappend boxes [list [expr {$x - 5000}] [expr {$y - 5000}] [expr {$x + 5000}] [expr {$y + 5000}]]
-            }
-            set kept {}
-            set freed 0
-            foreach inst $locked {
-                lassign [$inst getLocation] x y
-                set near 0
-                foreach box $boxes {
-                    lassign $box left bottom right top
-                    if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
-                        set near 1
-                        break
-                    }
-                }
-                if {$near} {
-                    $inst setPlacementStatus PLACED
-                    incr freed
-                } else {
-                    lappend kept $inst
-                }
-            }
-            set locked $kept
-            puts "eco: detailed placement failed again ($message), $freed cells near the new ones may move"
-            detailed_placement
+        if {![llength $removed]} {
+            error "eco: detailed placement failed ($message) on no new buffer"
         }
+        puts "eco: no site for [join $removed {, }], taken out again"
+        remove_buffers {*}$removed
+        detailed_placement
     }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
