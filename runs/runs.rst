@@ -551,3 +551,12 @@ the standard-cell area with scan and taps over the core area.
      - 750
      -
      - clean build, fifth
+   * - ``cta_tile``
+     - same, ECO taking the unplaceable buffer out again (d58b971), first round routed and extracted
+     - -129.4
+     - -4,976.3
+     - +3.1
+     -
+     - 684
+     -
+     - clean build, fifth

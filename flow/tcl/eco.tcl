@@ -112,8 +112,7 @@ proc legalize_changed {block before} {
             lappend locked $inst
         }
     }
-    # A new buffer that finds no free site within reach is taken out again, so that no placed cell has to move.
-    # Freeing the cells around one instead moved the tile's PE datapath, and the reroute lost over 120 ps.
+    # A new buffer that finds no free site within reach is taken out again, so that no placed cell has to move
     utl::teeStringBegin
     set failed [catch {detailed_placement} message]
     set text [utl::teeStringEnd]

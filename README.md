@@ -65,9 +65,10 @@ Since then the RTL and constraints have changed, and the layouts of both levels 
   placed and clock-tree copies.
 - The fifth clean build, on these inputs, has not reached sign-off. Its tile read -50.4 ps after repair at global
   route and -30.0 ps routed and extracted before the ECO, on the new path from the activation banks through the
-  fill grant to the macros' address. The ECO's legalization stopped on a cell it could not place (DPL-0036), and after
-  its fallbacks the ECO's first reroute read -122.6 ps with slews up to 527 ps into the PEs (`runs/clean_build.rst`,
-  section Fifth clean build). The top was not built on it.
+  fill grant to the macros' address. The ECO's legalization stopped on a cell it could not place (DPL-0036), and
+  whether its fallback freed cells or took the buffer out again, the ECO's first round read -122.6 to -129.4 ps
+  after its reroute, with slews up to 527 ps into the PEs (`runs/clean_build.rst`, section Fifth clean build). The
+  top was not built on it.
 - The tile keeps a fill one cycle longer than the rule in the load cycle of a one-cycle step with no step queued
   behind it (no step cycle is lost). The tile bench shows it with `+fill_tail`, outside the listed runs
   (`runs/coverage.rst`).
