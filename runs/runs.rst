@@ -560,3 +560,12 @@ the standard-cell area with scan and taps over the core area.
      - 684
      -
      - clean build, fifth
+   * - ``cta_tile``
+     - same, after the ECO's second round, final stage
+     - -172.9
+     - -5,530.3
+     - +2.2
+     -
+     -
+     -
+     - clean build, fifth
