@@ -67,8 +67,9 @@ Since then the RTL and constraints have changed, and the layouts of both levels 
   route and -30.0 ps routed and extracted before the ECO, on the new path from the activation banks through the
   fill grant to the macros' address. The ECO's legalization stopped on a cell it could not place (DPL-0036), and
   whether its fallback freed cells or took the buffer out again, the ECO's first round read -122.6 to -129.4 ps
-  after its reroute, with slews up to 527 ps into the PEs, and its final stage read -172.9 ps (`runs/clean_build.rst`, section Fifth
-  clean build). The top was not built on it.
+  after its reroute, with slews up to 527 ps into the PEs, and its final stage read -172.9 ps. Its sign-off run, not ended, had failed slack (-172.9 ps), electrical
+  (slew on 166 pins into the PEs) and clocks (port skew 65.4 ps at SS), with 22 groups passed (`runs/clean_build.rst`,
+  section Fifth clean build). The top was not built on it.
 - The tile keeps a fill one cycle longer than the rule in the load cycle of a one-cycle step with no step queued
   behind it (no step cycle is lost). The tile bench shows it with `+fill_tail`, outside the listed runs
   (`runs/coverage.rst`).
