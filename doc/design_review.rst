@@ -222,13 +222,12 @@ flow. Every bench run named here passes under sign-off on the current RTL. The t
      - The look-ahead read counts as spare when the step that loads lasts two cycles or more, read from the step
        length's first bit. Each lane's recode gives that bit as two set bits of the byte, since a byte has one term
        exactly when it is a power of two, so that it reaches the fill grant ahead of the macros' address and enables
-       at SS.
+       at SS. It counts as spare too when no entry follows the step that loads, since no read is presented then.
      - Top bench, ``fillphase`` (two-cycle steps at every phase and both stores, block period held to 40 cycles,
        steps of 1 and 3 to 5 cycles, and each tile's fill pace in one-cycle steps) and ``fillterms`` (each tile's
        fill pace in two-cycle steps over every lane and bit pair). Tile bench, ``fillphase`` (each fill's grant and
-       each block's beat 0 against the rule, for steps of 1 to 5 cycles), and the tile's routed timing. The tile
-       keeps a fill one cycle longer than the rule in the load cycle of a one-cycle step with no step queued behind
-       it, which costs no step cycle (a listed miss, ``runs/coverage.rst``)
+       each block's beat 0 against the rule, for steps of 1 to 5 cycles and a fill at every offset, the load cycle
+       of a layer's last one-cycle step among them), and the tile's routed timing
    * - DR-24
      - The constraints bound ``rst_n`` to 1.0 ns in func, but no tool timed its path to ``fill_ready`` and
        ``drain_valid``. The path runs through the synchronizer's asynchronous clear to QN, which the kit models as a

@@ -49,3 +49,9 @@ change needs a reason from a report, a review or a failing test, and is listed h
   the test inside each lane. The tile latency and the step timing are unchanged. Both benches pass with their
   mutants and coverage (``make function-cta_tile``, ``make function-cta``), and the tile's routed timing is in
   ``runs/clean_build.rst``, section Fifth clean build.
+- In ``tile_ctrl``: the look-ahead read of a load cycle also counts as spare for a fill when no entry follows the
+  step that loads, since no read is presented then (reason: in the load cycle of a layer's last one-cycle step the
+  tile kept a waiting fill one cycle longer than the specification's contention rule allows; the tile bench's
+  ``fillphase`` now offers a fill at every offset of every layer and fails on the RTL before this change; review
+  DR-23 in ``doc/design_review.rst``). No latency, rate or step timing changes. ``make function-cta_tile`` passes
+  with its mutants and coverage (``runs/coverage.rst``, section Fill grant mutants in the tile).

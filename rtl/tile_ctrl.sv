@@ -178,10 +178,10 @@ module tile_ctrl
   // FILL PORT SPARE CYCLES
   // A read is spare when the running step has at least two more cycles after this edge, or nothing waits. The
   // look-ahead read of a load cycle is spare too when the step that loads lasts two cycles or more, since that
-  // step reads its successor again before it ends.
+  // step reads its successor again before it ends, or when no entry follows, since no read is presented then.
   assign issue_beyond = {2'b00, issue_longer};
   assign read_spare = (issue_running && issue_beyond[issue_cycle + STEP_BITS'(2)]) || !head_present
-                   || (operand_load[0] && next_longer[1]);
+                   || (operand_load[0] && (next_longer[1] || !following_present));
 
   // STEP FLAGS
   always_ff @(posedge clk) begin

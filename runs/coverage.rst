@@ -483,16 +483,19 @@ Mutant  First failing line
 26      ``fill_ready 1 where the fill rule gives 0 (fill taken at edge 243) (edge 246, test fillphase)``
 ======  ====================================================================================================
 
-One case is a known miss. In the load cycle of a one-cycle step with no step queued behind it, the tile keeps a
-waiting fill for one cycle more than the rule allows. No load is due at En+2 there, so the rule frees the port, but
-``read_spare`` counts the look-ahead read of a one-cycle step as needed whether or not a step follows. No step cycle is
-lost, and ``fill_ready`` returns one edge late. The one-cycle layers meet that cycle at offsets 5 to 8. The listed run
-leaves those offsets out, and with ``+fill_tail`` it offers fills there too and fails at each of them::
+In the load cycle of a one-cycle step with no step queued behind it, the tile at bed2e76 kept a waiting fill for one
+cycle more than the rule allows: no load is due at En+2 there, so the rule frees the port, but ``read_spare`` counted
+the look-ahead read of a one-cycle step as needed whether or not a step followed, although no read is presented then.
+No step cycle was lost, and ``fill_ready`` returned one edge late. The one-cycle layers meet that cycle at offsets 5
+to 8. ``read_spare`` now also counts the load cycle spare when no entry follows (``following_present`` low), and
+``fillphase`` offers a fill at every offset of every layer. With that term taken out again
+(``tests/cases/tile_fill_tail_old.patch``, applied to a run-time copy with ``patch -p1``), ``signoff run --only
+lock,design,bench`` fails ``fillphase`` at the first such fill::
 
     BENCH FAIL fill_ready 0 where the fill rule gives 1 (fill taken at edge 368) (edge 373, test fillphase)
 
-That run is not in ``designs/cta_tile.json``, because a failing run would stop the mutant check. It passes only when
-the rule or ``tile_ctrl.sv`` changes.
+With the term, ``make function-cta_tile`` (four jobs) passed lock, design, bench (14 of 14 items), coverage (100% of
+lines and branches) and mutants, 30 of 30 and 20 of 20 caught.
 
 At bed2e76 the flag is the recode's first threshold, written as two set bits, and ``read_spare`` reads it from the
 step length (the bad case's patch takes that term out). ``make function-cta_tile`` there with this bench passed

@@ -82,7 +82,6 @@ module cta_tile_tb;
   string drain_mode = "high";
   int gap_percent = 0;           // chance of idle cycles after a command
   bit fill_rule = 0;             // fill_ready and beat 0 edges checked against the contention rule
-  bit fill_tail = 0;             // fillphase also offers fills that wait into the last one-cycle step's load
 
   // RECORDS AND QUEUES
   logic [287:0] records [RECORDS];
@@ -373,9 +372,6 @@ module cta_tile_tb;
       for (int store = 0; store < 2; store++) begin
         /*verilator unroll_disable*/
         for (int offset = 0; offset <= PHASE_STEPS * length + 3; offset++) begin
-          // The tile keeps a fill waiting in the load cycle of a layer's last one-cycle step, one cycle longer
-          // than the rule, which frees the port there. These offsets run only with +fill_tail, a known miss.
-          if (length == 1 && offset > FILL_TAKE_WAIT && offset <= PHASE_STEPS && !fill_tail) continue;
           records[index++] = {MARK, 4'(length), 2'(store), 2'd0, 8'(PHASE_STEPS), 8'(offset), 256'd0};
           /*verilator unroll_disable*/
           for (int step = 0; step < PHASE_STEPS; step++) begin
@@ -443,7 +439,6 @@ module cta_tile_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("case=%s", case_file));
     void'($value$plusargs("period_ns=%f", period_ns));
-    fill_tail = $test$plusargs("fill_tail");
     void'($urandom(seed));
 
     case (test)

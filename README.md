@@ -70,9 +70,8 @@ Since then the RTL and constraints have changed, and the layouts of both levels 
   after its reroute, with slews up to 527 ps into the PEs, and its final stage read -172.9 ps. Its sign-off run, not ended, had failed slack (-172.9 ps), electrical
   (slew on 166 pins into the PEs) and clocks (port skew 65.4 ps at SS), with 22 groups passed (`runs/clean_build.rst`,
   section Fifth clean build). The top was not built on it.
-- The tile keeps a fill one cycle longer than the rule in the load cycle of a one-cycle step with no step queued
-  behind it (no step cycle is lost). The tile bench shows it with `+fill_tail`, outside the listed runs
-  (`runs/coverage.rst`).
+- A fill also takes the load cycle of a one-cycle step with no step queued behind it, where no read is presented,
+  as the contention rule allows (the tile bench's `fillphase` checks every offset, `runs/coverage.rst`).
 
 Closed:
 - Specification, interface, design review (DR-01 to DR-24) and a bit-exact reference model.
