@@ -405,26 +405,28 @@ global_connect
 check_placement -verbose
 
 # ROUTING
-# Each net that a changed cell touches, before or after, loses its wires and is routed again
+# A round that changed nothing keeps the routing it read. Otherwise every net loses its wires and the tile is
+# routed again whole. Nets routed again among the old wires take the tracks that are left, and detour: PE nets with
+# their driver and loads unchanged came back with twice their wire capacitance and 470 ps of slew in place of 180.
 set after [snapshot $block]
-set rerouted 0
-foreach name [changed_nets $before $after] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-}
-puts "eco: [expr {[dict size $after] - [dict size $before]}] cells added, $rerouted nets to route again"
-
-# A round that changed nothing keeps the routing it read
-if {$rerouted == 0 && [dict size $after] == [dict size $before]} {
+set changed [changed_nets $before $after]
+puts "eco: [expr {[dict size $after] - [dict size $before]}] cells added, [llength $changed] nets changed"
+if {![llength $changed] && [dict size $after] == [dict size $before]} {
     free_port_names
     write_db $build/$::env(ECO_TARGET).odb
     exit
 }
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+}
+puts "eco: $rerouted nets to route again"
 
 # Global routing runs whole, for guides that include the new nets. An incremental run alongside the repairs stops
 # them with GRT-0703 once their nets are estimated from placement.
+pin_access
 global_route -congestion_report_file $build/congestion_eco.rpt
 
 # The router can stop on a pin of an unchanged net without an access point (DRT-1231). That net loses its wires
