@@ -100,7 +100,40 @@ proc changed_nets {before after} {
     return [dict keys $nets]
 }
 
-# Legalizes new and changed cells only, so that the other wires stay as routed
+# Reads the extracted parasitics again for every net but the changed ones, which keep the estimate made last
+proc read_kept_parasitics {changed_names} {
+    global build source
+    set changed {}
+    foreach net $changed_names {
+        dict set changed [string map {\\ {}} $net] 1
+    }
+    set input [open $build/$source.spef]
+    set output [open $build/${source}_kept.spef w]
+    set names {}
+    set skip_net 0
+    while {[gets $input line] >= 0} {
+        if {[regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+            dict set names *$index [string map {\\ {}} $name]
+        } elseif {[regexp {^\*D_NET (\S+)} $line -> key]} {
+            set name [expr {[dict exists $names $key] ? [dict get $names $key] : [string map {\\ {}} $key]}]
+            set skip_net [dict exists $changed $name]
+        }
+        if {!$skip_net} {
+            puts $output $line
+        }
+        if {$skip_net && $line eq "*END"} {
+            set skip_net 0
+        }
+    }
+    close $input
+    close $output
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $build/${source}_kept.spef
+    }
+    return [dict size $changed]
+}
+
+# Legalizes new and changed cells only, so that the other cells keep their places
 proc legalize_changed {block before} {
     join_fences
     set locked {}
@@ -283,35 +316,10 @@ dict for {name iterms} $groups {
 # Nets that the clock edits changed keep their estimates, and every other net takes its extracted parasitics again.
 # Repair then estimates each net that it changes, where extracted parasitics of the old net would time the new
 # pins as if they had no wire.
-set changed {}
-foreach net [changed_nets $before [snapshot $block]] {
-    dict set changed [string map {\\ {}} $net] 1
-}
-set input [open $build/$source.spef]
-set output [open $build/${source}_kept.spef w]
-set names {}
-set skip_net 0
-while {[gets $input line] >= 0} {
-    if {[regexp {^\*(\d+) (\S+)$} $line -> index name]} {
-        dict set names *$index [string map {\\ {}} $name]
-    } elseif {[regexp {^\*D_NET (\S+)} $line -> key]} {
-        set name [expr {[dict exists $names $key] ? [dict get $names $key] : [string map {\\ {}} $key]}]
-        set skip_net [dict exists $changed $name]
-    }
-    if {!$skip_net} {
-        puts $output $line
-    }
-    if {$skip_net && $line eq "*END"} {
-        set skip_net 0
-    }
-}
-close $input
-close $output
+set changed [changed_nets $before [snapshot $block]]
 estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $build/${source}_kept.spef
-}
-puts "eco: [dict size $changed] nets changed by the clock edits keep their estimates"
+read_kept_parasitics $changed
+puts "eco: [llength $changed] nets changed by the clock edits keep their estimates"
 
 # REPAIR
 set before_repair [snapshot $block]
@@ -401,10 +409,7 @@ for {set pass 0} {$pass < $hold_passes} {incr pass} {
 
 # LEGALIZATION
 legalize_changed $block $before
-global_connect
-check_placement -verbose
 
-# ROUTING
 # A round that changed nothing keeps the routing it read. Otherwise every net loses its wires and the tile is
 # routed again whole. Nets routed again among the old wires take the tracks that are left, and detour: PE nets with
 # their driver and loads unchanged came back with twice their wire capacitance and 470 ps of slew in place of 180.
@@ -423,10 +428,35 @@ foreach net [$block getNets] {
     incr rerouted
 }
 puts "eco: $rerouted nets to route again"
+pin_access
 
+# REPAIR ON GLOBAL ROUTES
+# Repair judged each net that it changed by its placement estimate, which sees no detour: a slew buffer that took a
+# weight bit's far PEs drove 80 um on its estimate, and 140 ps of wire delay once routed. The changed nets take the
+# estimates of their global routes, the others their extracted parasitics, and repair runs once more, as in the
+# route stage.
+global_route -congestion_report_file $build/congestion_eco_check.rpt
+estimate_parasitics -global_routing
+puts "eco: [read_kept_parasitics $changed] changed nets take their global routes' estimates"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -violators -digits 1
+repair_design -slew_margin $eco_slew_margin
+repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin $repair_setup_margin
+legalize_changed $block $before
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+global_connect
+check_placement -verbose
+set after [snapshot $block]
+puts "eco: [expr {[dict size $after] - [dict size $before]}] cells added in all"
+
+# ROUTING
 # Global routing runs whole, for guides that include the new nets. An incremental run alongside the repairs stops
 # them with GRT-0703 once their nets are estimated from placement.
-pin_access
 global_route -congestion_report_file $build/congestion_eco.rpt
 
 # The router can stop on a pin of an unchanged net without an access point (DRT-1231). That net loses its wires

@@ -27,7 +27,10 @@ global_route -end_incremental -congestion_report_file $build/congestion_design.r
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+# Hold is repaired by the ECO on the extracted wires. On global routes, which detour the macros' clock branch around
+# the macro rows, 471 endpoints at the macros' write data missed hold by up to 57 ps, on paths with over 500 ps of
+# setup slack, and hold repair placed about 780 buffers there in an hour without ending; the same flow's extracted
+# tile had missed hold by 1.8 ps.
 global_route -start_incremental
 join_fences
 detailed_placement
