@@ -133,19 +133,11 @@ proc read_kept_parasitics {changed_names} {
     return [dict size $changed]
 }
 
-# Legalizes new and changed cells only, so that the other cells keep their places
-proc legalize_changed {block before} {
+# Legalizes the placement. Every cell may move, since the whole tile is routed again: with the routed tile's cells
+# locked, new cells found sites up to 37 um from where repair had timed them.
+proc legalize {block before} {
     join_fences
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    # A new buffer that finds no free site within reach is taken out again, so that no placed cell has to move
+    # A new buffer that finds no free site within reach is taken out again
     utl::teeStringBegin
     set failed [catch {detailed_placement} message]
     set text [utl::teeStringEnd]
@@ -162,9 +154,6 @@ proc legalize_changed {block before} {
         puts "eco: no site for [join $removed {, }], taken out again"
         remove_buffers {*}$removed
         detailed_placement
-    }
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
     }
 }
 
@@ -355,7 +344,7 @@ foreach net [$block getNets] {
     }
 }
 if {[llength $long_wires]} {
-    legalize_changed $block $before
+    legalize $block $before
 }
 set index 0
 foreach {driver loads worst} $long_wires {
@@ -398,7 +387,7 @@ for {set pass 0} {$pass < $hold_passes} {incr pass} {
     }
     if {![llength $ends]} break
     # insert_buffer needs the placer's grid, which a legalisation sets up
-    legalize_changed $block $before
+    legalize $block $before
     foreach pin $ends {
         set iterm [sta::sta_to_db_pin $pin]
         insert_buffer -buffer_cell $hold_buffer -load_pins $pin -location [centre [list $iterm]] \
@@ -408,7 +397,7 @@ for {set pass 0} {$pass < $hold_passes} {incr pass} {
 }
 
 # LEGALIZATION
-legalize_changed $block $before
+legalize $block $before
 
 # A round that changed nothing keeps the routing it read. Otherwise every net loses its wires and the tile is
 # routed again whole. Nets routed again among the old wires take the tracks that are left, and detour: PE nets with
@@ -445,7 +434,7 @@ report_check_types -max_slew -max_capacitance -violators -digits 1
 repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $repair_setup_margin
-legalize_changed $block $before
+legalize $block $before
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
