@@ -31,10 +31,11 @@ repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
 # the macro rows, 471 endpoints at the macros' write data missed hold by up to 57 ps, on paths with over 500 ps of
 # setup slack, and hold repair placed about 780 buffers there in an hour without ending; the same flow's extracted
 # tile had missed hold by 1.8 ps.
-global_route -start_incremental
+# Global routing runs whole again: after setup repair alone the incremental run ended congested (GRT-0116), where
+# the first whole run had no overflow.
 join_fences
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/congestion_timing.rpt
+global_route -congestion_report_file $build/congestion_timing.rpt
 
 global_connect
 check_placement -verbose
