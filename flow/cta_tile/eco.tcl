@@ -25,6 +25,12 @@ set hold_passes 3
 # Detailed routes of the ECO: each after the first runs with the nets of DRT-1231's pins unrouted
 set eco_route_attempts 4
 
+# Percent of nets, the most critical, that global routing routes first and on the layers of least resistance. The
+# long nets from the weight registers and activation lanes into the PEs took 50 to 100 ps more or less from one whole
+# route to the next; with these a first round on the fifth build's routed tile read -16.3 ps after its route, against
+# -62.9 to -111.3 ps without.
+set eco_critical_nets 10
+
 # LAST ROUND
 # The last round repairs only what misses the limits on the first round's extracted wires. With the margins, the
 # third clean build's second round put 21 cells on paths that met them (7 nets within the slew margin, 12 hold

@@ -424,7 +424,8 @@ pin_access
 # weight bit's far PEs drove 80 um on its estimate, and 140 ps of wire delay once routed. The changed nets take the
 # estimates of their global routes, the others their extracted parasitics, and repair runs once more, as in the
 # route stage.
-global_route -congestion_report_file $build/congestion_eco_check.rpt
+global_route -critical_nets_percentage $eco_critical_nets -resistance_aware \
+    -congestion_report_file $build/congestion_eco_check.rpt
 estimate_parasitics -global_routing
 puts "eco: [read_kept_parasitics $changed] changed nets take their global routes' estimates"
 report_worst_slack -max -digits 1
@@ -446,7 +447,8 @@ puts "eco: [expr {[dict size $after] - [dict size $before]}] cells added in all"
 # ROUTING
 # Global routing runs whole, for guides that include the new nets. An incremental run alongside the repairs stops
 # them with GRT-0703 once their nets are estimated from placement.
-global_route -congestion_report_file $build/congestion_eco.rpt
+global_route -critical_nets_percentage $eco_critical_nets -resistance_aware \
+    -congestion_report_file $build/congestion_eco.rpt
 
 # The router can stop on a pin of an unchanged net without an access point (DRT-1231). That net loses its wires
 # too, and the route starts again.
