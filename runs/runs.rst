@@ -569,3 +569,75 @@ the standard-cell area with scan and taps over the core area.
      -
      -
      - clean build, fifth
+   * - ``cta_tile``
+     - fifth build's routed tile, ECO round 1 routing the whole tile again (27bb929), routed and extracted
+     - -104.0
+     -
+     -
+     -
+     - 0
+     -
+     - clean build, sixth
+   * - ``cta_tile``
+     - same, with repair again on global routes (1281b26)
+     - -62.9
+     -
+     -
+     -
+     - 0
+     -
+     - clean build, sixth
+   * - ``cta_tile``
+     - same, with no cell locked in legalization (b0c31a3)
+     - -111.3
+     -
+     -
+     -
+     - 0
+     -
+     - clean build, sixth
+   * - ``cta_tile``
+     - same, with resistance-aware global routing of the critical tenth of the nets (258c630)
+     - -16.3
+     -
+     -
+     -
+     - 0
+     -
+     - clean build, sixth
+   * - ``cta_tile``
+     - sixth clean build at a845933 (ca26c15's fill grant), global route after setup repair, no hold repair
+     - -58.2
+     - -401.9
+     - -30.2
+     - 0
+     -
+     -
+     - clean build, sixth
+   * - ``cta_tile``
+     - same, routed and extracted before the ECO
+     - -67.8
+     - -613.1
+     - -22.6
+     - 0
+     - 0
+     -
+     - clean build, sixth
+   * - ``cta_tile``
+     - same, ECO round 1 (b0c31a3's form) routed and extracted
+     - -96.2
+     - -1,506.4
+     - -23.2
+     -
+     - 0
+     -
+     - clean build, sixth
+   * - ``cta_tile``
+     - same, final stage after round 2; sign-off FAIL (setup -96.9 ps, hold -11.0 ps at FF, die area 23,835 um2)
+     - -96.9
+     - -586.6
+     - -10.7
+     -
+     - 0
+     - 23,835 um2 die
+     - clean build, sixth
