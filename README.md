@@ -12,8 +12,8 @@ sequencer, an AHB-Lite register port on the 250 MHz fabric clock, a 256-bit fill
 
 Figures are from the fourth clean build: `make signoff` from an empty build folder at ea34949 (`runs/clean_build.rst`,
 section Fourth clean build), whose sign-off runs wrote `runs/signoff.csv`. That build predates the tile's fill-grant
-mend (bed2e76) and the top's reset-path constraints (57757e5), so its layout is not that of the current RTL and
-constraints; the fifth clean build, on the current inputs, has not reached sign-off (see Status). Timing after routing is `signoff run` on
+mend (bed2e76, ca26c15) and the top's reset-path constraints (57757e5), so its layout is not that of the current RTL
+and constraints; the sixth clean build, on the current inputs, has not reached sign-off (see Status). Timing after routing is `signoff run` on
 the extracted layout at SS (0.63 V, 100 C) for setup and at every corner for hold, with 5% OCV and the
 specification's uncertainties. Figures on SRAM paths rest on its typical-only view, and the top's rest on the routed
 tile's abstract, so both are estimates.
@@ -63,13 +63,16 @@ Since then the RTL and constraints have changed, and the layouts of both levels 
   is not.
 - The hand-off SDC is written resolved by OpenSTA and read back outside the repository (9b74324), so far only on
   placed and clock-tree copies.
-- The fifth clean build, on these inputs, has not reached sign-off. Its tile read -50.4 ps after repair at global
-  route and -30.0 ps routed and extracted before the ECO, on the new path from the activation banks through the
-  fill grant to the macros' address. The ECO's legalization stopped on a cell it could not place (DPL-0036), and
-  whether its fallback freed cells or took the buffer out again, the ECO's first round read -122.6 to -129.4 ps
-  after its reroute, with slews up to 527 ps into the PEs, and its final stage read -172.9 ps. Its sign-off run, not ended, had failed slack (-172.9 ps), electrical
-  (slew on 166 pins into the PEs) and clocks (port skew 65.4 ps at SS), with 22 groups passed (`runs/clean_build.rst`,
-  section Fifth clean build). The top was not built on it.
+- The sixth clean build (`make signoff` from an empty build folder at a845933) has the current RTL and constraints.
+  Its tile ended SIGNOFF FAIL, and with the rows of 09e1d1b in `signoff/pending` every miss is open: setup
+  -96.9 ps from a macro's read word through the fill grant to the macros' address, hold -11.0 ps at FF on the
+  fill-word inputs, slew on 11 pins, port skew 62.8 ps, and a die of 23,835 um2 against the specification's
+  23,450 um2, since synthesis gave the PEs 4.5% more area and the floorplan sizes the core at 54% utilization of the
+  cell area (`runs/clean_build.rst`, section Sixth clean build).
+- The tile's ECO now routes the whole tile again, repairs once more on global routes, moves any cell in
+  legalization and routes the most critical nets first on the layers of least resistance. On the fifth build's
+  routed tile the first three changes left -62.9 to -111.3 ps after the round's route, since the long nets into the
+  PEs came out 50 to 100 ps slower or faster from one whole route to the next; the fourth left -16.3 ps.
 - A fill also takes the load cycle of a one-cycle step with no step queued behind it, where no read is presented,
   as the contention rule allows (the tile bench's `fillphase` checks every offset, `runs/coverage.rst`).
 
@@ -84,7 +87,8 @@ Closed:
 - Own checks: four-state reset run, scan shift at both levels, targets, the flow's constraint check, the ECO's
   parasitics, the hand-off read-backs and the drop sum over both levels pass. Each is shown failing on a bad input.
 
-Open in the fourth clean build, each listed in `signoff/pending` with its figure and cause:
+Open in the fourth clean build, each listed in `signoff/pending` with its figure and cause (the tile's rows there now
+hold the sixth clean build's misses, above):
 - Tile port-register skew 55.3 ps at SS on `fill_word[127]` (limit 50 ps), behind a gate clone whose three leaves
   spread over the bank columns. Three attempts missed: gate sizing by net length and for slew (both stopped the
   tile's router) and port-register taps in the ECO (no tap above the gate).
