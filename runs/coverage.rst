@@ -495,7 +495,9 @@ lock,design,bench`` fails ``fillphase`` at the first such fill::
     BENCH FAIL fill_ready 0 where the fill rule gives 1 (fill taken at edge 368) (edge 373, test fillphase)
 
 With the term, ``make function-cta_tile`` (four jobs) passed lock, design, bench (14 of 14 items), coverage (100% of
-lines and branches) and mutants, 30 of 30 and 20 of 20 caught.
+lines and branches) and mutants, 30 of 30 and 20 of 20 caught, and ``make function-cta FUNCTION_JOBS=3`` (16 min
+51 s) passed bench (16 of 16), coverage and mutants, 30 of 30 and 18 of 20 caught, the survivors the known 94 and
+105.
 
 At bed2e76 the flag is the recode's first threshold, written as two set bits, and ``read_spare`` reads it from the
 step length (the bad case's patch takes that term out). ``make function-cta_tile`` there with this bench passed
