@@ -64,15 +64,16 @@ Since then the RTL and constraints have changed, and the layouts of both levels 
 - The hand-off SDC is written resolved by OpenSTA and read back outside the repository (9b74324), so far only on
   placed and clock-tree copies.
 - The sixth clean build (`make signoff` from an empty build folder at a845933) has the current RTL and constraints.
-  Its tile ended SIGNOFF FAIL, and with the rows of 09e1d1b in `signoff/pending` every miss is open: setup
-  -96.9 ps from a macro's read word through the fill grant to the macros' address, hold -11.0 ps at FF on the
-  fill-word inputs, slew on 11 pins, port skew 62.8 ps, and a die of 23,835 um2 against the specification's
-  23,450 um2, since synthesis gave the PEs 4.5% more area and the floorplan sizes the core at 54% utilization of the
-  cell area (`runs/clean_build.rst`, section Sixth clean build).
+  Its tile ended SIGNOFF FAIL: setup -96.9 ps from a macro's read word through the fill grant to the macros'
+  address, hold -11.0 ps at FF on the fill-word inputs, slew on 11 pins, port skew 62.8 ps, and a die of 23,835 um2
+  against the specification's 23,450 um2, since synthesis gave the PEs 4.5% more area and the floorplan sizes the
+  core at 54% utilization of the cell area (`runs/clean_build.rst`, section Sixth clean build).
 - The tile's ECO now routes the whole tile again, repairs once more on global routes, moves any cell in
-  legalization and routes the most critical nets first on the layers of least resistance. On the fifth build's
-  routed tile the first three changes left -62.9 to -111.3 ps after the round's route, since the long nets into the
-  PEs came out 50 to 100 ps slower or faster from one whole route to the next; the fourth left -16.3 ps.
+  legalization, and routes the most critical nets first on the layers of least resistance (258c630). Run on the
+  sixth build's routed tile (four threads), it met setup (+3.6 ps) and port skew at every corner, and its sign-off
+  passed 24 groups and failed hold (-11.6 ps at FF on the fill-word inputs), slew (0.383 ns on 6 pins), the die
+  area and the record of the fourth build's figures. `signoff/pending` holds these misses for the tile. The top of
+  the sixth build was built on the chain's own tile, not on this one.
 - A fill also takes the load cycle of a one-cycle step with no step queued behind it, where no read is presented,
   as the contention rule allows (the tile bench's `fillphase` checks every offset, `runs/coverage.rst`).
 
@@ -88,7 +89,7 @@ Closed:
   parasitics, the hand-off read-backs and the drop sum over both levels pass. Each is shown failing on a bad input.
 
 Open in the fourth clean build, each listed in `signoff/pending` with its figure and cause (the tile's rows there now
-hold the sixth clean build's misses, above):
+hold the misses of the ECO at 258c630 on the sixth build's routed tile, above):
 - Tile port-register skew 55.3 ps at SS on `fill_word[127]` (limit 50 ps), behind a gate clone whose three leaves
   spread over the bank columns. Three attempts missed: gate sizing by net length and for slew (both stopped the
   tile's router) and port-register taps in the ECO (no tap above the gate).
