@@ -641,3 +641,30 @@ the standard-cell area with scan and taps over the core area.
      - 0
      - 23,835 um2 die
      - clean build, sixth
+   * - ``cta_tile``
+     - sixth build's routed tile with the ECO of 258c630 (4 threads), final stage; sign-off FAIL (hold -11.6 ps at FF, slew 0.383 ns on 6 pins, die area)
+     - +3.6
+     - 0
+     - -11.2
+     -
+     - 0
+     - 23,835 um2 die
+     - clean build, sixth
+   * - ``cta``
+     - sixth clean build's top on the chain's tile, routed and extracted before the ECO
+     - -92.8
+     - -756.5
+     - -33.7
+     -
+     -
+     -
+     - clean build, sixth
+   * - ``cta``
+     - same, final stage (output setup -125.3 ps at fill_ready from rst_n in sign-off)
+     - -125.6
+     - -194.5
+     - -6.6
+     -
+     -
+     - 239,490 um2 die
+     - clean build, sixth
