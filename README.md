@@ -61,8 +61,9 @@ Since then the RTL and constraints have changed, and the layouts of both levels 
 - `rst_n`'s path through the synchronizer's clear to `fill_ready`, `drain_valid` and the registers behind them is
   timed in func, and the flow no longer cuts it (57757e5, review DR-24). `make cta-check-reset-paths` fails when it
   is not.
-- The hand-off SDC is written resolved by OpenSTA and read back outside the repository (9b74324), so far only on
-  placed and clock-tree copies.
+- The hand-off SDC is written resolved by OpenSTA and read back outside the repository (9b74324). On the final tile
+  of the ECO at 258c630, `make handoff-cta_tile` passed every read-back, with no slack differing from the
+  repository's SDC at any corner or mode; the top's hand-off has not run on final views since.
 - The sixth clean build (`make signoff` from an empty build folder at a845933) has the current RTL and constraints.
   Its tile ended SIGNOFF FAIL: setup -96.9 ps from a macro's read word through the fill grant to the macros'
   address, hold -11.0 ps at FF on the fill-word inputs, slew on 11 pins, port skew 62.8 ps, and a die of 23,835 um2
