@@ -75,7 +75,8 @@ Since then the RTL and constraints have changed, and the layouts of both levels 
   passed 24 groups and failed hold (-11.6 ps at FF on the fill-word inputs), slew (0.383 ns on 6 pins), the die
   area and the record of the fourth build's figures. `signoff/pending` holds these misses for the tile.
 - The sixth build's top, built on the chain's own tile, came out 239,490 um2 (limit 236,000 um2) with the larger
-  tiles. Its sign-off missed output setup by 125.3 ps from `rst_n` to `fill_ready`, the path that DR-24 now times,
+  tiles. Its sign-off ended SIGNOFF FAIL with 23 groups passed. It missed output setup by 125.3 ps from `rst_n` to
+  `fill_ready`, the path that DR-24 now times,
   setup by 6.6 ps, hold by 6.6 ps, slew on 9 pins and clock-pin slew on 2, and its drop check stopped on a supply
   point that no longer lies on the larger die's straps (`runs/clean_build.rst`, section Sixth clean build). Its
   pending rows are still the fourth build's.
