@@ -32,13 +32,13 @@ set eco_route_attempts 4
 set eco_critical_nets 10
 
 # LAST ROUND
-# The last round repairs only what misses the limits on the first round's extracted wires. With the margins, the
-# third clean build's second round put 21 cells on paths that met them (7 nets within the slew margin, 12 hold
-# buffers where the worst hold was +6.1 ps), routed 319 nets again and took setup from +22.1 to -23.4 ps.
+# The last round repairs setup and wire length only where they miss on the first round's extracted wires. Hold and
+# slew keep margins: the whole route after the round moves hold at FF by up to 13 ps (+1.6 ps on its estimate, -11.6
+# ps routed, in the ECO at 258c630 on the sixth clean build's tile) and left 6 pins over the slew limit.
 if {$::env(ECO_LAST_ROUND)} {
-    set eco_slew_margin 0
+    set eco_slew_margin 10
     set eco_max_wire_length 0
     set eco_wire_slew 320.0
     set repair_setup_margin 0.0
-    set hold_margin 0.0
+    set hold_margin 15.0
 }

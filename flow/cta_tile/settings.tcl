@@ -1,5 +1,8 @@
 # FLOORPLAN
-set utilization 0.54
+# The outline is the specification's limit since RTL freeze (die area at most 23,450 um2, 151.6 x 154.4 um). The
+# planned 54% of the present cells would need 23,835 um2, since synthesis now gives the PEs 4.5% more area, so the
+# core is sized at 55%, which gives that outline.
+set utilization 0.55
 set utilization_tolerance 0.002
 set core_margin {left 1.08 bottom 2.16 right 1.08 top 1.08}
 # Core height and origin step by 2.16 um (eight rows, 45 M4 tracks), so that macros flush with the top edge keep
