@@ -45,7 +45,8 @@ cta-scan: cta-pdn
 	$(CTA_STAGE_ENV) $(CTA_ORFS) run RUN_SCRIPT=$(CTA_LEVEL)/scan.tcl RUN_LOG_NAME_STEM=4_scan)
 
 cta-place: cta-scan
-	$(call stage,cta-place,$(CTA)/scan.odb flow/tcl/place.tcl constraints/cta.sdc $(CTA_LEVEL)/flow.sdc \
+	$(call stage,cta-place,$(CTA)/scan.odb flow/tcl/place.tcl $(CTA_LEVEL)/fences.tcl constraints/cta.sdc \
+	$(CTA_LEVEL)/flow.sdc \
 	$(CTA_FLOW_TCL),$(CTA)/placed.odb,\
 	$(CTA_STAGE_ENV) $(CTA_ORFS) run RUN_SCRIPT=flow/tcl/place.tcl RUN_LOG_NAME_STEM=5_place)
 

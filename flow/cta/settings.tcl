@@ -52,6 +52,10 @@ set core_reset_port rst_n
 
 # PLACEMENT
 set place_density 0.5
+# The constraints bound rst_n's path through the synchronizer's clear to fill_ready and drain_valid to 550 ps. Placed
+# beside its other loads in the strip, the fill_ready gate took that path 260 um east and back (675 ps in the sixth
+# clean build), so each port's gate is fixed beside its pin (flow/cta/fences.tcl)
+set port_gates {fill_ready drain_valid}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 # Repair leaves 20 ps for legalization, which moves the long port paths most
 set setup_margin 20.0
