@@ -475,7 +475,7 @@ Utilization and outlines
 ------------------------
 
 Utilization is the standard-cell area of the scan-inserted netlist, taps included, plus the macro area, over the
-core area at the floorplan. The tile's outline is set from it at 54%, and the placed and routed figures are reported
+core area at the floorplan. The tile's outline was set from it at 54%, and the placed and routed figures are reported
 beside it. The figures are from the tile's first placement run (record in runs/).
 
 =====================================  ==================  =================================================
@@ -490,6 +490,10 @@ Top outline                            656.3 x 358.9 um    tiles, channels, stri
 
 At RTL freeze the outlines became limits of the specification: the tile's die area is at most 23,450 um2 (the
 151.6 x 154.4 um outline at 54%, 23,410 um2) and the top's at most 236,000 um2 (656.3 x 358.9 um, 235,550 um2).
+In the seventh clean build (runs/clean_build.rst), synthesis of the frozen RTL gave 6,802 um2 of cells with scan
+and taps, most of the growth in the PEs, whose RTL did not change. At 54% these would need a die of 23,835 um2, over
+the limit, so the floorplan sizes the tile's core at 55%, which gives the frozen outline. Utilization at the
+floorplan is then 54.97%, one point over the plan.
 
 The plan's estimate of 3,900 um2 of cells gave a tile of about 135 um and a top of 590 x 320 um. The measured cell
 area is 1.7 times that estimate. Top width is 4 tiles, 3 channels of 10 um and the edge margins. Top height is 2
@@ -546,6 +550,9 @@ the strip of about 30 um between the rows holds all of the top's logic.
 - The AHB-Lite, reset, ``hclk`` and test pins are on the west edge, grouped around the strip's height. The AHB slave,
   register file, fabric synchronizers and the ``rst_n`` synchronizer sit at the west end of the strip.
 - The fill register stage and the drain selection are spread along the strip under their tile columns.
+- The gates that drive ``fill_ready`` and ``drain_valid`` are fixed in the row beside their pins on the south edge,
+  so that ``rst_n``'s path through the synchronizer's clear runs from the west edge to those pins within its 1.0 ns
+  bound, and not through the strip, where the gates' other loads lie.
 
 Clocking
 ========
