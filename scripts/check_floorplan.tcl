@@ -48,7 +48,7 @@ set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $floorplan_file
 lassign [area_figures [[$floorplan_db getChip] getBlock]] cells macros core_area floorplan_utilization
 judge [expr {abs($floorplan_utilization - $utilization) <= $utilization_tolerance}] utilization \
-    [format "%.2f%% at the floorplan (cells and taps %.0f um2, macros %.0f um2, core %.0f um2), target %.0f%%" \
+    [format "%.2f%% at the floorplan (cells and taps %.0f um2, macros %.0f um2, core %.0f um2), flow setting %.0f%%" \
     [expr {100 * $floorplan_utilization}] $cells $macros $core_area [expr {100 * $utilization}]]
 
 read_db $placed_file

@@ -158,8 +158,8 @@ repair_design -slew_margin $eco_slew_margin
 # build the removal of place8499 (a BUFx3 at x = 400 um) joined net13228, 86 um from wire13230 at x = 328 um, to the
 # four column-copy address pins at 406 and 536 um behind it (228 um routed after, on M2 and M4), which the final
 # extraction read at 436.7 ps of slew, on the worst setup path (-42.2 ps).
-repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $repair_setup_margin \
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
     -max_buffer_percent $max_hold_buffer_percent
 
 # Hold repair leaves endpoints that it finds no room for (RSZ-0064). Each takes a chain of buffers beside it, one
@@ -171,7 +171,7 @@ set pins [lmap path [find_timing_paths -path_delay min -slack_max 0 -group_path_
 }]
 foreach pin $pins {
     set count [expr {min($max_hold_chain, int(ceil((-[get_property $pin slack_min] + 1.0) / $hold_buffer_delay)))}]
-    if {[get_property $pin slack_max] > $repair_setup_margin + $count * 2 * $hold_buffer_delay} {
+    if {[get_property $pin slack_max] > $eco_setup_margin + $count * 2 * $hold_buffer_delay} {
         lappend hold_chains $pin $count
     }
 }

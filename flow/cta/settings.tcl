@@ -71,7 +71,11 @@ set max_routing_layer M7
 # ECO
 # Repair on the routed top sees each net's extracted slew and capacitance, and buffers to 20% under the limit
 set eco_slew_margin 20
-set eco_hold_margin 3.0
+# The full route after repair reads setup and hold lower than repair's estimate: in the sixth clean build +11.1 ps
+# setup and +3.1 ps hold on the estimate, -6.6 ps and -6.6 ps (at SS, tile drain_data into the pair registers) routed,
+# apart from the rst_n path that repair could not mend
+set eco_setup_margin 20.0
+set eco_hold_margin 12.0
 # Nets whose detailed route is longer than this in um, and runs over long_net_low_length on M2 and M3, are routed
 # again on the upper layers, whose resistance is a third of M2's and M3's
 set long_net_length 150
