@@ -90,8 +90,9 @@ in shift, while the flow leaves it free. The repository has no capture mode for 
 
 ``clk`` enters at the middle of the south edge, and ``hclk`` is the northmost pin of the west group. The port-register
 targets of the specification are 650 ps insertion and 100 ps skew on ``clk``, and 150 ps and 100 ps on ``hclk``.
-The own targets check of the fourth clean build (``make signoff`` from an empty build folder at ea34949) read
-617.3 ps and 64.4 ps on ``clk`` and 145.2 ps and 25.3 ps on ``hclk``, at SS (estimates, on the tile's abstract).
+The own targets check of the seventh clean build (``make signoff`` from an empty build folder, the top's stages at
+d389d68) read 621.2 ps and 59.8 ps on ``clk`` and 146.2 ps and 25.3 ps on ``hclk``, at SS (estimates, on the tile's
+abstract).
 
 Port budgets
 ------------
@@ -184,13 +185,13 @@ macro counts 2 mW.
 =========  ======  ========================================  ==================================================
 Level      Share   Measured                                  Run, commit
 =========  ======  ========================================  ==================================================
-cta_tile   0.8%    0.41% VDD, 0.45% VSS, fed only at the     tile sign-off of the fourth clean build, ea34949
-                   top's M6 crossings, 54.9 mW               (``runs/clean_build.rst``)
-cta        1.2%    0.51% VDD, 0.65% VSS, 451.0 mW with each  top sign-off of the same build
-                   tile at its own 54.88 mW
+cta_tile   0.8%    0.59% VDD, 0.45% VSS, fed only at the     tile sign-off of the seventh clean build, dc1da7e
+                   top's M6 crossings, 58.0 mW               (``runs/clean_build.rst``)
+cta        1.2%    0.52% VDD, 0.65% VSS, 476.2 mW with each  top sign-off of the same build, d389d68
+                   tile at its own 58.03 mW
 =========  ======  ========================================  ==================================================
 
-Over both levels the drop adds to 0.916% on VDD and 1.102% on VSS, against 2% (``make check-targets-final-cta`` in
+Over both levels the drop adds to 1.108% on VDD and 1.104% on VSS, against 2% (``make check-targets-final-cta`` in
 the same ``make signoff``).
 
 Scan
@@ -276,32 +277,32 @@ way. File names are those of the manifest.
 Open items
 ==========
 
-The design is not signed off. ``make signoff`` from an empty build folder at ea34949 (the fourth clean build,
-``runs/clean_build.rst``) ended with the tile SIGNOFF OPEN and the top SIGNOFF FAIL, whose setup, hold and clock-pin
-slew misses had no row in ``signoff/pending`` then; 2a9703f lists them, and the release runs at that commit are in
-the README's section Release 1.0. Each item below stands in ``signoff/pending`` with its cause. The flat-timing
-figures are those of the check with the top's own port reference, rerun on that build's files
-(``runs/own_checks.rst``, section Port reference of flat timing). The tile's fill grant (bed2e76) and the top's
-reset constraints (57757e5) changed after that build, and the fifth clean build on them has not reached sign-off
-(``runs/clean_build.rst``, section Fifth clean build), so the figures below are those of the earlier layout.
+The design is not signed off. ``make signoff`` from an empty build folder (the seventh clean build, the tile's
+stages at dc1da7e and the top's at d389d68, ``runs/clean_build.rst``) ended with both levels SIGNOFF FAIL. It is the
+first layout of the current RTL and constraints. Each item below stands in ``signoff/pending`` with its figure and
+cause.
 
 =========================  ======================================  ==================================================
 Item                       Figure                                  Cause
 =========================  ======================================  ==================================================
-Tile port-register skew    55.3 ps at SS on ``fill_word[127]``     a fill-word gate clone whose three leaves spread
-                           (limit 50 ps); TT and FF met            over the bank columns
-Top setup, func SS         -13.5 ps, 6 endpoints                   the reset synchronizer's timed stage to pair 3's
-                                                                   gate enables across the strip; ``fill_valid``
-Top output setup           -39.9 ps on 12 pins (``drain_data``,    a slice select through a ``BUFx3`` that drives
-                           ``drain_tag[3]``, ``fill_ready``)       the wire over the south tiles
-Top hold                   -2.7 ps at SS, -0.1 ps at FF            tile ``drain_data`` into the pair registers
-Top slew                   0.347 ns on 3 pins (limit 0.32 ns)      long strip nets after the ECO's reroute
-Top clock-pin slew         107.9 ps at TT on 5 pins (limit 60 ps)  a long leaf of pair 3's registers
-Flat timing of the top     setup -41.8 ps at SS (the top's own     the top's own output miss; ``next_tile`` into
-with its tiles             output miss); hold -0.2 ps at FF in     two tiles' drain gate enables; ``fill_data`` and
-                           func, -1.3 ps at FF in shift;           ``rst_n`` at FF, which the top's sign-off met
-                           boundary setup -5.4 and -1.6 ps
-Top levels                 fails while the tile is not passing     the tile's own item above
+Tile setup, func SS        -6.1 ps, 7 endpoints                    a macro's read word through the recode, the step
+                                                                   length and the fill grant to another bank's
+                                                                   address
+Tile port-register skew    50.6 ps at SS on ``fill_word[174]``     3 of 694 port registers late on the tree
+                           (limit 50 ps); TT and FF met
+Tile slew                  0.4465 ns on 77 PE pins at SS           PE nets after the ECO's last whole route
+                           (limit 0.32 ns)
+Top setup, func SS         -43.2 ps, 14 endpoints                  ``u_drain_collect/entry_valid[0]`` to the tiles'
+                                                                   ``drain_ready`` over two weak buffers on strip
+                                                                   wire; ``drain_ready`` into the slice selects
+Top output setup           -43.4 ps on 11 ``drain_data`` pins      slice selects through their AND-OR gates to the
+                                                                   south pins
+Top slew                   0.456 ns on 7 pins (limit 0.32 ns)      long strip nets after the ECO's reroute
+Flat timing of the top     setup -65.4 ps at SS                    the same ``drain_ready`` path, into ``u_tile_3``'s
+with its tiles                                                     drain data gate enable
+Top levels                 fails while the tile is not passing     the tile's own items above
 =========================  ======================================  ==================================================
 
-The top's port-register targets, its drop and its electrical limits other than slew pass in the same build.
+Hold meets at both levels and in flat timing. The ``rst_n`` paths to ``fill_ready`` and ``drain_valid`` meet at SS
+(+62.3 and +66.5 ps).
+The port-register targets, the drop and the electrical limits other than slew pass at both levels in the same build.

@@ -668,3 +668,39 @@ the standard-cell area with scan and taps over the core area.
      -
      - 239,490 um2 die
      - clean build, sixth
+   * - ``cta_tile``
+     - seventh clean build (dc1da7e), routed and extracted before the ECO
+     - -142.3
+     - -4,588.4
+     - -13.7
+     - 0
+     -
+     - 23,410 um2 die
+     - clean build, seventh
+   * - ``cta_tile``
+     - same, final stage after the ECO's two rounds; sign-off FAIL (setup -6.1 ps, port skew 50.6 ps, slew 0.4465 ns on 77 pins)
+     - -6.1
+     - -18.7
+     - +2.3
+     -
+     - 0
+     - 23,410 um2 die
+     - clean build, seventh
+   * - ``cta``
+     - seventh clean build's top (d389d68) on the chain's tile, routed and extracted before the ECO
+     - -96.8
+     - -1,141.1
+     - -35.5
+     - 0
+     -
+     -
+     - clean build, seventh
+   * - ``cta``
+     - same, final stage; sign-off FAIL (setup -43.2 ps, output setup -43.4 ps, slew 0.456 ns on 7 pins, levels); rst_n paths +62.3 ps
+     - -54.6
+     - -611.4
+     - +6.2
+     -
+     - 0
+     - 235,537 um2 die
+     - clean build, seventh

@@ -1,29 +1,29 @@
 name,figure,value
 cta,bench_products_per_cycle,224.58
 cta,bench_step_cycles_max,5
-cta,cell_area_um2,3969.38
+cta,cell_area_um2,4007.82
 cta,core_area_um2,233299
 cta,die_area_um2,235537
-cta,excepted_endpoints,314
+cta,excepted_endpoints,370
 cta,exceptions,7
-cta,hold_slack_ns,-0.002702
+cta,hold_slack_ns,0.004808
 cta,max_delays_ns,1
 cta,period_ns,1
-cta,power_mw,451.049
-cta,setup_slack_ns,-0.039904
+cta,power_mw,476.164
+cta,setup_slack_ns,-0.04338
 cta,synth_cells,14811
 cta,timed_endpoints,24093
-cta,wire_length_um,679059
+cta,wire_length_um,677676
 cta_tile,bench_tile_latency_cycles,6
-cta_tile,cell_area_um2,7111.25
+cta_tile,cell_area_um2,7414.75
 cta_tile,core_area_um2,22592
 cta_tile,die_area_um2,23409.7
 cta_tile,excepted_endpoints,0
 cta_tile,exceptions,1
-cta_tile,hold_slack_ns,0.004319
+cta_tile,hold_slack_ns,0.002345
 cta_tile,period_ns,1
-cta_tile,power_mw,54.8794
-cta_tile,setup_slack_ns,0.012816
-cta_tile,synth_cells,46940
-cta_tile,timed_endpoints,21456
-cta_tile,wire_length_um,381682
+cta_tile,power_mw,58.032
+cta_tile,setup_slack_ns,-0.006089
+cta_tile,synth_cells,48526
+cta_tile,timed_endpoints,21478
+cta_tile,wire_length_um,410513
