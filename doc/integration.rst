@@ -221,10 +221,9 @@ Hand-off views
 ==============
 
 ``make handoff`` writes one folder a level, ``build/handoff/cta_tile/`` and ``build/handoff/cta/``, and reads each
-view back with the tool that uses it. On the fourth clean build it wrote 12 files a level and passed every read-back
-(``runs/clean_build.rst``, section Fourth clean build), with the SDC as it was written then. The resolved SDC below
-has run on the placed and clock-tree tile and on a synthesized top, not on final views. The views are those of a
-design that is not signed off.
+view back with the tool that uses it. On the seventh clean build it wrote 12 files a level and passed every
+read-back, the resolved SDC below included, on the final views of both levels (``runs/clean_build.rst``, section
+Seventh clean build). The views are those of a design that is not signed off.
 
 - GDS of the final layout, and an abstract LEF for placement.
 - Liberty timing views at SS, TT and FF.

@@ -67,7 +67,7 @@ constraints at both levels, and `signoff/pending` lists each of its misses with 
 - With the rows above, `signoff run --only` on the chain's build reads the tile's slack, clocks and electrical
   groups and the top's slack, electrical and levels groups OPEN (`runs/clean_build.rst`).
 
-The review's last three items are mended and in this layout:
+The three faults found last are mended, and the layout above has their mends:
 - A fill takes the look-ahead read of a load cycle when the step that loads lasts two cycles or more, and the load
   cycle of a one-cycle step with no step behind it, as the specification's contention rule allows (review DR-23).
   Both benches check every phase (`fillphase`, `fillterms`).
@@ -86,7 +86,9 @@ Closed:
 - Our own flow from synthesis to GDS at both levels by make, with ECO stages on the extracted routed databases of
   both levels and the tile's routed abstract written one session a view. The seventh clean build's chain from an
   empty build folder took 4 hours 8 minutes, flat timing included.
-- Hand-off views of both levels, each read back by the tool that uses it.
+- Hand-off views of both levels, each read back by the tool that uses it. On the seventh clean build `make handoff`
+  passed every read-back at both levels, the written SDC in an empty folder with no slack differing from the
+  repository's at any corner or mode.
 - Own checks: four-state reset run, scan shift at both levels, targets, the flow's constraint check, the ECO's
   parasitics, the reset paths, the hand-off read-backs and the drop sum over both levels pass. Each is shown failing
   on a bad input.
