@@ -127,8 +127,8 @@ power and timing budgets, knowing the misses below.
   output setup -39.9 ps, hold -2.7 ps, slew 0.347 ns on 3 pins, clock-pin slew 107.9 ps on 5 pins; flat timing;
   the top's `levels` check.
 
-The records are in `runs/clean_build.rst` (section Fourth clean build), the rebanking table in
-`runs/rebanking_table.rst`, and the run table in `runs/runs.rst`.
+The records are in `runs/clean_build.rst` (section Fourth clean build), the rebanking table of that build in
+`runs/rebanking_table.rst` at `v1.0`, and the run table in `runs/runs.rst`.
 
 ## Tools
 
