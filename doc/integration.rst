@@ -289,8 +289,8 @@ Tile setup, func SS        -6.1 ps, 7 endpoints                    a macro's rea
                                                                    address
 Tile port-register skew    50.6 ps at SS on ``fill_word[174]``     3 of 694 port registers late on the tree
                            (limit 50 ps); TT and FF met
-Tile slew                  0.4465 ns on 77 PE pins at SS           PE nets after the ECO's last whole route
-                           (limit 0.32 ns)
+Tile slew                  0.4465 ns at SS on 77 pins, all but     PE nets after the ECO's last whole route
+                           one in the PEs (limit 0.32 ns)
 Top setup, func SS         -43.2 ps, 14 endpoints                  ``u_drain_collect/entry_valid[0]`` to the tiles'
                                                                    ``drain_ready`` over two weak buffers on strip
                                                                    wire; ``drain_ready`` into the slice selects

@@ -35,7 +35,7 @@ tile's abstract, so both are estimates.
 | Port-register skew, tile (sign-off) | at most 50 ps from the mean | 50.6 ps at SS on `fill_word[174]`; TT and FF met | no |
 | Port-register clock, top | `clk` 650 ps and 100 ps, `hclk` 150 ps and 100 ps | `clk` 621.2 ps, skew 59.8 ps; `hclk` 146.2 ps, skew 25.3 ps at SS | yes |
 | Clock-pin slew | at most 60 ps | no pin over at either level | yes |
-| Slew | at most 0.32 ns | tile 0.4465 ns on 77 PE pins at SS; top 0.456 ns on 7 pins | no |
+| Slew | at most 0.32 ns | tile 0.4465 ns on 77 pins, all but one in the PEs, at SS; top 0.456 ns on 7 pins | no |
 | Static drop, tile share | at most 0.8% | 0.59% VDD, 0.45% VSS, fed at the top's M6 crossings | yes |
 | Static drop, top share | at most 1.2% | 0.52% VDD, 0.65% VSS | yes |
 | Static drop, both levels | at most 2% | 1.11% VDD, 1.10% VSS | yes |
@@ -56,7 +56,7 @@ constraints at both levels, and `signoff/pending` lists each of its misses with 
 - `cta_tile`: SIGNOFF FAIL in the chain, 24 groups passed (`lvs`, `drc`, `equiv`, `routing`, `ir`, `bench`,
   `gatesim`, `coverage` and `mutants` among them); hold and the die area met. Open: setup -6.1 ps (a macro's read
   word through the recode, the step length and the fill grant to another bank's address), port-register skew 50.6 ps
-  at SS (limit 50 ps), and slew 0.4465 ns on 77 PE pins after the ECO's last whole route.
+  at SS (limit 50 ps), and slew 0.4465 ns on 77 pins, all but one in the PEs, after the ECO's last whole route.
 - `cta`: SIGNOFF FAIL in the chain, 25 groups passed (`drc`, `lvs`, `ir`, `routing`, `goals` and `mutants` among
   them); hold and clock-pin slew met. Open: setup -43.2 ps from `u_drain_collect/entry_valid[0]` to the tiles'
   `drain_ready`, output setup -43.4 ps at `drain_data` from the slice selects, slew 0.456 ns on 7 pins, and the
