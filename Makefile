@@ -164,7 +164,8 @@ FUNCTION_JOBS ?= 4
 
 # CI
 # The tile runs through placement with its own checks; the top is held to its constraints on its synthesized netlist
-ci-tile: check-withdrawn-case check-withdrawn check-floorplan check-floorplan-case check-flow check-flow-case early
+ci-tile: check-withdrawn-case check-withdrawn check-macro-inputs check-macro-inputs-case check-floorplan check-floorplan-case \
+	check-flow check-flow-case early
 
 ci-top: cta-check-withdrawn cta-early-synth cta-early cta-check-floorplan cta-check-floorplan-case cta-check-reset-paths \
 	cta-check-reset-paths-case

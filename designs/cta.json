@@ -1,9 +1,9 @@
 {
   "top": "cta",
   "files": ["rtl/cta_pkg.sv", "rtl/clock_gate.sv", "rtl/sync_2ff.sv", "rtl/sram_256x64.sv", "rtl/naf_recode.sv",
-            "rtl/act_lane.sv", "rtl/step_length.sv", "rtl/pe.sv", "rtl/bank_store.sv", "rtl/tile_ctrl.sv",
-            "rtl/tile_drain.sv", "rtl/cta_tile.sv", "rtl/reset_sync.sv", "rtl/cdc_handshake.sv", "rtl/ahb_regs.sv",
-            "rtl/layer_seq.sv", "rtl/fill_route.sv", "rtl/drain_collect.sv", "rtl/cta.sv"],
+            "rtl/act_lane.sv", "rtl/step_length.sv", "rtl/pe.sv", "rtl/late_select.sv", "rtl/bank_store.sv",
+            "rtl/tile_ctrl.sv", "rtl/tile_drain.sv", "rtl/cta_tile.sv", "rtl/reset_sync.sv", "rtl/cdc_handshake.sv",
+            "rtl/ahb_regs.sv", "rtl/layer_seq.sv", "rtl/fill_route.sv", "rtl/drain_collect.sv", "rtl/cta.sv"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}, {"port": "hclk", "period_ns": 4.0, "target_ns": 4.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

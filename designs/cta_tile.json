@@ -1,8 +1,8 @@
 {
   "top": "cta_tile",
   "files": ["rtl/cta_pkg.sv", "rtl/clock_gate.sv", "rtl/sram_256x64.sv", "rtl/naf_recode.sv", "rtl/act_lane.sv",
-            "rtl/step_length.sv", "rtl/pe.sv", "rtl/bank_store.sv", "rtl/tile_ctrl.sv", "rtl/tile_drain.sv",
-            "rtl/cta_tile.sv"],
+            "rtl/step_length.sv", "rtl/pe.sv", "rtl/late_select.sv", "rtl/bank_store.sv", "rtl/tile_ctrl.sv",
+            "rtl/tile_drain.sv", "rtl/cta_tile.sv"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},

@@ -110,6 +110,7 @@ Unit                    Function
 ``cta_tile``            Tile top, port registers, reset register
 ``tile_ctrl``           Command queue (8 entries), step counter, lane advance, bank addressing
 ``bank_store``          One store of four bank wrappers, with its fill write port and port arbitration
+``late_select``         Two-way select ahead of a macro's address and enable pins, by the first step-length threshold
 ``sram_256x64``         Wrapper of ``fakeram_256x64``
 ``naf_recode``          NAF digits and term count of one 8-bit value
 ``act_lane``            The digits still to send for one activation, one term a cycle

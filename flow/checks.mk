@@ -2,7 +2,7 @@ OWN_CHECKS := build/own_checks
 TARGETS_ENV = KIT=$(KIT) PYTHON_EXE=$(PYTHON_EXE)
 OWN_OPENROAD = openroad -exit -no_init -no_splash
 
-.PHONY: cta-check-reset-paths cta-check-reset-paths-case eco-parasitics-case xcheck xcheck-case scan-shift-cta_tile scan-shift-cta scan-shift-case check-targets-cta_tile check-targets-case \
+.PHONY: check-macro-inputs check-macro-inputs-case cta-check-reset-paths cta-check-reset-paths-case eco-parasitics-case xcheck xcheck-case scan-shift-cta_tile scan-shift-cta scan-shift-case check-targets-cta_tile check-targets-case \
 	flat-timing flat-timing-case
 
 # FOUR-STATE RESET RUN
@@ -56,6 +56,25 @@ eco-parasitics-case: place
 	    RUN_LOG_NAME_STEM=eco_parasitics_case 2>&1 | tee $(TILE)/eco_parasitics_case.log
 	grep -q "^case: good input passed" $(TILE)/eco_parasitics_case.log
 	grep -q "^case: bad input stopped: eco: long net .* has no wire" $(TILE)/eco_parasitics_case.log
+
+# MACRO INPUTS OF THE TILE
+# Paths from a macro's read word to the macros' address and enable pins, on the synthesized tile at SS: the budget is
+# what layout may take from them. The seventh clean build's tile lost 83 ps on such a path from this netlist figure
+# (+77.0 ps) to its sign-off (-6.1 ps), and the budget allows for more than twice that.
+MACRO_INPUTS_BUDGET_PS ?= 200
+macro_inputs = MACRO_INPUTS_LIBERTY="$(FLAT_LIBERTY_slow)" MACRO_INPUTS_NETLIST=$(TILE)/synth.v \
+	MACRO_INPUTS_SDC=constraints/cta_tile.sdc MACRO_INPUTS_BUDGET=$(1) MACRO_INPUTS_OUT=$(2) \
+	sta -exit -no_init -no_splash -threads 1 scripts/check_macro_inputs.tcl
+
+check-macro-inputs: synth
+	mkdir -p $(OWN_CHECKS)
+	$(call macro_inputs,$(MACRO_INPUTS_BUDGET_PS),$(OWN_CHECKS)/macro_inputs) | tee $(OWN_CHECKS)/macro_inputs.log
+
+# A budget beyond the clock period must fail
+check-macro-inputs-case: synth
+	mkdir -p $(OWN_CHECKS)
+	! $(call macro_inputs,1000,$(OWN_CHECKS)/macro_inputs_case) | tee $(OWN_CHECKS)/macro_inputs_case.log
+	grep -q "FAIL read_words:" $(OWN_CHECKS)/macro_inputs_case.log
 
 # RESET PATHS OF THE TOP
 # rst_n must be timed to the port gates and to the registers behind them, in the flow's reading of the constraints

@@ -41,6 +41,7 @@ module cta_tile
   logic fill_taken;
 
   logic read_spare;
+  logic read_spare_if_longer;
   logic [BANK_COLUMNS-1:0] read_enable;
   logic [BANK_COLUMNS-1:0][ADDRESS_BITS-1:0] act_read_address;
   logic [BANK_COLUMNS-1:0][ADDRESS_BITS-1:0] wgt_read_address;
@@ -118,6 +119,8 @@ module cta_tile
     .read_enable  (read_enable),
     .read_address (act_read_address),
     .read_spare   (read_spare),
+    .read_spare_if_longer (read_spare_if_longer),
+    .loading_longer (next_longer[1]),
     .fill_request (fill_pending && !fill_target),
     .fill_address (fill_address),
     .fill_data    (fill_word),
@@ -131,6 +134,8 @@ module cta_tile
     .read_enable  (read_enable),
     .read_address (wgt_read_address),
     .read_spare   (read_spare),
+    .read_spare_if_longer (read_spare_if_longer),
+    .loading_longer (next_longer[1]),
     .fill_request (fill_pending && fill_target),
     .fill_address (fill_address),
     .fill_data    (fill_word),
@@ -152,6 +157,7 @@ module cta_tile
     .next_longer       (next_longer),
     .fill_taken        (fill_taken),
     .read_spare        (read_spare),
+    .read_spare_if_longer (read_spare_if_longer),
     .read_enable       (read_enable),
     .act_read_address  (act_read_address),
     .wgt_read_address  (wgt_read_address),

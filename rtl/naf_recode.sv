@@ -45,20 +45,27 @@ module naf_recode
     return table_bits;
   endfunction
 
-  // The first threshold gates the fill grant in the bank-read cycle, ahead of the macros' address and enables. A
-  // byte has a single term exactly when it is a power of two, so it is two set bits, which is shorter than the table.
-  logic [VALUE_BITS/2-1:0] pair_any;
-  logic [VALUE_BITS/2-1:0] pair_both;
+  // The first threshold decides the fill grant in the bank-read cycle, ahead of the macros' address and enables
+  // (bank_store, PORT ARBITRATION). A byte has more than one term exactly when it has two set bits: both bits of one
+  // pair, or bits of two pairs. Each level is a net of its own, so that synthesis maps it as three levels of gates
+  // and not for area alone.
+  (* keep *) logic [VALUE_BITS/2-1:0] pair_none;
+  (* keep *) logic [VALUE_BITS/2-1:0] pair_not_both;
+  (* keep *) logic any_pair_both;
+  (* keep *) logic low_pairs_any;
+  (* keep *) logic high_pairs_any;
+  (* keep *) logic both_halves_any;
 
   for (genvar pair = 0; pair < VALUE_BITS / 2; pair++) begin : bit_pair
-    assign pair_any[pair] = value[2*pair] | value[2*pair+1];
-    assign pair_both[pair] = value[2*pair] & value[2*pair+1];
+    assign pair_none[pair] = !(value[2*pair] || value[2*pair+1]);
+    assign pair_not_both[pair] = !(value[2*pair] && value[2*pair+1]);
   end
 
-  assign terms_above[1] = |pair_both
-                       || (pair_any[0] && (pair_any[1] || pair_any[2] || pair_any[3]))
-                       || (pair_any[1] && (pair_any[2] || pair_any[3]))
-                       || (pair_any[2] && pair_any[3]);
+  assign any_pair_both = !(&pair_not_both);
+  assign low_pairs_any = !(pair_none[0] || pair_none[1]);
+  assign high_pairs_any = !(pair_none[2] || pair_none[3]);
+  assign both_halves_any = !((pair_none[0] && pair_none[1]) || (pair_none[2] && pair_none[3]));
+  assign terms_above[1] = any_pair_both || low_pairs_any || high_pairs_any || both_halves_any;
 
   for (genvar threshold = 2; threshold < MAX_TERMS; threshold++) begin : count_threshold
     localparam logic [VALUES-1:0] ABOVE = above_table(threshold);

@@ -14,7 +14,25 @@ module step_length
       assign above[lane] = terms_above[lane][count];
     end
 
-    assign longer[count] = |above;
+    if (count == 1) begin : first
+      // The first threshold decides the fill grant in the bank-read cycle (bank_store, PORT ARBITRATION). Its OR is
+      // kept as three levels of gates: none of four lanes, any of sixteen, any of all.
+      (* keep *) logic [ACTIVATIONS/4-1:0] none_of_four;
+      (* keep *) logic [ACTIVATIONS/16-1:0] any_of_sixteen;
+
+      for (genvar group = 0; group < ACTIVATIONS / 4; group++) begin : four
+        assign none_of_four[group] = !(|above[4*group +: 4]);
+      end
+
+      for (genvar group = 0; group < ACTIVATIONS / 16; group++) begin : sixteen
+        assign any_of_sixteen[group] = !(&none_of_four[4*group +: 4]);
+      end
+
+      assign longer[count] = |any_of_sixteen;
+    end
+    else begin : other
+      assign longer[count] = |above;
+    end
   end
 
 endmodule

@@ -14,6 +14,7 @@ module tile_ctrl
   input  logic [MAX_TERMS-1:1]                      next_longer,       // of the word now on rd_out
   input  logic                                      fill_taken,        // a fill holds a store port
   output logic                                      read_spare,
+  output logic                                      read_spare_if_longer,
   output logic [BANK_COLUMNS-1:0]                   read_enable,
   output logic [BANK_COLUMNS-1:0][ADDRESS_BITS-1:0] act_read_address,
   output logic [BANK_COLUMNS-1:0][ADDRESS_BITS-1:0] wgt_read_address,
@@ -177,11 +178,14 @@ module tile_ctrl
 
   // FILL PORT SPARE CYCLES
   // A read is spare when the running step has at least two more cycles after this edge, or nothing waits. The
-  // look-ahead read of a load cycle is spare too when the step that loads lasts two cycles or more, since that
-  // step reads its successor again before it ends, or when no entry follows, since no read is presented then.
+  // look-ahead read of a load cycle is spare too when no entry follows, since no read is presented then, or when the
+  // step that loads lasts two cycles or more, since that step reads its successor again before it ends. That last
+  // case depends on the word now on rd_out, so it leaves here as a condition of its own: the stores decide it at
+  // their macros' pins, with next_longer[1] as the last select (bank_store, PORT ARBITRATION).
   assign issue_beyond = {2'b00, issue_longer};
   assign read_spare = (issue_running && issue_beyond[issue_cycle + STEP_BITS'(2)]) || !head_present
-                   || (operand_load[0] && (next_longer[1] || !following_present));
+                   || (operand_load[0] && !following_present);
+  assign read_spare_if_longer = operand_load[0];
 
   // STEP FLAGS
   always_ff @(posedge clk) begin
