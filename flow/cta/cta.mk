@@ -14,7 +14,7 @@ CTA_SIGNOFF_VARS = -D tile_views=$(CTA_TILE_VIEWS)
 
 .PHONY: cta-synth cta-check-withdrawn cta-floorplan cta-pdn cta-scan cta-place cta-early cta-check-floorplan \
 	cta-check-floorplan-case cta-picture cta-sources cta-early-drop cta-early-drop-picture cta-early-drop-case clean-cta \
-	cta-cts cta-global-route cta-route cta-eco cta-final cta-gds cta-routed-picture cta-signoff
+	cta-cts cta-global-route cta-route cta-eco cta-close cta-final cta-gds cta-routed-picture cta-signoff
 
 # TOP STAGES
 cta-synth: kit $(CTA_TILE_TARGETS)
@@ -87,8 +87,14 @@ cta-eco: cta-route
 	$(CTA_STAGE_ENV) $(CTA_ORFS) NUM_CORES=$(CTA_ROUTE_THREADS) run RUN_SCRIPT=$(CTA_LEVEL)/eco.tcl \
 	    RUN_LOG_NAME_STEM=7_4_eco)
 
-cta-final: cta-eco
-	$(call stage,cta-final,$(CTA)/eco.odb $(CTA_LEVEL)/final.tcl $(CTA_BACKEND_TCL),$(CTA)/final.odb,\
+# The top's ECO serves one round on the routed top only, so its closing stage times the route and repairs nothing
+CTA_CLOSE_ROUNDS = 1
+cta-close: cta-eco
+	$(call stage,cta-close,$(CTA)/eco.odb flow/tcl/close.tcl $(CTA_BACKEND_TCL),$(CTA)/close.odb,\
+	$(call close_rounds,$(CTA_STAGE_ENV),$(CTA_BACKEND_ORFS),$(CTA),7_5_,$(CTA_CLOSE_ROUNDS),))
+
+cta-final: cta-close
+	$(call stage,cta-final,$(CTA)/close.odb $(CTA_LEVEL)/final.tcl $(CTA_BACKEND_TCL),$(CTA)/final.odb,\
 	$(CTA_STAGE_ENV) $(CTA_BACKEND_ORFS) run RUN_SCRIPT=$(CTA_LEVEL)/final.tcl RUN_LOG_NAME_STEM=8_final)
 
 # A variable of the flow's platform setup, as the flow's make expands it

@@ -1,7 +1,7 @@
 source flow/tcl/load.tcl
 source $level/backend.tcl
 source $level/clocks.tcl
-load_database eco
+load_database close
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]

@@ -14,7 +14,7 @@ TILE_BACKEND_TCL = $(TILE_FLOW_TCL) $(TILE_LEVEL)/backend.tcl constraints/cta_ti
 # A variable of the flow's platform setup, as the flow's make expands it
 tile_flow_variable = $(shell $(TILE_BACKEND_ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
-.PHONY: cts route eco final gds picture sources sources-case
+.PHONY: cts route eco close final gds picture sources sources-case
 
 cts: $(TILE_PLACED_TARGET)
 	$(call stage,cts,$(TILE_PLACED_DIR)/placed.odb $(TILE_PLACED_DIR)/synth.v flow/tcl/cts.tcl flow/tcl/clock_tree.tcl $(TILE_BACKEND_TCL),\
@@ -41,8 +41,26 @@ eco: route
 	$(TILE_BACKEND_TCL),$(TILE_BACKEND)/eco.odb,\
 	$(call tile_eco_round,routed,eco_1,0) && $(call tile_eco_round,eco_1,eco,1))
 
-final: eco
-	$(call stage,final,$(TILE_BACKEND)/eco.odb flow/tcl/final.tcl $(TILE_BACKEND_TCL),$(TILE_BACKEND)/final.odb,\
+# CLOSING ROUNDS
+# Sign-off reads the route that the last round timed on its own extraction. A round that misses there runs the ECO's
+# last round on it, which repairs on that extraction and routes the tile again whole; the last round only times.
+TILE_CLOSE_ROUNDS = 3
+# close_rounds ENV, ORFS, BUILD, LOG PREFIX, ROUNDS, REPAIR SCRIPT
+close_rounds = source=eco && for round in $$(seq $(5)); do \
+	    $(1) CLOSE_SOURCE=$$source $(2) run RUN_SCRIPT=flow/tcl/close.tcl RUN_LOG_NAME_STEM=$(4)close_$$source || exit 1; \
+	    if grep -qx met $(3)/$$source.status || [[ $$round == $(5) ]]; then break; fi; \
+	    $(1) ECO_SOURCE=$$source ECO_TARGET=close_$$round ECO_LAST_ROUND=1 $(2) run RUN_SCRIPT=$(6) \
+	        RUN_LOG_NAME_STEM=$(4)close_$$round || exit 1; \
+	    source=close_$$round; \
+	done; cp $(3)/$$source.odb $(3)/close.odb && cp $(3)/$$source.status $(3)/close.status
+
+close: eco
+	$(call stage,close,$(TILE_BACKEND)/eco.odb flow/tcl/close.tcl flow/tcl/eco.tcl $(TILE_LEVEL)/eco.tcl \
+	$(TILE_BACKEND_TCL),$(TILE_BACKEND)/close.odb,\
+	$(call close_rounds,$(TILE_BACKEND_ENV),$(TILE_BACKEND_ORFS),$(TILE_BACKEND),7_,$(TILE_CLOSE_ROUNDS),flow/tcl/eco.tcl))
+
+final: close
+	$(call stage,final,$(TILE_BACKEND)/close.odb flow/tcl/final.tcl $(TILE_BACKEND_TCL),$(TILE_BACKEND)/final.odb,\
 	$(TILE_BACKEND_ENV) $(TILE_BACKEND_ORFS) run RUN_SCRIPT=flow/tcl/final.tcl RUN_LOG_NAME_STEM=8_final)
 
 # The .lyt names its LEFs relative to the DEF's folder, or the stream loses its vias with only a warning.

@@ -1,6 +1,6 @@
 source flow/tcl/load.tcl
 source $level/backend.tcl
-load_database eco
+load_database close
 set block [ord::get_db_block]
 
 # FILL
