@@ -31,6 +31,8 @@ module drain_collect (
   logic [2:0]                  next_tile;
   logic                        next_beat;
   logic [1:0]                  next_column;
+  logic [1:0]                  next_column_next;
+  logic                        take_behind;
   logic                        take;
   logic [255:0]                take_data;
   logic [1:0]                  entry_valid;
@@ -56,8 +58,23 @@ module drain_collect (
     assign offered_beat = pair_south[c] ? tile_drain_beat[c + COLUMNS] : tile_drain_beat[c];
     assign offered_data = pair_south[c] ? tile_drain_data[c + COLUMNS] : tile_drain_data[c];
 
-    // The pair's own valid stands in for the selected one, which keeps the ready to its tiles a short path.
-    assign pair_pop[c] = pair_valid[c] & (next_column == c) & entry_free;
+    // The pair's own valid stands in for the selected one, and the pair keeps its own copies of the order and of the
+    // full buffer, so that the ready to its tiles starts at registers beside them and crosses no part of the strip.
+    logic next_here;
+    logic entries_full;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        next_here <= c == 0;
+        entries_full <= 1'b0;
+      end else begin
+        next_here <= take ? (next_column_next == c) : next_here;
+        entries_full <= ~transfer & (entries_full | take_behind);
+      end
+    end
+
+    assign pair_pop[c] = pair_valid[c] & next_here & ~entries_full;
     assign pair_room[c] = ~pair_valid[c] | pair_pop[c];
     assign pair_load[c] = offered_valid & pair_room[c];
     assign tile_drain_ready[c] = ~pair_south[c] & pair_room[c];
@@ -89,6 +106,10 @@ module drain_collect (
 
   // ORDER
   assign next_column = next_tile[1:0];
+  assign next_column_next = next_column + {1'b0, next_beat};
+
+  // A take fills the buffer when one entry is valid already, and only a transfer frees an entry of a full buffer
+  assign take_behind = take & (|entry_valid);
   assign take = pair_valid[next_column] & entry_free;
 
   always_ff @(posedge clk) begin
