@@ -55,3 +55,16 @@ change needs a reason from a report, a review or a failing test, and is listed h
   ``fillphase`` now offers a fill at every offset of every layer and fails on the RTL before this change; review
   DR-23 in ``doc/design_review.rst``). No latency, rate or step timing changes. ``make function-cta_tile`` passes
   with its mutants and coverage (``runs/coverage.rst``, section Fill grant mutants in the tile).
+- In the tile: the grant of a load cycle's look-ahead read no longer waits for the step length. ``tile_ctrl`` gives
+  the spare decision as two terms from registered state, ``bank_store`` forms each macro's address, chip enable and
+  write enable for a one-cycle step and for a longer one, and a new ``late_select`` picks between them by the step
+  length's first bit right ahead of the macro. The recode's first threshold and the step length's OR of it keep their
+  gate levels as nets of their own (reason: the grant held a macro's read word, the recode, the 32-lane OR, the grant's
+  fanout and the address multiplexer in one cycle, +77.0 ps on the synthesized tile and -6.1 ps in the seventh clean
+  build's sign-off). The contention rule, the tile latency and the step timing are unchanged. The synthesized tile
+  reads +257.5 ps on that path (``make check-macro-inputs``), and ``make function-cta_tile`` and ``make
+  function-cta`` pass with their mutants and coverage.
+- At the top, each drain column pair keeps its own copies of the order's column and of the output buffer's full
+  flag, so that the ready to its tiles starts at registers beside them (reason: the seventh clean build's top missed
+  setup by 43.2 ps, and flat timing by 65.4 ps, from the buffer's valid flags through 48 fF of strip wire to
+  ``u_tile_3/drain_ready``). No latency or rate changes, and the top bench passes unchanged.

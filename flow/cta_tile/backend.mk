@@ -43,8 +43,9 @@ eco: route
 
 # CLOSING ROUNDS
 # Sign-off reads the route that the last round timed on its own extraction. A round that misses there runs the ECO's
-# last round on it, which repairs on that extraction and routes the tile again whole; the last round only times.
-TILE_CLOSE_ROUNDS = 3
+# last round on it, which repairs on that extraction and routes the tile again whole, and the last round only
+# times. Each repair round takes 30 to 50 minutes, so the stage allows one.
+TILE_CLOSE_ROUNDS = 2
 # close_rounds ENV, ORFS, BUILD, LOG PREFIX, ROUNDS, REPAIR SCRIPT
 close_rounds = source=eco && for round in $$(seq $(5)); do \
 	    $(1) CLOSE_SOURCE=$$source $(2) run RUN_SCRIPT=flow/tcl/close.tcl RUN_LOG_NAME_STEM=$(4)close_$$source || exit 1; \
