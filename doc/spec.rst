@@ -496,6 +496,12 @@ and taps, most of the growth in the PEs, whose RTL did not change. At 54% these 
 the limit, so the floorplan sizes the tile's core at 55%, which gives the frozen outline. Utilization at the
 floorplan is then 54.97%, one point over the plan.
 
+The PEs' area follows edits elsewhere in the tile. With the same tools and settings, ``make synth`` of ea34949 gave
+each PE 290.2 um2, and the same tree with only ``tile_ctrl.sv`` of bbb4f3f gave 300.8 um2, 169 um2 more over the
+sixteen PEs. Synthesis keeps each PE a module of its own and maps it alone, and the sixteen PEs come out alike within a
+run, so the PEs' netlists change with another module's RTL. We have not found the cause in the synthesis tool, and
+the 2% spread is about the step between 54% and 55%.
+
 The plan's estimate of 3,900 um2 of cells gave a tile of about 135 um and a top of 590 x 320 um. The measured cell
 area is 1.7 times that estimate. Top width is 4 tiles, 3 channels of 10 um and the edge margins. Top height is 2
 tiles, the 30 um strip and the edge margins. The top is 1.83 times as wide as it is tall.
