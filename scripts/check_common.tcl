@@ -1,5 +1,5 @@
-# Procedures shared by the read-back sessions of the hand-off views and by flat timing, in OpenSTA or OpenROAD. A
-# caller sets label and out first. Sourced by handoff_readback.tcl and flat_timing.tcl.
+# Procedures shared by the read-back sessions of the hand-off views, flat timing and the own timing checks, in
+# OpenSTA or OpenROAD. A caller sets label and out first.
 set in_openroad [expr {[info commands ::ord::get_db] ne ""}]
 
 set failures 0
@@ -76,4 +76,24 @@ proc loaded {name} {
     }
     $pins finish
     return [expr {$loads > 0}]
+}
+
+# Reads the Liberty files and a netlist, links top and judges the readers' warnings. Every file must be readable.
+proc read_netlist_design {liberty_files netlist top sdc_files} {
+    foreach file [concat $liberty_files [list $netlist] $sdc_files] {
+        if {![file readable $file] || [file size $file] == 0} {
+            stop "cannot read $file"
+        }
+    }
+    # The kit's Liberty files hold timing groups on output pins, which the reader skips (1212)
+    suppress_msg 1212
+    set unparsed [read_logged design {
+        foreach file $liberty_files {
+            read_liberty $file
+        }
+        read_verilog $netlist
+        link_design $top
+    }]
+    judge [expr {[llength $unparsed] == 0}] inputs "[llength $unparsed] warnings or errors in reading the design\
+        [lrange $unparsed 0 2]"
 }

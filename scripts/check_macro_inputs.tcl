@@ -1,6 +1,3 @@
-# Setup slack into the tile's macro address and enable pins, on the synthesized netlist at SS in func, with ideal
-# clocks and no wires. The paths that start at a macro's read word must keep MACRO_INPUTS_BUDGET ps of slack, since
-# layout adds the wires, the clock tree and the macros' pin positions to them. Run by sta.
 set liberty_files $::env(MACRO_INPUTS_LIBERTY)
 set netlist $::env(MACRO_INPUTS_NETLIST)
 set sdc_files $::env(MACRO_INPUTS_SDC)
@@ -11,25 +8,10 @@ set label "check_macro_inputs:"
 
 source [file join [file dirname [info script]] check_common.tcl]
 
-foreach file [concat $liberty_files [list $netlist] $sdc_files] {
-    if {![file readable $file] || [file size $file] == 0} {
-        stop "cannot read $file"
-    }
-}
 file mkdir $out
 
 # DESIGN
-# The kit's Liberty files hold timing groups on output pins, which the reader skips (1212)
-suppress_msg 1212
-set unparsed [read_logged design {
-    foreach file $liberty_files {
-        read_liberty $file
-    }
-    read_verilog $netlist
-    link_design cta_tile
-}]
-judge [expr {[llength $unparsed] == 0}] inputs "[llength $unparsed] warnings or errors in reading the design\
-    [lrange $unparsed 0 2]"
+read_netlist_design $liberty_files $netlist cta_tile $sdc_files
 
 set ::env(SIGNOFF_MODE) func
 set unparsed [read_logged constraints {

@@ -6,24 +6,10 @@ set label "check_reset_paths:"
 
 source [file join [file dirname [info script]] check_common.tcl]
 
-foreach file [concat $liberty_files [list $netlist] $sdc_files] {
-    if {![file readable $file] || [file size $file] == 0} {
-        stop "cannot read $file"
-    }
-}
 file mkdir $out
 
 # DESIGN
-suppress_msg 1212
-set unparsed [read_logged design {
-    foreach file $liberty_files {
-        read_liberty $file
-    }
-    read_verilog $netlist
-    link_design cta
-}]
-judge [expr {[llength $unparsed] == 0}] inputs "[llength $unparsed] warnings or errors in reading the design\
-    [lrange $unparsed 0 2]"
+read_netlist_design $liberty_files $netlist cta $sdc_files
 
 # READING
 # The flow reads the constraints with scan_en free and its own SDC on top, sign-off in func with scan_en held low.
@@ -34,7 +20,7 @@ if {$reading ni {flow signoff}} {
 }
 set ::env(SIGNOFF_MODE) func
 set ::scan_enable_free [expr {$reading eq "flow"}]
-lappend unparsed {*}[read_logged constraints {
+set unparsed [read_logged constraints {
     foreach file $sdc_files {
         read_sdc $file
     }
