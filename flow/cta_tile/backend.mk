@@ -14,7 +14,7 @@ TILE_BACKEND_TCL = $(TILE_FLOW_TCL) $(TILE_LEVEL)/backend.tcl constraints/cta_ti
 # A variable of the flow's platform setup, as the flow's make expands it
 tile_flow_variable = $(shell $(TILE_BACKEND_ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
-.PHONY: cts route eco close final gds picture sources sources-case
+.PHONY: cts route eco close closed final gds picture sources sources-case
 
 cts: $(TILE_PLACED_TARGET)
 	$(call stage,cts,$(TILE_PLACED_DIR)/placed.odb $(TILE_PLACED_DIR)/synth.v flow/tcl/cts.tcl flow/tcl/clock_tree.tcl $(TILE_BACKEND_TCL),\
@@ -60,8 +60,15 @@ close: eco
 	$(TILE_BACKEND_TCL),$(TILE_BACKEND)/close.odb,\
 	$(call close_rounds,$(TILE_BACKEND_ENV),$(TILE_BACKEND_ORFS),$(TILE_BACKEND),7_,$(TILE_CLOSE_ROUNDS),flow/tcl/eco.tcl))
 
-final: close
-	$(call stage,final,$(TILE_BACKEND)/close.odb flow/tcl/final.tcl $(TILE_BACKEND_TCL),$(TILE_BACKEND)/final.odb,\
+# A round's whole route can time worse than the one it repaired, so the best timed route goes on
+TILE_CLOSE_LOGS = $(TILE_BACKEND)/orfs/logs/asap7/cta_tile/base
+closed: close
+	$(call stage,closed,$(TILE_BACKEND)/close.odb scripts/close_pick.py,$(TILE_BACKEND)/closed.odb,\
+	$(PYTHON_EXE) scripts/close_pick.py --build $(TILE_BACKEND) --target closed \
+	    --logs $$(ls $(TILE_CLOSE_LOGS)/7_close_eco.log $(TILE_CLOSE_LOGS)/7_close_close_*.log 2>/dev/null))
+
+final: closed
+	$(call stage,final,$(TILE_BACKEND)/closed.odb flow/tcl/final.tcl $(TILE_BACKEND_TCL),$(TILE_BACKEND)/final.odb,\
 	$(TILE_BACKEND_ENV) $(TILE_BACKEND_ORFS) run RUN_SCRIPT=flow/tcl/final.tcl RUN_LOG_NAME_STEM=8_final)
 
 # The .lyt names its LEFs relative to the DEF's folder, or the stream loses its vias with only a warning.

@@ -1,6 +1,6 @@
 source flow/tcl/load.tcl
 source $level/backend.tcl
-load_database close
+load_database closed
 set block [ord::get_db_block]
 
 # FILL
