@@ -147,9 +147,9 @@ check-withdrawn-case: kit
 
 check-floorplan-case: place
 	$(TILE_STAGE_ENV) openroad -exit -no_init -no_splash tests/cases/floorplan_bad.tcl > $(TILE)/floorplan_bad.log
-	! $(TILE_STAGE_ENV) PLACED_ODB=$(TILE)/floorplan_bad.odb openroad -exit -no_init -no_splash \
-	    scripts/check_floorplan.tcl | tee $(TILE)/floorplan_case.log
-	for item in orientation macros keep-outs pins scan layers; do \
+	! $(TILE_STAGE_ENV) FLOORPLAN_ODB=$(TILE)/floorplan_bad.odb PLACED_ODB=$(TILE)/floorplan_bad.odb openroad -exit \
+	    -no_init -no_splash scripts/check_floorplan.tcl | tee $(TILE)/floorplan_case.log
+	for item in outline orientation macros keep-outs pins scan layers; do \
 	    grep -q "FAIL $$item:" $(TILE)/floorplan_case.log || { echo "check_floorplan missed the bad $$item"; exit 1; }; \
 	done
 

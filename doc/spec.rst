@@ -491,10 +491,10 @@ Top outline                            656.3 x 358.9 um    tiles, channels, stri
 
 At RTL freeze the outlines became limits of the specification: the tile's die area is at most 23,450 um2 (the
 151.6 x 154.4 um outline at 54%, 23,410 um2) and the top's at most 236,000 um2 (656.3 x 358.9 um, 235,550 um2).
-In the seventh clean build (runs/clean_build.rst), synthesis of the frozen RTL gave 6,802 um2 of cells with scan
-and taps, most of the growth in the PEs, whose RTL did not change. At 54% these would need a die of 23,835 um2, over
-the limit, so the floorplan sizes the tile's core at 55%, which gives the frozen outline. Utilization at the
-floorplan is then 54.97%, one point over the plan.
+The tile's floorplan takes the frozen outline as its die, and utilization at the floorplan follows from the cells.
+Synthesis of the present RTL gives 6,824 um2 of cells with scan and taps, which is 55.07% of the core (floorplan
+stage on the eighth clean build's netlist, runs/clean_build.rst), one point over the plan. Most of the growth since
+the outline was set is in the PEs, whose RTL did not change.
 
 The PEs' area follows edits elsewhere in the tile. With the same tools and settings, ``make synth`` of ea34949 gave
 each PE 290.2 um2, and the same tree with only ``tile_ctrl.sv`` of bbb4f3f gave 300.8 um2, 169 um2 more over the

@@ -43,13 +43,19 @@ foreach file [list $floorplan_file $placed_file] {
     }
 }
 
-# UTILIZATION
+# OUTLINE AND UTILIZATION
 set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $floorplan_file
-lassign [area_figures [[$floorplan_db getChip] getBlock]] cells macros core_area floorplan_utilization
-judge [expr {abs($floorplan_utilization - $utilization) <= $utilization_tolerance}] utilization \
-    [format "%.2f%% at the floorplan (cells and taps %.0f um2, macros %.0f um2, core %.0f um2), flow setting %.0f%%" \
-    [expr {100 * $floorplan_utilization}] $cells $macros $core_area [expr {100 * $utilization}]]
+set floorplan_block [[$floorplan_db getChip] getBlock]
+set die [$floorplan_block getDieArea]
+lassign $die_size die_width die_height
+judge [expr {abs([microns [$die dx]] - $die_width) < 0.001 && abs([microns [$die dy]] - $die_height) < 0.001 &&
+             [$die xMin] == 0 && [$die yMin] == 0}] outline \
+    [format "die %.3f x %.3f um, flow setting %.3f x %.3f um" [microns [$die dx]] [microns [$die dy]] \
+    $die_width $die_height]
+lassign [area_figures $floorplan_block] cells macros core_area floorplan_utilization
+puts [format "check_floorplan: utilization %.2f%% at the floorplan (cells and taps %.0f um2, macros %.0f um2, core %.0f\
+    um2)" [expr {100 * $floorplan_utilization}] $cells $macros $core_area]
 
 read_db $placed_file
 set block [ord::get_db_block]

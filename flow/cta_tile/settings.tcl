@@ -1,13 +1,11 @@
 # FLOORPLAN
-# The outline is the specification's limit since RTL freeze (die area at most 23,450 um2, 151.6 x 154.4 um). The
-# planned 54% of the present cells would need 23,835 um2, since synthesis now gives the PEs 4.5% more area, so the
-# core is sized at 55%, which gives that outline.
-set utilization 0.55
-set utilization_tolerance 0.002
+# The die is the specification's outline, frozen at RTL freeze (die area at most 23,450 um2), and utilization at the
+# floorplan follows from the cells. Sized from the cells at 55%, one site column more of them took the die to
+# 23,451 um2 in the eighth clean build.
+set die_size {151.578 154.44}
+# The core's origin and height (151.2 um) are whole steps of 2.16 um (eight rows, 45 M4 tracks), so that macros flush
+# with the top edge keep their pins on track
 set core_margin {left 1.08 bottom 2.16 right 1.08 top 1.08}
-# Core height and origin step by 2.16 um (eight rows, 45 M4 tracks), so that macros flush with the top edge keep
-# their pins on track
-set core_row_step 2.16
 set macro_master fakeram_256x64
 set macro_columns 4
 set macro_channel 14.0

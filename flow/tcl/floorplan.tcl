@@ -32,41 +32,24 @@ foreach lib [$db getLibs] {
 set site_width [expr {[$site getWidth] / 1000.0}]
 set left [dict get $core_margin left]
 set bottom [dict get $core_margin bottom]
+lassign $die_size die_width die_height
+set die [list 0 0 $die_width $die_height]
+set core [list $left $bottom [expr {$die_width - [dict get $core_margin right]}] \
+    [expr {$die_height - [dict get $core_margin top]}]]
+initialize_floorplan -site $::env(PLACE_SITE) -die_area $die -core_area $core
+source $level/macros.tcl
+tapcell -distance $tap_distance -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
 set tap_area 0.0
-
-# Taps depend on the outline, so the outline is set again until the utilization holds with them
-for {set pass 1} {$pass <= 4} {incr pass} {
-    set core_area [expr {($cell_area + $tap_area + $macro_area) / $utilization}]
-    set height [expr {round(sqrt($core_area) / $core_row_step) * $core_row_step}]
-    set width [expr {ceil($core_area / $height / $site_width) * $site_width}]
-    set core [list $left $bottom [expr {$left + $width}] [expr {$bottom + $height}]]
-    set die [list 0 0 [expr {[lindex $core 2] + [dict get $core_margin right]}] \
-        [expr {[lindex $core 3] + [dict get $core_margin top]}]]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
-            odb::dbInst_destroy $inst
-        }
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_WELLTAP"} {
+        set tap_area [expr {$tap_area + [$master getWidth] * [$master getHeight] / 1e6}]
     }
-    initialize_floorplan -site $::env(PLACE_SITE) -die_area $die -core_area $core
-    source $level/macros.tcl
-    tapcell -distance $tap_distance -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
-        -halo_width_x $macro_halo -halo_width_y $macro_halo
-    set tap_area 0.0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master getType] eq "CORE_WELLTAP"} {
-            set tap_area [expr {$tap_area + [$master getWidth] * [$master getHeight] / 1e6}]
-        }
-    }
-    set measured [expr {($cell_area + $tap_area + $macro_area) / ($width * $height)}]
-    puts [format "floorplan: pass %d, core %.3f x %.3f um, utilization %.4f" $pass $width $height $measured]
-    if {abs($measured - $utilization) <= $utilization_tolerance} break
 }
-if {abs($measured - $utilization) > $utilization_tolerance} {
-    error "floorplan: utilization $measured did not settle at $utilization"
-}
-puts [format "floorplan: cells %.1f um2, taps %.1f um2, macros %.1f um2, core %.1f um2" \
-    $cell_area $tap_area $macro_area [expr {$width * $height}]]
+set core_area [expr {([lindex $core 2] - $left) * ([lindex $core 3] - $bottom)}]
+puts [format "floorplan: cells %.1f um2, taps %.1f um2, macros %.1f um2, core %.1f um2, utilization %.4f" \
+    $cell_area $tap_area $macro_area $core_area [expr {($cell_area + $tap_area + $macro_area) / $core_area}]]
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

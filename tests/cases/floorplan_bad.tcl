@@ -52,4 +52,8 @@ set net [odb::dbNet_create $block extra_m6]
 set wire [odb::dbSWire_create $net ROUTED]
 odb::dbSBox_create $wire [$tech findLayer M6] 10000 10000 20000 10100 STRIPE
 
+# OUTLINE ONE SITE WIDER
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 54}] [$die yMax]]
+
 write_db $::env(LEVEL_BUILD)/floorplan_bad.odb
