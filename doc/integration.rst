@@ -276,21 +276,23 @@ way. File names are those of the manifest.
 Open items
 ==========
 
-The design is not signed off. ``make signoff`` from an empty build folder (the seventh clean build, the tile's
-stages at dc1da7e and the top's at d389d68, ``runs/clean_build.rst``) ended with both levels SIGNOFF FAIL. It is the
-first layout of the current RTL and constraints. Each item below stands in ``signoff/pending`` with its figure and
-cause.
+The design is not signed off. The tile's figures below are from the eighth clean build (``make signoff`` from an
+empty build folder, the tile's stages at d55d6af, f306669 and 1769b7d), and the top's and flat timing's from the
+seventh (the top's stages at d389d68), until the eighth build's top is signed off (``runs/clean_build.rst``). Each
+item stands in ``signoff/pending`` with its figure and cause.
 
 =========================  ======================================  ==================================================
 Item                       Figure                                  Cause
 =========================  ======================================  ==================================================
-Tile setup, func SS        -6.1 ps, 7 endpoints                    a macro's read word through the recode, the step
-                                                                   length and the fill grant to another bank's
-                                                                   address
-Tile port-register skew    50.6 ps at SS on ``fill_word[174]``     3 of 694 port registers late on the tree
-                           (limit 50 ps); TT and FF met
-Tile slew                  0.4465 ns at SS on 77 pins, all but     PE nets after the ECO's last whole route
-                           one in the PEs (limit 0.32 ns)
+Tile setup, func SS        -8.6 ps, 7 endpoints                    the step control's early spare terms through the
+                                                                   grant to a macro's address, with hold buffers
+                                                                   for the macros' late clock at FF on the path
+Tile port-register skew    79.3 ps at SS, 53.7 ps at TT on         fill-word registers late on the fill clock gate's
+                           ``fill_word[54]`` (limit 50 ps)         branch
+Tile slew                  0.4863 ns at SS on 39 pins (limit       PE and row-weight nets after the ECO's last whole
+                           0.32 ns)                                route
+Tile die area              23,451 um2 (limit 23,450 um2)           core sized at 55% from the cells; the floorplan
+                                                                   now takes the frozen outline
 Top setup, func SS         -43.2 ps, 14 endpoints                  ``u_drain_collect/entry_valid[0]`` to the tiles'
                                                                    ``drain_ready`` over two weak buffers on strip
                                                                    wire; ``drain_ready`` into the slice selects
@@ -302,6 +304,7 @@ with its tiles                                                     drain data ga
 Top levels                 fails while the tile is not passing     the tile's own items above
 =========================  ======================================  ==================================================
 
-Hold meets at both levels and in flat timing. The ``rst_n`` paths to ``fill_ready`` and ``drain_valid`` meet at SS
+Hold meets at both levels and in flat timing (tile +6.0 ps). The ``rst_n`` paths to ``fill_ready`` and ``drain_valid`` meet at SS
 (+62.3 and +66.5 ps).
-The port-register targets, the drop and the electrical limits other than slew pass at both levels in the same build.
+The tile's port-register target check fails on skew (111.5 ps at SS, limit 100 ps). The drop and the electrical
+limits other than slew pass at both levels.

@@ -704,3 +704,30 @@ the standard-cell area with scan and taps over the core area.
      - 0
      - 235,537 um2 die
      - clean build, seventh
+   * - ``cta_tile``
+     - eighth clean build (d55d6af for the tile's stages to the ECO), routed and extracted before the ECO
+     - -88.2
+     - -2,741.2
+     - -99.8
+     - 0
+     -
+     - 23,451 um2 die
+     - clean build, eighth
+   * - ``cta_tile``
+     - same, ECO's route timed by the closing stage (kept); the closing round's route read -32.9 ps and 81 slew pins
+     - -8.6
+     - -29.5
+     - +6.4
+     -
+     - 0
+     - 23,451 um2 die
+     - clean build, eighth
+   * - ``cta_tile``
+     - same, final stage; sign-off FAIL (setup -8.6 ps, port skew 79.3 ps, slew 0.4863 ns on 39 pins, die 23,451 um2)
+     - -8.6
+     - -29.5
+     - +6.4
+     -
+     - 0
+     - 23,451 um2 die
+     - clean build, eighth

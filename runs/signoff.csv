@@ -15,15 +15,15 @@ cta,synth_cells,14811
 cta,timed_endpoints,24093
 cta,wire_length_um,677676
 cta_tile,bench_tile_latency_cycles,6
-cta_tile,cell_area_um2,7414.75
-cta_tile,core_area_um2,22592
-cta_tile,die_area_um2,23409.7
+cta_tile,cell_area_um2,7595.22
+cta_tile,core_area_um2,22632.8
+cta_tile,die_area_um2,23451.4
 cta_tile,excepted_endpoints,0
 cta_tile,exceptions,1
-cta_tile,hold_slack_ns,0.002345
+cta_tile,hold_slack_ns,0.006023
 cta_tile,period_ns,1
-cta_tile,power_mw,58.032
-cta_tile,setup_slack_ns,-0.006089
-cta_tile,synth_cells,48526
-cta_tile,timed_endpoints,21478
-cta_tile,wire_length_um,410513
+cta_tile,power_mw,58.1254
+cta_tile,setup_slack_ns,-0.008641
+cta_tile,synth_cells,49016
+cta_tile,timed_endpoints,21438
+cta_tile,wire_length_um,427648

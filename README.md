@@ -10,37 +10,39 @@ sequencer, an AHB-Lite register port on the 250 MHz fabric clock, a 256-bit fill
 
 ## Targets and results
 
-Figures are from the seventh clean build: `make -j4 signoff SIGNOFF_RECORD=--record` from an empty build folder, the
-tile's stages at dc1da7e and the top's at d389d68 (`runs/clean_build.rst`, section Seventh clean build), whose
-sign-off runs wrote `runs/signoff.csv`. It has the current RTL and constraints. Timing after routing is `signoff run`
-on the extracted layout at SS (0.63 V, 100 C) for setup and at every corner for hold, with 5% OCV and the
-specification's uncertainties. Figures on SRAM paths rest on its typical-only view, and the top's rest on the routed
-tile's abstract, so both are estimates.
+Tile figures are from the eighth clean build: `make -j4 signoff SIGNOFF_RECORD=--record` from an empty build
+folder, the tile's stages at d55d6af to the ECO, f306669 for the closing stage and 1769b7d from the closed stage on
+(`runs/clean_build.rst`, section Eighth clean build), whose tile
+sign-off wrote the tile's rows of `runs/signoff.csv`. Top and flat figures are from the seventh clean build (the
+top's stages at d389d68), since the eighth build's top had not finished its sign-off when these figures landed.
+Timing after routing is `signoff run` on the extracted layout at SS (0.63 V, 100 C) for setup and at every corner
+for hold, with 5% OCV and the specification's uncertainties. Figures on SRAM paths rest on its typical-only view,
+and the top's rest on the routed tile's abstract, so both are estimates.
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
-| Core clock `clk` at SS | 1.0 GHz | tile -6.1 ps (7 endpoints, a macro's read word through the fill grant to another bank's address); top -43.2 ps between registers (14 endpoints, `drain_ready` into the tiles), output setup -43.4 ps (11 `drain_data` pins) | no |
+| Core clock `clk` at SS | 1.0 GHz | tile -8.6 ps (7 endpoints, the step control's early spare terms to a macro's address, with hold buffers on the path); top (seventh build) -43.2 ps between registers (14 endpoints, `drain_ready` into the tiles), output setup -43.4 ps (11 `drain_data` pins) | no |
 | Fabric clock `hclk` | 250 MHz | no `hclk` path misses; the crossings keep their 1.0 ns bound | yes |
 | `rst_n` to `fill_ready` and `drain_valid` | within 1.0 ns of `rst_n`, 550 ps inside the array | +62.3 and +66.5 ps at SS | yes |
-| Hold at SS and FF | 8 ps uncertainty | tile +2.3 ps at FF; top +4.8 ps | yes |
+| Hold at SS and FF | 8 ps uncertainty | tile +6.0 ps; top (seventh build) +4.8 ps | yes |
 | Throughput | at least 204.8 products a cycle | 224.58, on the RTL and on the final netlists | yes |
 | Cycles per step | at most 5 | 5.000, on the RTL and on the final netlists | yes |
 | Tile latency | at most 8 cycles | 6, on the RTL and on the final tile netlist (sign-off's gate-level runs, `runs/coverage.rst`) | yes |
-| SLVT share | at most 25% of cells | tile 0.81%, top 1.32% | yes |
-| Tile utilization | 54% | 54.97% at floorplan, 58.16% routed: the outline is the specification's limit, and synthesis now gives 3.4% more cell area than at RTL freeze (specification, section Utilization and outlines) | no |
-| Tile outline | roughly square, die area at most 23,450 um2 | 151.6 x 154.4 um, 23,410 um2 | yes |
+| SLVT share | at most 25% of cells | tile 0.54%, top (seventh build) 1.32% | yes |
+| Tile utilization | 54% | 55.07% at the floorplan with the frozen outline as the die (floorplan stage on the eighth build's netlist); the eighth build itself sized its core at 55%: synthesis gives the PEs more area than at RTL freeze, with their RTL unchanged (specification, section Utilization and outlines) | no |
+| Tile outline | roughly square, die area at most 23,450 um2 | eighth build 23,451 um2, its core sized from the cells at 55%; the floorplan now takes the frozen 151.6 x 154.4 um outline (23,410 um2), not yet laid out | no |
 | Top outline | about twice as wide as tall, die area at most 236,000 um2 | 656.3 x 358.9 um (1.83), 235,537 um2 | yes |
 | Channels between tiles | at most 12 um | 9.99 to 10.03 um | yes |
-| Port-register clock, tile | insertion at most 400 ps, skew at most 100 ps | 328.5 ps, skew 76.3 ps at SS; FF 223.8 ps and 50.0 ps | yes |
-| Port-register skew, tile (sign-off) | at most 50 ps from the mean | 50.6 ps at SS on `fill_word[174]`; TT and FF met | no |
+| Port-register clock, tile | insertion at most 400 ps, skew at most 100 ps | 348.9 ps, skew 111.5 ps at SS; FF 224.1 ps and 62.9 ps | no |
+| Port-register skew, tile (sign-off) | at most 50 ps from the mean | 79.3 ps at SS and 53.7 ps at TT on `fill_word[54]`; FF met | no |
 | Port-register clock, top | `clk` 650 ps and 100 ps, `hclk` 150 ps and 100 ps | `clk` 621.2 ps, skew 59.8 ps; `hclk` 146.2 ps, skew 25.3 ps at SS | yes |
 | Clock-pin slew | at most 60 ps | no pin over at either level | yes |
-| Slew | at most 0.32 ns | tile 0.4465 ns on 77 pins, all but one in the PEs, at SS; top 0.456 ns on 7 pins | no |
-| Static drop, tile share | at most 0.8% | 0.59% VDD, 0.45% VSS, fed at the top's M6 crossings | yes |
-| Static drop, top share | at most 1.2% | 0.52% VDD, 0.65% VSS | yes |
-| Static drop, both levels | at most 2% | 1.11% VDD, 1.10% VSS | yes |
-| Power | | tile 58.03 mW, top 476.2 mW with its eight tiles | |
-| Cells, tile | plan 47,000, sign-off bar 75,000 | 48,526 after synthesis | yes |
+| Slew | at most 0.32 ns | tile 0.4863 ns on 39 pins at SS (25 at TT, 18 at FF), PE and row-weight nets; top (seventh build) 0.456 ns on 7 pins | no |
+| Static drop, tile share | at most 0.8% | 0.42% VDD, 0.46% VSS, fed at the top's M6 crossings | yes |
+| Static drop, top share | at most 1.2% | 0.52% VDD, 0.65% VSS (seventh build) | yes |
+| Static drop, both levels | at most 2% | 1.11% VDD, 1.10% VSS (seventh build, tile and top) | yes |
+| Power | | tile 58.13 mW; top (seventh build) 476.2 mW with its eight tiles | |
+| Cells, tile | plan 47,000, sign-off bar 75,000 | 49,016 after synthesis | yes |
 | Cells, top own | plan 13,000, sign-off bar 39,000 | 14,811 after synthesis; within the bar in sign-off's size check | yes |
 | Routing layers | tile M1 to M5, top to M7, M8 and M9 power | held by sign-off's routing check at both levels | yes |
 | Withdrawn 256x128 shape | none in any netlist | none in either level's synthesized, placed and final netlists | yes |
@@ -49,55 +51,58 @@ tile's abstract, so both are estimates.
 
 ## Status
 
-The design is not signed off. The seventh clean build (`make -j4 signoff SIGNOFF_RECORD=--record` from an empty
-build folder; the tile's stages at dc1da7e, the top's at d389d68) is the first layout of the current RTL and
-constraints at both levels, and `signoff/pending` lists each of its misses with its figure and cause:
+The design is not signed off. The eighth clean build (`make -j4 signoff SIGNOFF_RECORD=--record` from an empty
+build folder, the tile's stages at d55d6af, f306669 and 1769b7d) laid out the tile with the fill grant's new form and the
+closing stage, and its top is the first with the drain pairs' copies. `signoff/pending` lists each miss with its
+figure and cause:
 
-- `cta_tile`: SIGNOFF FAIL in the chain, 24 groups passed (`lvs`, `drc`, `equiv`, `routing`, `ir`, `bench`,
-  `gatesim`, `coverage` and `mutants` among them); hold and the die area met. Open: setup -6.1 ps (a macro's read
-  word through the recode, the step length and the fill grant to another bank's address), port-register skew 50.6 ps
-  at SS (limit 50 ps), and slew 0.4465 ns on 77 pins, all but one in the PEs, after the ECO's last whole route.
-- `cta`: SIGNOFF FAIL in the chain, 25 groups passed (`drc`, `lvs`, `ir`, `routing`, `goals` and `mutants` among
-  them); hold and clock-pin slew met. Open: setup -43.2 ps from `u_drain_collect/entry_valid[0]` to the tiles'
-  `drain_ready`, output setup -43.4 ps at `drain_data` from the slice selects, slew 0.456 ns on 7 pins, and the
-  `levels` check until the tile passes. The top's ECO repaired to larger margins than in the sixth build (20 ps setup,
-  12 ps hold): hold then met, while setup read 50.6 ps lower after its full route than on its estimate.
-- Flat timing fails setup by 65.4 ps on the same `drain_ready` path into `u_tile_3`; hold and shift pass.
-- Scan shift at both levels, the targets at both levels and the four-state reset run passed.
-- With the rows above, `signoff run --only` on the chain's build reads the tile's slack, clocks and electrical
-  groups and the top's slack, electrical and levels groups OPEN (`runs/clean_build.rst`).
+- `cta_tile` (eighth build): SIGNOFF FAIL, 24 groups passed (`lvs`, `drc`, `equiv`, `routing`, `ir`, `bench`,
+  `gatesim`, `coverage` and `mutants` among them); hold met (+6.0 ps). Open: setup -8.6 ps on 7 endpoints (the step
+  control's early spare terms through the grant to a macro's address, with hold buffers for the macros' late clock
+  at FF on the path), port-register skew 79.3 ps at SS and 53.7 ps at TT, slew 0.4863 ns on 39 pins, and the die
+  area, 23,451 um2 against 23,450 um2, since that build sized its core at 55%.
+- `cta` and flat timing: the seventh build's figures stand until the eighth build's top is signed off. That top
+  missed setup by 43.2 ps into the tiles' `drain_ready`, output setup by 43.4 ps at `drain_data`, slew on 7 pins
+  and `levels`, and flat timing by 65.4 ps on the `drain_ready` path.
+- Scan shift and the four-state reset run passed on the eighth build's tile, and its target check failed on the
+  port registers' skew (111.5 ps at SS, limit 100 ps).
 
-The three faults found last are mended, and the layout above has their mends:
-- A fill takes the look-ahead read of a load cycle when the step that loads lasts two cycles or more, and the load
-  cycle of a one-cycle step with no step behind it, as the specification's contention rule allows (review DR-23).
-  Both benches check every phase (`fillphase`, `fillterms`).
-- `rst_n`'s path through the synchronizer's clear to `fill_ready`, `drain_valid` and the registers behind them is
-  timed in func (review DR-24), and `make cta-check-reset-paths` fails when it is not. The gates of both ports are
-  fixed beside their pins, and both paths meet at SS (+62.3 and +66.5 ps).
-- The hand-off SDC is written resolved by OpenSTA and read back outside the repository.
-
-The tile's outline is the specification's limit, so its core is sized at 55% of the present cells, one point over
-the planned 54% (specification, section Utilization and outlines).
+What changed for this build:
+- The fill grant's spare decision for a load cycle no longer waits on the step length before the macros' address
+  multiplexer. Each macro's pins take their values for both outcomes from registered state, and `late_select`
+  picks one by the step length's first bit. The synthesized tile has +257.5 ps on that path, where it had +77.0 ps
+  (`make check-macro-inputs`, in CI). The contention rule is unchanged, and both benches check it at every phase
+  (`fillphase`, `fillterms`).
+- A closing stage times each level's routed database on its own extraction, as sign-off does. In the tile it runs
+  one more repair round where the route misses, and the final stage takes the best timed route of the rounds. In
+  the eighth build the round's whole route timed worse (-32.9 ps, 81 slew pins) than the ECO's (-8.6 ps, 39 pins),
+  so the ECO's route went on. A round that routes only the nets it changed did not converge in the router
+  (`runs/clean_build.rst`).
+- Each drain column pair keeps its own copies of the order and of the full buffer, so the ready to its tiles starts
+  beside them, and the port fences fix a port's buffers with its gate.
+- The tile's floorplan now takes the frozen outline as its die (55.07% at the floorplan with the present cells),
+  which no tile has yet been laid out with.
 
 Closed:
 - Specification, interface, design review (DR-01 to DR-24) and a bit-exact reference model.
 - Full RTL of both levels (frozen, changes in `doc/rtl_freeze.rst`). Both testbenches pass under `signoff` with
   mutants and 100% coverage, and every run passes at gate level from random starts.
 - Our own flow from synthesis to GDS at both levels by make, with ECO stages on the extracted routed databases of
-  both levels and the tile's routed abstract written one session a view. The seventh clean build's chain from an
-  empty build folder took 4 hours 8 minutes, flat timing included.
+  both levels, a closing stage that times the route that sign-off reads, and the tile's routed abstract written one
+  session a view.
 - Hand-off views of both levels, each read back by the tool that uses it. On the seventh clean build `make handoff`
   passed every read-back at both levels, the written SDC in an empty folder with no slack differing from the
   repository's at any corner or mode.
 - Own checks: four-state reset run, scan shift at both levels, targets, the flow's constraint check, the ECO's
-  parasitics, the reset paths, the hand-off read-backs and the drop sum over both levels pass. Each is shown failing
-  on a bad input.
+  parasitics, the reset paths, the tile's macro inputs, the hand-off read-backs and the drop sum over both levels.
+  Each is shown failing on a bad input.
 
 Open, besides the misses above:
 - The ECO's whole reroutes move the long nets into the PEs by 50 to 100 ps and the slews at their pins from one
-  route to the next, and the top's full reroute moves its strip nets likewise; no stage yet times the last route
-  before sign-off. A last repair on the routed tile with only the changed nets routed again was tried and stopped the
-  router (`runs/clean_build.rst`, section Seventh clean build).
+  route to the next. The closing stage times every route and keeps the best, but a repair that routes only its
+  own nets stopped the router, so the last route is timed and not repaired when it misses.
+- The tile's macros take their clock on a branch of their own, which arrives after the registers' at FF once
+  routed, and hold repair then pads paths that setup needs.
 - The tile's `cmd_valid` reaches its queue through the write decode, 412.6 ps of the 420 ps the tile keeps (not
   measured again).
 - Two top mutants survive and are argued unobservable at every port (`runs/coverage.rst`).
@@ -146,9 +151,10 @@ The project needs the installed tools below, and `.ci/run` installs the rest fro
 
 This runs `signoff run --only lock,design,bench,mutants,coverage` at both levels, both levels' flows through placement
 with their floorplan, flow, withdrawn-shape, target and scan-shift checks (each also shown failing on a bad input
-from `tests/cases/`), the four-state reset run, the top ECO's parasitics procedures on the placed tile, the top's
-reset-path check on its synthesized netlist, and `signoff run --early` on both placed levels and on the top's
-synthesized netlist. `.ci/run` calls it with `make -j3`; a clean-clone run at 15ca0bc took 18 minutes, beside a layout run.
+from `tests/cases/`), the four-state reset run, the top ECO's parasitics procedures on the placed tile, the tile's
+macro-input timing and the top's reset-path check on their synthesized netlists, and `signoff run --early` on both
+placed levels and on the top's synthesized netlist. `.ci/run` calls it with `make -j3`; a clean-clone run at 409c34f
+took 15 minutes, beside a layout run.
 
 ## Sign-off and hand-off
 
