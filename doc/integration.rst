@@ -90,8 +90,8 @@ in shift, while the flow leaves it free. The repository has no capture mode for 
 
 ``clk`` enters at the middle of the south edge, and ``hclk`` is the northmost pin of the west group. The port-register
 targets of the specification are 650 ps insertion and 100 ps skew on ``clk``, and 150 ps and 100 ps on ``hclk``.
-The own targets check of the seventh clean build (``make signoff`` from an empty build folder, the top's stages at
-d389d68) read 621.2 ps and 59.8 ps on ``clk`` and 146.2 ps and 25.3 ps on ``hclk``, at SS (estimates, on the tile's
+The own targets check of the eighth clean build (``make signoff`` from an empty build folder, the top's stages at
+1769b7d) read 619.9 ps and 42.3 ps on ``clk`` and 145.4 ps and 2.4 ps on ``hclk``, at SS (estimates, on the tile's
 abstract).
 
 Port budgets
@@ -185,13 +185,13 @@ macro counts 2 mW.
 =========  ======  ========================================  ==================================================
 Level      Share   Measured                                  Run, commit
 =========  ======  ========================================  ==================================================
-cta_tile   0.8%    0.59% VDD, 0.45% VSS, fed only at the     tile sign-off of the seventh clean build, dc1da7e
-                   top's M6 crossings, 58.0 mW               (``runs/clean_build.rst``)
-cta        1.2%    0.52% VDD, 0.65% VSS, 476.2 mW with each  top sign-off of the same build, d389d68
-                   tile at its own 58.03 mW
+cta_tile   0.8%    0.42% VDD, 0.46% VSS, fed only at the     tile sign-off of the eighth clean build, 1769b7d
+                   top's M6 crossings, 58.1 mW               (``runs/clean_build.rst``)
+cta        1.2%    0.62% VDD, 0.68% VSS, 476.9 mW with each  top sign-off of the same build, 1769b7d
+                   tile at its own 58.13 mW
 =========  ======  ========================================  ==================================================
 
-Over both levels the drop adds to 1.108% on VDD and 1.104% on VSS, against 2% (``make check-targets-final-cta`` in
+Over both levels the drop adds to 1.040% on VDD and 1.139% on VSS, against 2% (``make check-targets-final-cta`` in
 the same ``make signoff``).
 
 Scan
@@ -276,10 +276,9 @@ way. File names are those of the manifest.
 Open items
 ==========
 
-The design is not signed off. The tile's figures below are from the eighth clean build (``make signoff`` from an
-empty build folder, the tile's stages at d55d6af, f306669 and 1769b7d), and the top's and flat timing's from the
-seventh (the top's stages at d389d68), until the eighth build's top is signed off (``runs/clean_build.rst``). Each
-item stands in ``signoff/pending`` with its figure and cause.
+The design is not signed off. The figures below are from the eighth clean build (``make signoff`` from an empty
+build folder, the tile's stages at d55d6af, f306669 and 1769b7d and the top's at 1769b7d, ``runs/clean_build.rst``).
+Each item stands in ``signoff/pending`` with its figure and cause.
 
 =========================  ======================================  ==================================================
 Item                       Figure                                  Cause
@@ -293,18 +292,17 @@ Tile slew                  0.4863 ns at SS on 39 pins (limit       PE and row-we
                            0.32 ns)                                route
 Tile die area              23,451 um2 (limit 23,450 um2)           core sized at 55% from the cells; the floorplan
                                                                    now takes the frozen outline
-Top setup, func SS         -43.2 ps, 14 endpoints                  ``u_drain_collect/entry_valid[0]`` to the tiles'
-                                                                   ``drain_ready`` over two weak buffers on strip
-                                                                   wire; ``drain_ready`` into the slice selects
-Top output setup           -43.4 ps on 11 ``drain_data`` pins      slice selects through their AND-OR gates to the
-                                                                   south pins
-Top slew                   0.456 ns on 7 pins (limit 0.32 ns)      long strip nets after the ECO's reroute
-Flat timing of the top     setup -65.4 ps at SS                    the same ``drain_ready`` path, into ``u_tile_3``'s
-with its tiles                                                     drain data gate enable
+Top output setup           -15.7 ps on 3 pins                      ``rst_n`` to ``drain_valid`` through eight hold
+                                                                   buffers on ``rst_n``; ``read_pointer`` to
+                                                                   ``drain_tag[2]``; a slice select to
+                                                                   ``drain_data[37]``
+Top slew                   0.3251 ns on 1 pin (limit 0.32 ns)      a long strip net after the ECO's reroute
+Flat timing of the top     setup -15.9 ps at SS                    the same output paths, and -5.4 ps from a drain
+with its tiles                                                     pair's valid into ``u_tile_3``'s drain gate
 Top levels                 fails while the tile is not passing     the tile's own items above
 =========================  ======================================  ==================================================
 
-Hold meets at both levels and in flat timing (tile +6.0 ps). The ``rst_n`` paths to ``fill_ready`` and ``drain_valid`` meet at SS
-(+62.3 and +66.5 ps).
+Setup between registers meets at the top, and hold meets at both levels and in flat timing (tile +6.0 ps, top
++2.4 ps). The ``rst_n`` path to ``fill_ready`` meets at SS (+22.7 ps).
 The tile's port-register target check fails on skew (111.5 ps at SS, limit 100 ps). The drop and the electrical
 limits other than slew pass at both levels.

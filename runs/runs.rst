@@ -731,3 +731,21 @@ the standard-cell area with scan and taps over the core area.
      - 0
      - 23,451 um2 die
      - clean build, eighth
+   * - ``cta``
+     - eighth clean build's top (1769b7d) on the chain's tile, routed and extracted before the ECO
+     - -63.7
+     - -352.6
+     - -47.7
+     - 0
+     -
+     -
+     - clean build, eighth
+   * - ``cta``
+     - same, final stage; sign-off FAIL (output setup -15.7 ps on 3 pins, slew 0.3251 ns on 1 pin, levels); setup between registers met
+     - -16.0
+     - -43.9
+     - +2.4
+     -
+     - 0
+     - 235,925 um2 die
+     - clean build, eighth

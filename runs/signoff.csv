@@ -1,19 +1,19 @@
 name,figure,value
 cta,bench_products_per_cycle,224.58
 cta,bench_step_cycles_max,5
-cta,cell_area_um2,4007.82
-cta,core_area_um2,233299
-cta,die_area_um2,235537
-cta,excepted_endpoints,370
+cta,cell_area_um2,4016.82
+cta,core_area_um2,233684
+cta,die_area_um2,235925
+cta,excepted_endpoints,378
 cta,exceptions,7
-cta,hold_slack_ns,0.004808
+cta,hold_slack_ns,0.002384
 cta,max_delays_ns,1
 cta,period_ns,1
-cta,power_mw,476.164
-cta,setup_slack_ns,-0.04338
-cta,synth_cells,14811
-cta,timed_endpoints,24093
-cta,wire_length_um,677676
+cta,power_mw,476.916
+cta,setup_slack_ns,-0.015663
+cta,synth_cells,14556
+cta,timed_endpoints,24125
+cta,wire_length_um,649740
 cta_tile,bench_tile_latency_cycles,6
 cta_tile,cell_area_um2,7595.22
 cta_tile,core_area_um2,22632.8

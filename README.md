@@ -10,40 +10,38 @@ sequencer, an AHB-Lite register port on the 250 MHz fabric clock, a 256-bit fill
 
 ## Targets and results
 
-Tile figures are from the eighth clean build: `make -j4 signoff SIGNOFF_RECORD=--record` from an empty build
-folder, the tile's stages at d55d6af to the ECO, f306669 for the closing stage and 1769b7d from the closed stage on
-(`runs/clean_build.rst`, section Eighth clean build), whose tile
-sign-off wrote the tile's rows of `runs/signoff.csv`. Top and flat figures are from the seventh clean build (the
-top's stages at d389d68), since the eighth build's top had not finished its sign-off when these figures landed.
+Figures are from the eighth clean build: `make -j4 signoff SIGNOFF_RECORD=--record` from an empty build folder, the
+tile's stages at d55d6af to the ECO, f306669 for the closing stage and 1769b7d from the closed stage on, and the
+top's at 1769b7d (`runs/clean_build.rst`, section Eighth clean build), whose sign-off runs wrote `runs/signoff.csv`.
 Timing after routing is `signoff run` on the extracted layout at SS (0.63 V, 100 C) for setup and at every corner
 for hold, with 5% OCV and the specification's uncertainties. Figures on SRAM paths rest on its typical-only view,
 and the top's rest on the routed tile's abstract, so both are estimates.
 
 | Target | Specification | Measured | Met |
 |---|---|---|---|
-| Core clock `clk` at SS | 1.0 GHz | tile -8.6 ps (7 endpoints, the step control's early spare terms to a macro's address, with hold buffers on the path); top (seventh build) -43.2 ps between registers (14 endpoints, `drain_ready` into the tiles), output setup -43.4 ps (11 `drain_data` pins) | no |
+| Core clock `clk` at SS | 1.0 GHz | tile -8.6 ps (7 endpoints, the step control's early spare terms to a macro's address, with hold buffers on the path); top: setup between registers met, output setup -15.7 ps (3 pins: `rst_n` to `drain_valid`, `drain_tag[2]`, `drain_data[37]`); flat -15.9 ps | no |
 | Fabric clock `hclk` | 250 MHz | no `hclk` path misses; the crossings keep their 1.0 ns bound | yes |
-| `rst_n` to `fill_ready` and `drain_valid` | within 1.0 ns of `rst_n`, 550 ps inside the array | +62.3 and +66.5 ps at SS | yes |
-| Hold at SS and FF | 8 ps uncertainty | tile +6.0 ps; top (seventh build) +4.8 ps | yes |
+| `rst_n` to `fill_ready` and `drain_valid` | within 1.0 ns of `rst_n`, 550 ps inside the array | +22.7 ps to `fill_ready`, -15.7 ps to `drain_valid` at SS, with eight hold buffers on `rst_n` | no |
+| Hold at SS and FF | 8 ps uncertainty | tile +6.0 ps; top +2.4 ps; flat +6.4 ps at FF | yes |
 | Throughput | at least 204.8 products a cycle | 224.58, on the RTL and on the final netlists | yes |
 | Cycles per step | at most 5 | 5.000, on the RTL and on the final netlists | yes |
 | Tile latency | at most 8 cycles | 6, on the RTL and on the final tile netlist (sign-off's gate-level runs, `runs/coverage.rst`) | yes |
-| SLVT share | at most 25% of cells | tile 0.54%, top (seventh build) 1.32% | yes |
+| SLVT share | at most 25% of cells | tile 0.54%, top 0.83% | yes |
 | Tile utilization | 54% | 55.07% at the floorplan with the frozen outline as the die (floorplan stage on the eighth build's netlist); the eighth build itself sized its core at 55%: synthesis gives the PEs more area than at RTL freeze, with their RTL unchanged (specification, section Utilization and outlines) | no |
 | Tile outline | roughly square, die area at most 23,450 um2 | eighth build 23,451 um2, its core sized from the cells at 55%; the floorplan now takes the frozen 151.6 x 154.4 um outline (23,410 um2), not yet laid out | no |
-| Top outline | about twice as wide as tall, die area at most 236,000 um2 | 656.3 x 358.9 um (1.83), 235,537 um2 | yes |
-| Channels between tiles | at most 12 um | 9.99 to 10.03 um | yes |
+| Top outline | about twice as wide as tall, die area at most 236,000 um2 | 657.4 x 358.9 um (1.83), 235,925 um2, one site column wider with the eighth build's tile | yes |
+| Channels between tiles | at most 12 um | 10.01 um | yes |
 | Port-register clock, tile | insertion at most 400 ps, skew at most 100 ps | 348.9 ps, skew 111.5 ps at SS; FF 224.1 ps and 62.9 ps | no |
 | Port-register skew, tile (sign-off) | at most 50 ps from the mean | 79.3 ps at SS and 53.7 ps at TT on `fill_word[54]`; FF met | no |
-| Port-register clock, top | `clk` 650 ps and 100 ps, `hclk` 150 ps and 100 ps | `clk` 621.2 ps, skew 59.8 ps; `hclk` 146.2 ps, skew 25.3 ps at SS | yes |
+| Port-register clock, top | `clk` 650 ps and 100 ps, `hclk` 150 ps and 100 ps | `clk` 619.9 ps, skew 42.3 ps; `hclk` 145.4 ps, skew 2.4 ps at SS | yes |
 | Clock-pin slew | at most 60 ps | no pin over at either level | yes |
-| Slew | at most 0.32 ns | tile 0.4863 ns on 39 pins at SS (25 at TT, 18 at FF), PE and row-weight nets; top (seventh build) 0.456 ns on 7 pins | no |
+| Slew | at most 0.32 ns | tile 0.4863 ns on 39 pins at SS (25 at TT, 18 at FF), PE and row-weight nets; top 0.3251 ns on 1 pin | no |
 | Static drop, tile share | at most 0.8% | 0.42% VDD, 0.46% VSS, fed at the top's M6 crossings | yes |
-| Static drop, top share | at most 1.2% | 0.52% VDD, 0.65% VSS (seventh build) | yes |
-| Static drop, both levels | at most 2% | 1.11% VDD, 1.10% VSS (seventh build, tile and top) | yes |
-| Power | | tile 58.13 mW; top (seventh build) 476.2 mW with its eight tiles | |
+| Static drop, top share | at most 1.2% | 0.62% VDD, 0.68% VSS | yes |
+| Static drop, both levels | at most 2% | 1.04% VDD, 1.14% VSS | yes |
+| Power | | tile 58.13 mW, top 476.9 mW with its eight tiles | |
 | Cells, tile | plan 47,000, sign-off bar 75,000 | 49,016 after synthesis | yes |
-| Cells, top own | plan 13,000, sign-off bar 39,000 | 14,811 after synthesis; within the bar in sign-off's size check | yes |
+| Cells, top own | plan 13,000, sign-off bar 39,000 | 14,556 after synthesis; within the bar in sign-off's size check | yes |
 | Routing layers | tile M1 to M5, top to M7, M8 and M9 power | held by sign-off's routing check at both levels | yes |
 | Withdrawn 256x128 shape | none in any netlist | none in either level's synthesized, placed and final netlists | yes |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels (sign-off's coverage check) | yes |
@@ -52,8 +50,8 @@ and the top's rest on the routed tile's abstract, so both are estimates.
 ## Status
 
 The design is not signed off. The eighth clean build (`make -j4 signoff SIGNOFF_RECORD=--record` from an empty
-build folder, the tile's stages at d55d6af, f306669 and 1769b7d) laid out the tile with the fill grant's new form and the
-closing stage, and its top is the first with the drain pairs' copies. `signoff/pending` lists each miss with its
+build folder, the tile's stages at d55d6af, f306669 and 1769b7d, the top's at 1769b7d) laid out both levels with the
+fill grant's new form, the closing stage and the drain pairs' copies. `signoff/pending` lists each miss with its
 figure and cause:
 
 - `cta_tile` (eighth build): SIGNOFF FAIL, 24 groups passed (`lvs`, `drc`, `equiv`, `routing`, `ir`, `bench`,
@@ -61,11 +59,16 @@ figure and cause:
   control's early spare terms through the grant to a macro's address, with hold buffers for the macros' late clock
   at FF on the path), port-register skew 79.3 ps at SS and 53.7 ps at TT, slew 0.4863 ns on 39 pins, and the die
   area, 23,451 um2 against 23,450 um2, since that build sized its core at 55%.
-- `cta` and flat timing: the seventh build's figures stand until the eighth build's top is signed off. That top
-  missed setup by 43.2 ps into the tiles' `drain_ready`, output setup by 43.4 ps at `drain_data`, slew on 7 pins
-  and `levels`, and flat timing by 65.4 ps on the `drain_ready` path.
-- Scan shift and the four-state reset run passed on the eighth build's tile, and its target check failed on the
-  port registers' skew (111.5 ps at SS, limit 100 ps).
+- `cta` (eighth build): SIGNOFF FAIL, 26 groups passed (`drc`, `lvs`, `ir`, `routing`, `clocks`, `goals` and
+  `mutants` among them); setup between registers and hold (+2.4 ps) met. Open: output setup -15.7 ps on 3 pins
+  (`rst_n` to `drain_valid` through eight hold buffers on `rst_n`, `read_pointer` to `drain_tag[2]` and a slice
+  select to `drain_data[37]`), slew 0.3251 ns on 1 pin, and the `levels` check until the tile passes. The
+  chain's run failed `slack` because the pending row for setup between registers had nothing left to hold, and that
+  row is gone.
+- Flat timing fails setup by 15.9 ps on the same output paths, and by 5.4 ps from a drain pair's valid into
+  `u_tile_3`'s drain gate; hold and shift pass.
+- Scan shift at both levels, the top's targets and the four-state reset run passed, and the tile's target check
+  failed on the port registers' skew (111.5 ps at SS, limit 100 ps).
 
 What changed for this build:
 - The fill grant's spare decision for a load cycle no longer waits on the step length before the macros' address
